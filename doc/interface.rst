@@ -1,0 +1,270 @@
+.. ===========================================================================
+.. interface.rst  Muntjac-SIC ports, registers and TAP
+.. ===========================================================================
+
+=====================================
+Muntjac-SIC Interface Specification
+=====================================
+
+1 Block Ports
+=============
+
+Every data interface of ``muntjac_sic`` is valid/ready: a transfer takes
+place in a cycle of ``clk`` in which both are high. A valid held high stays
+high with its data stable until the transfer. The ports are listed below with
+their pin side.
+
+==================  =====  =====  ======  ===========================================================
+Port                Dir    Bits   Side    Function
+==================  =====  =====  ======  ===========================================================
+``clk``             in     1      South   Core clock
+``rst_n``           in     1      South   Core reset, active low
+``smp_valid``       in     1      West    Sample beat valid
+``smp_ready``       out    1      West    Sample beat accepted
+``smp_data``        in     192    West    One subcarrier, four ports (section 1.1)
+``smp_last``        in     1      West    Last subcarrier of a symbol
+``smp_slot``        in     1      West    First beat of a slot
+``coef_valid``      in     1      West    Coefficient word valid
+``coef_ready``      out    1      West    Coefficient word accepted
+``coef_data``       in     64     West    ``{h_q, h_i, w_q, w_i}``, 16 bits each
+``coef_addr``       in     9      West    ``4r + p`` for global RB ``r`` and port ``p``, 0 to 319
+``coef_last``       in     1      West    Set complete
+``out_valid``       out    1      East    Output beat valid
+``out_ready``       in     1      East    Output beat taken
+``out_data``        out    84     East    Two subcarriers (section 1.2)
+``out_last``        out    1      East    Last beat of a symbol
+``ring_clk``        in     1      South   Register ring clock
+``ring_rst_n``      in     1      South   Register ring reset, active low
+``ring_din``        in     1      South   Ring serial input
+``ring_dout``       out    1      South   Ring serial output
+``ring_shift``      in     1      South   Shift the ring one bit a ``ring_clk`` cycle
+``ring_update``     in     1      South   Send the configuration to the core
+``tap_tck``         in     1      South   Test clock
+``tap_tms``         in     1      South   Test mode select
+``tap_tdi``         in     1      South   Test data in
+``tap_tdo``         out    1      South   Test data out, changes on the falling edge of ``tap_tck``
+``tap_trst_n``      in     1      South   Test reset, asynchronous, active low
+``test_mode``       in     1      South   Scan test mode
+``scan_en``         in     1      South   Scan shift enable
+``scan_in``         in     16     South   Scan chain inputs
+``scan_out``        out    16     South   Scan chain outputs
+==================  =====  =====  ======  ===========================================================
+
+1.1 Sample beat
+---------------
+
+Port ``p`` of a sample beat occupies ``smp_data[48p + 47 : 48p]`` as given
+below. All fields are 12-bit two's complement.
+
+============  =====================
+Bits          Field
+============  =====================
+``[11:0]``    ``y_i``, residual I
+``[23:12]``   ``y_q``, residual Q
+``[35:24]``   ``r_i``, reference I
+``[47:36]``   ``r_q``, reference Q
+============  =====================
+
+1.2 Output beat
+---------------
+
+An output beat carries global subcarriers ``2m`` in ``out_data[41:0]`` and
+``2m + 1`` in ``out_data[83:42]``. Each half is laid out as follows.
+
+============  ===============================================
+Bits          Field
+============  ===============================================
+``[15:0]``    ``z_i``
+``[31:16]``   ``z_q``
+``[41:32]``   Global subcarrier index ``12r + j``, 0 to 959
+============  ===============================================
+
+1.3 Port rules
+--------------
+
+The rules below decide the outcome where requests meet on one resource.
+
+* ``smp_ready`` and ``coef_ready`` are low in reset, until the ring copy after
+  a core reset has arrived, and during an MBIST run and its flush.
+* ``out_valid`` is low in reset. A beat once offered stays stable until taken,
+  through an MBIST flush too. ``out_ready`` may stay low for any time, and the
+  block then holds ``smp_ready`` low once its buffers are full.
+* A ring update whose transfer completes before the cycle in which the
+  ``smp_slot`` beat is accepted is applied to that slot. A transfer that
+  completes later applies to the next slot. A ``ring_update`` within about 6
+  ``clk`` cycles and 3 ``ring_clk`` cycles of the slot beat may go either way,
+  and is applied whole in either case.
+* A coefficient set that completes (``coef_last`` accepted) before the
+  ``smp_slot`` beat is presented is taken by that slot (specification,
+  section 3.5). ``smp_ready`` is held low at the slot beat until its copy has
+  finished.
+* A set cannot overwrite a bank that a symbol in flight still uses:
+  ``coef_ready`` stays low until the copy has happened.
+* An MBIST start during traffic flushes the core (specification, section 6.2).
+  Samples and sets in flight are lost.
+* An early ``smp_last`` closes the symbol at that beat, a late one at
+  ``NUM_RB x 12`` beats, and ``SMP_ERR`` is set in both cases.
+
+2 Partition Ports
+=================
+
+Every input and output of ``sic_part`` is registered at the partition edge.
+Flow control across the edge uses credits, so that no path crosses it
+unregistered. The table gives the ports.
+
+===================  =====  =====  ==================================================================
+Port                 Dir    Bits   Function
+===================  =====  =====  ==================================================================
+``clk``              in     1      Core clock
+``rst_n``            in     1      Synchronous reset from the top's synchronizer, active low
+``ld_valid``         in     1      Sample beat for this partition
+``ld_bank``          in     1      Symbol-buffer bank of ``ld_valid``, ``ld_start`` and ``ld_close``
+``ld_addr``          in     8      Local subcarrier, 0 to 239
+``ld_data``          in     192    Sample beat, as at the block port
+``ld_start``         in     1      A symbol starts loading into ``ld_bank``, pointer and limit cleared
+``ld_close``         in     1      The symbol in ``ld_bank`` is closed after any beat of this cycle
+``cw_valid``         in     1      Coefficient word for this partition
+``cw_bank``          in     1      ``{w, h}`` bank to write
+``cw_addr``          in     7      Local word ``4b + p``, 0 to 79
+``cw_data``          in     64     ``{h_q, h_i, w_q, w_i}``
+``cw_credit``        out    1      One word written; the top starts with 4 credits
+``seq_valid``        in     1      Pass command
+``seq_bank``         in     1      Symbol-buffer bank of the pass
+``seq_first``        in     1      Pass 1: issue follows the load pointer
+``seq_last``         in     1      Last pass of the symbol
+``seq_out_en``       in     1      Last pass sends ``z`` on ``eq_``
+``seq_clear``        in     1      Set every zero flag before the pass (leakage clear)
+``seq_wh_bank``      in     1      ``{w, h}`` bank of the pass
+``seq_num_rb``       in     5      Local RBs of the symbol, 0 to 20
+``seq_qam``          in     2      QAM field
+``seq_step``         in     8      Step size of this pass
+``seq_flush``        in     1      Drop all commands, RBs, queued beats and words in flight
+``seq_credit``       out    1      A command has left the 2-entry command queue
+``seq_done``         out    1      A pass has read its last word of the symbol buffer
+``seq_idle``         out    1      Nothing queued or in flight
+``eq_valid``         out    1      Equalized subcarrier
+``eq_data``          out    32     ``{z_q, z_i}``
+``eq_credit``        in     2      Reorder entries freed this cycle; the partition starts with 36
+``bist_mode``        in     1      Collars own the macros
+``bist_write``       in     1      Write the pattern at ``bist_addr``
+``bist_read``        in     1      Read ``bist_addr`` and compare with the pattern
+``bist_addr``        in     8      Word address
+``bist_pattern``     in     16     Pattern, repeated over the word
+``bist_invert``      in     1      Invert the pattern
+``bist_clear``       in     1      Clear fail flags and first failing addresses
+``bist_fail``        out    5      Sticky fail flag per memory
+``bist_fail_addr``   out    40     First failing address per memory, memory ``m`` at ``[8m+7:8m]``
+``test_mode``        in     1      Scan test mode
+``scan_en``          in     1      Scan shift enable
+``scan_in``          in     4      Scan chain inputs
+``scan_out``         out    4      Scan chain outputs
+===================  =====  =====  ==================================================================
+
+Memory ``m`` of a partition is numbered as follows: 0 bank 0 macro A, 1 bank 0
+macro B, 2 bank 1 macro A, 3 bank 1 macro B, 4 coefficient memory.
+
+``seq_flush`` acts within 2 cycles. From the third cycle after it reaches the
+pin until the next command, ``eq_valid``, ``cw_credit``, ``seq_credit`` and
+``seq_done`` stay low and the partition's credit counts stand at their start
+values. The top ignores these outputs for 8 cycles after a flush and then
+restarts with its own start values.
+
+3 Register Ring
+===============
+
+3.1 Protocol
+------------
+
+The ring is a 40-bit shift register in the ``ring_clk`` domain. In a cycle
+with ``ring_shift`` high it shifts one bit toward bit 0: ``ring_din`` enters
+bit 39 and ``ring_dout`` shows bit 0. A ring is therefore written by shifting
+40 bits, bit 0 first. In a cycle with ``ring_shift`` low the status bits are
+loaded from the core. A cycle with ``ring_update`` high and ``ring_shift`` low
+sends bits ``[36:0]`` to the core (specification, section 5.2).
+
+3.2 Register map
+----------------
+
+The ring holds the fields below. The reset values are those after
+``ring_rst_n``.
+
+=========  ===============  ======  =====  ==========================================================
+Bits       Field            Access  Reset  Function
+=========  ===============  ======  =====  ==========================================================
+[6:0]      ``NUM_RB``       RW      80     RBs of the subband, 1 to 80
+[8:7]      ``PASSES``       RW      3      Passes, 1 to 3
+[10:9]     ``QAM``          RW      3      QAM order (specification, section 2.3)
+[18:11]    ``STEP1``        RW      0x40   Step size of pass 1
+[26:19]    ``STEP2``        RW      0x40   Step size of pass 2
+[34:27]    ``STEP3``        RW      0x40   Step size of pass 3
+[35]       ``LEAK_CLEAR``   RW      0      Clear the leakage estimate at the slot that takes this update
+[36]       ``STATUS_CLEAR`` RW      0      Clear the sticky status bits when the core receives this update
+[37]       ``SMP_ERR``      RO      0      A symbol was closed by an early or late ``smp_last``
+[38]       ``BIST_DIRTY``   RO      0      An MBIST run left the memories holding test patterns
+[39]       ``CFG_ERR``      RO      0      An update carried ``NUM_RB`` or ``PASSES`` out of range
+=========  ===============  ======  =====  ==========================================================
+
+An out-of-range ``NUM_RB`` (0 or above 80) is applied as 80, and ``PASSES`` of
+0 as 3, and ``CFG_ERR`` is set. The status bits are sticky in the core and
+cleared by ``rst_n`` or by an update with ``STATUS_CLEAR``.
+
+4 TAP
+=====
+
+The TAP follows the IEEE 1149.1 state machine. Its instruction register is 4
+bits long and captures ``0001``. Data registers shift toward ``tap_tdo``, bit 0
+first. Test-Logic-Reset loads ``BYPASS``. The TAP has no boundary-scan
+register, since the block is embedded.
+
+4.1 Instructions
+----------------
+
+The instructions and their data registers are listed below. Every code not
+listed selects ``BYPASS``.
+
+=========  ====================  ======  ===========================================
+Code       Instruction           Bits    Data register
+=========  ====================  ======  ===========================================
+``0100``   ``MBIST_CTRL``        2       Start and status control (section 4.2)
+``0101``   ``MBIST_STATUS``      25      Run status and fail flags (section 4.3)
+``0110``   ``MBIST_FAIL_ADDR``   176     First failing address per memory
+``1111``   ``BYPASS``            1       Bypass
+=========  ====================  ======  ===========================================
+
+4.2 MBIST_CTRL
+--------------
+
+The control register is written at Update-DR and captures its own value.
+
+======  ==========  ======================================================================
+Bit     Field       Function
+======  ==========  ======================================================================
+0       ``START``   A rise starts a run; a fall during a run aborts it
+1       ``HOLD``    Reserved, reads back as written
+======  ==========  ======================================================================
+
+``tap_trst_n`` clears ``START``, which aborts a run in progress.
+
+4.3 MBIST_STATUS
+----------------
+
+The status register captures the values below at Capture-DR.
+
+=========  ============  ============================================================
+Bits       Field         Function
+=========  ============  ============================================================
+0          ``BUSY``      A flush or march is in progress
+1          ``DONE``      The last run completed; cleared when a run starts
+2          ``FAIL``      Any memory failed in the last run
+[24:3]     ``FAILS``     Fail flag of memory ``i`` at bit ``3 + i``
+=========  ============  ============================================================
+
+Memory ``i`` is memory ``i mod 5`` of partition ``i div 5`` for ``i`` below 20
+(section 2), and staging macro ``i - 20`` for 20 and 21. The fail flags and
+addresses are valid while ``DONE`` is set.
+
+4.4 MBIST_FAIL_ADDR
+-------------------
+
+The first failing address of memory ``i`` lies in bits ``[8i + 7 : 8i]``, and
+reads as zero for a memory that has not failed.
