@@ -188,21 +188,21 @@ sends bits ``[36:0]`` to the core (specification, section 5.2).
 The ring holds the fields below. The reset values are those after
 ``ring_rst_n``.
 
-=========  ===============  ======  =====  ==========================================================
-Bits       Field            Access  Reset  Function
-=========  ===============  ======  =====  ==========================================================
-[6:0]      ``NUM_RB``       RW      80     RBs of the subband, 1 to 80
-[8:7]      ``PASSES``       RW      3      Passes, 1 to 3
-[10:9]     ``QAM``          RW      3      QAM order (specification, section 2.3)
-[18:11]    ``STEP1``        RW      0x40   Step size of pass 1
-[26:19]    ``STEP2``        RW      0x40   Step size of pass 2
-[34:27]    ``STEP3``        RW      0x40   Step size of pass 3
-[35]       ``LEAK_CLEAR``   RW      0      Clear the leakage estimate at the slot that takes this update
-[36]       ``STATUS_CLEAR`` RW      0      Clear the sticky status bits when the core receives this update
-[37]       ``SMP_ERR``      RO      0      A symbol was closed by an early or late ``smp_last``
-[38]       ``BIST_DIRTY``   RO      0      An MBIST run left the memories holding test patterns
-[39]       ``CFG_ERR``      RO      0      An update carried ``NUM_RB`` or ``PASSES`` out of range
-=========  ===============  ======  =====  ==========================================================
+=========  ================  ======  =====  ==========================================================
+Bits       Field             Access  Reset  Function
+=========  ================  ======  =====  ==========================================================
+[6:0]      ``NUM_RB``        RW      80     RBs of the subband, 1 to 80
+[8:7]      ``PASSES``        RW      3      Passes, 1 to 3
+[10:9]     ``QAM``           RW      3      QAM order (specification, section 2.3)
+[18:11]    ``STEP1``         RW      0x40   Step size of pass 1
+[26:19]    ``STEP2``         RW      0x40   Step size of pass 2
+[34:27]    ``STEP3``         RW      0x40   Step size of pass 3
+[35]       ``LEAK_CLEAR``    RW      0      Clear the leakage estimate at the slot that takes this update
+[36]       ``STATUS_CLEAR``  RW      0      Clear the sticky status bits when the core receives this update
+[37]       ``SMP_ERR``       RO      0      A symbol was closed by an early or late ``smp_last``
+[38]       ``BIST_DIRTY``    RO      0      An MBIST run left the memories holding test patterns
+[39]       ``CFG_ERR``       RO      0      An update carried ``NUM_RB`` or ``PASSES`` out of range
+=========  ================  ======  =====  ==========================================================
 
 An out-of-range ``NUM_RB`` (0 or above 80) is applied as 80, and ``PASSES`` of
 0 as 3, and ``CFG_ERR`` is set. The status bits are sticky in the core and
@@ -256,7 +256,7 @@ Bits       Field         Function
 0          ``BUSY``      A flush or march is in progress
 1          ``DONE``      The last run completed; cleared when a run starts
 2          ``FAIL``      Any memory failed in the last run
-[24:3]     ``FAILS``     Fail flag of memory ``i`` at bit ``3 + i``
+[24:3]     ``FAILS``         Fail flag of memory ``i`` at bit ``3 + i``
 =========  ============  ============================================================
 
 Memory ``i`` is memory ``i mod 5`` of partition ``i div 5`` for ``i`` below 20

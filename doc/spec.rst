@@ -136,13 +136,13 @@ The block holds 22 single-port macros of the platform. Each is placed inside a
 project wrapper that also holds its MBIST collar and asserts at most one access
 a cycle.
 
-==============================  =========  ====================================================
-Memory                          Count      Contents
-==============================  =========  ====================================================
-Symbol buffer ``fakeram_256x128``  4 a partition  Banks 0 and 1, each as macro A (ports 0, 1) and macro B (ports 2, 3)
-Coefficient ``fakeram_256x64``  1 a partition  Two ``{w, h}`` banks and the ``c`` words
-Staging ``fakeram_256x64``      2 at the top  The next set's 320 ``{w, h}`` words
-==============================  =========  ====================================================
+==================================  ==============  ===============================================================
+Memory                              Count           Contents
+==================================  ==============  ===============================================================
+Symbol buffer ``fakeram_256x128``   4 a partition   Banks 0 and 1, each as macro A (ports 0, 1) and macro B (ports 2, 3)
+Coefficient ``fakeram_256x64``      1 a partition   Two ``{w, h}`` banks and the ``c`` words
+Staging ``fakeram_256x64``          2 at the top    The next set's 320 ``{w, h}`` words
+==================================  ==============  ===============================================================
 
 3.2 Symbol buffer
 -----------------
@@ -244,7 +244,7 @@ workload sets. Partition 3 receives the last RB of a full symbol 960 cycles
 after admission and writes it about 20 cycles later, while pass 1 reads it 456
 cycles after its start. The lead must therefore be at least about 525 cycles,
 or pass 1 stalls. The latency from the last sample to the last output is about
-``lead + 480 + 40`` cycles, so the lead must be below about 940 cycles.
+``lead + 480 + 40`` cycles, so the lead must be below about 920 cycles once the 20 cycles from pin to buffer write are counted.
 
 The remaining beats of an admitted symbol are accepted every cycle.
 
@@ -329,13 +329,13 @@ overrides it.
 The three clocks are mutually asynchronous. Every crossing goes through a
 wrapped two-stage synchronizer or a handshake with held data.
 
-==============  ==========  ==================  =================================================
-Clock           Port        Period              Domain
-==============  ==========  ==================  =================================================
-``clk``         ``clk``     1.0 ns (10 ns shift)  Datapath, distribution, merge, sequencer, MBIST
-``ring_clk``    ``ring_clk``  10 ns             Register ring
-``tap_tck``     ``tap_tck``   40 ns             TAP controller and its data registers
-==============  ==========  ==================  =================================================
+============  ============  ======================  =================================================
+Clock         Port          Period                  Domain
+============  ============  ======================  =================================================
+``clk``       ``clk``       1.0 ns (10 ns shift)    Datapath, distribution, merge, sequencer, MBIST
+``ring_clk``  ``ring_clk``  10 ns                   Register ring
+``tap_tck``   ``tap_tck``   40 ns                   TAP controller and its data registers
+============  ============  ======================  =================================================
 
 5.2 Register transfer
 ---------------------
@@ -438,34 +438,321 @@ the staging set and the leakage estimate are marked invalid and the sticky
 ``smp_slot``, and the output stays off until a complete set and a leakage
 clear have taken effect at a slot start.
 
-7 Physical Plan
-===============
+7 Floorplan
+===========
 
-7.1 Floorplan
--------------
+7.1 Block
+---------
 
-The die is a 1.6:1 rectangle. The four partitions stand in one row with 12 um
-channels. A north strip carries the sample and coefficient buses west to east
-over the partition tops, with one register stage per partition. A south strip
-holds the sequencer, MBIST controller, ring, TAP, reset synchronizers and the
-output merge, which runs east to the output pins. A west column holds the
-input registers, the coefficient port and both staging macros.
+The block is a rectangle of 430 x 269 um (first estimate), wider than tall.
+The four partitions stand in one row with 12 um channels between them, and a
+west column and an east column flank the row. A north strip carries the
+sample and coefficient buses from west to east over the partition tops, with
+one register stage per partition. A south strip holds the sequencer, MBIST
+controller, register ring, TAP, reset synchronizers, the clock tree trunk and
+the output merge, which runs east to the output pins. The west column holds
+the input registers, the coefficient port and both staging macros, and the
+east column holds the output register.
 
-Inside a partition the symbol-buffer macros stand upright in two columns at
-the west and east edges, mirrored so that their pins face the central
-datapath, with the coefficient memory at the foot of one column. Samples enter
-at the north edge. Output, control, clock and scan pins sit on the south edge.
+The width is four partitions of 86 um, three channels of 12 um, the west
+column of 40 um and the east column of 10 um, which gives 430 um. The
+partitions (230 um) with a north strip of 14 um and a south strip of 24 um add
+up to 268 um, while a ratio of exactly 1.6:1 needs 268.75 um. The height is
+therefore rounded up to 269 um and the south strip takes the extra 1 um, so
+the ratio is 1.599:1. The regions lie as follows, with the origin at the
+south-west corner of the die.
 
-7.2 Clock and power
+=====================  ===========================  ==========
+Region                 x (um)                       y (um)
+=====================  ===========================  ==========
+South strip            0 to 430                     0 to 25
+West column            0 to 40                      25 to 255
+Partition ``q``        40 + 98q to 126 + 98q        25 to 255
+Channel ``q``          126 + 98q to 138 + 98q       25 to 255
+East column            420 to 430                   25 to 255
+North strip            0 to 430                     255 to 269
+=====================  ===========================  ==========
+
+Partitions ``q`` run from 0 to 3 and channels from 0 to 2. All four
+partitions are placed unrotated (R0), so one abstract serves them all.
+
+The north strip is sized by its buses. A register stage passes about 280
+signals (204 ``ld_`` and 74 ``cw_`` bits), and 14 um offers 291 tracks on M4
+and 218 on M6, so the buses take a little over half of the horizontal tracks
+beside the supply straps. The top can route only on M7 over a partition
+(section 7.4), so every west-to-east connection runs in a strip.
+
+7.2 Partition outline
+---------------------
+
+The partition outline is sized so that the routed partition, not the
+synthesized one, sits at 54 % utilization (cells, taps and macros over the
+core area). Its area is
+
+::
+
+   A = (A_macro + 1.24 x A_scan + A_hold) / 0.54
+
+where ``A_scan`` is the cell area of the synthesized netlist after scan
+insertion, and 1.24 is the growth from that netlist to the routed partition
+by clock tree, repair and buffering. The terms are derived below.
+
+====================  ==============================================  ===============
+Term                  Derivation                                      Value
+====================  ==============================================  ===============
+``A_macro``           4 x 16.72 x 84.0 + 16.72 x 42.0 um2             6,320 um2
+SRAM input pins       4 x 106 + 74                                    498
+Hold buffers          5 a pin                                         2,500
+``A_hold``            2,500 x 0.073 um2 (``BUFx2_ASAP7_75t_R``)       182 um2
+Growth                scan netlist to routed partition                24 %
+Utilization           routed partition                                54 %
+====================  ==============================================  ===============
+
+A symbol-buffer macro has 106 live input pins (96 written data bits, 8
+address bits, chip enable and write enable), because bits ``[127:96]`` are
+tied to zero and need no hold buffer. The coefficient memory has 74 (64 data,
+8 address and the two enables). ``BUFx2`` is the smallest buffer that the
+flow may use on this platform.
+
+The height and width of the partition are chosen together, so that their
+product is ``A`` and the die keeps 1.6:1 with the strips and columns of
+section 7.1:
+
+::
+
+   w x h = A
+   4 w + 86 = 1.6 x (h + 39)
+
+For ``A = 19,780 um2`` the solution is 86.05 x 229.87 um, which rounds to the
+first estimate of 86 x 230 um. This outline holds 54 % with a scan netlist of
+up to 3,370 um2, about 0.135 um2 a cell at the estimated 25,000 cells. The
+height must stay at least 222 um, the column of macros with its halos
+(section 7.3). Before clock tree synthesis and repair the placed partition
+at the estimate sits near 49 % (macros and scan netlist over the core).
+``A_scan`` is taken from the first placed run, and the outline is recomputed
+then and fixed at RTL freeze.
+
+7.3 Macros
+----------
+
+The macros of a partition are placed as below, in partition coordinates
+before snapping to the placement grid. The position is the lower-left corner
+of the placed macro, and the memory number is that of the interface
+specification, section 2.
+
+======  ====================  ===================  ========  ========  ===========
+Memory  Contents              Macro                x (um)    y (um)    Orientation
+======  ====================  ===================  ========  ========  ===========
+0       Bank 0, macro A       ``fakeram_256x128``  2.00      140.00    MY
+2       Bank 1, macro A       ``fakeram_256x128``  2.00      52.00     MY
+4       Coefficient memory    ``fakeram_256x64``   2.00      6.00      MY
+1       Bank 0, macro B       ``fakeram_256x128``  67.28     140.00    R0
+3       Bank 1, macro B       ``fakeram_256x128``  67.28     52.00     R0
+======  ====================  ===================  ========  ========  ===========
+
+The A macros stand in the west column and the B macros in the east column,
+so each column holds one half of every sample beat and the write and read
+buses split evenly between the two sides. A macro has all its signal pins on
+its west edge on M4, so the west column is mirrored (MY) and both columns
+face the central datapath. No macro is rotated. For a recomputed width ``w``
+the east column moves to x = w - 18.72 um. A placement halo of 2 um
+surrounds every macro, which leaves the 4 um gaps within a column free of
+cells and 44.56 um between the halos of the two columns for the lanes, the
+write queues, the correlator and the edge registers.
+
+The staging macros of the top stand in the west column beside the
+coefficient pins, with their pins facing west toward the coefficient port.
+
+======  ====================  ===================  ========  ========  ===========
+Memory  Contents              Macro                x (um)    y (um)    Orientation
+======  ====================  ===================  ========  ========  ===========
+20      Staging macro 0       ``fakeram_256x64``   21.28     35.00     R0
+21      Staging macro 1       ``fakeram_256x64``   21.28     81.00     R0
+======  ====================  ===================  ========  ========  ===========
+
+7.4 Pins and routing layers
+---------------------------
+
+Pin sides follow the data flow. The block pins are placed as follows.
+
+===========================================================  =====  =====  ==============
+Pins                                                         Edge   Layer  Span (um)
+===========================================================  =====  =====  ==============
+``smp_*`` (196)                                              West   M4     y = 130 to 265
+``coef_*`` (76)                                              West   M4     y = 30 to 125
+``out_*`` (87)                                               East   M4     y = 30 to 125
+``clk``                                                      South  M5     x = 230
+``rst_n``, ``ring_*``, ``tap_*``, ``test_mode``, ``scan_*``  South  M5     x = 40 to 420
+===========================================================  =====  =====  ==============
+
+The partition pins are placed as follows. Pins are spread along their edge in
+bus order.
+
+===========================================================================  =============  =====
+Pins                                                                         Edge           Layer
+===========================================================================  =============  =====
+``ld_*``, ``cw_*`` (278)                                                     North          M5
+``seq_*``, ``eq_*``, ``bist_*``, ``rst_n``, ``test_mode``, ``scan_*`` (146)  South          M5
+``clk``                                                                      South, middle  M5
+``VDD``, ``VSS``                                                             Top face       M6
+===========================================================================  =============  =====
+
+The routing layers of the two levels are given below.
+
+==========  ==========================  =============================================================
+Level       Signals                     Supply
+==========  ==========================  =============================================================
+Partition   M1 to M6                    M1 and M2 rails, M5 and M6 straps, pins on M6
+Top         M1 to M7, M7 only over a    M1 and M2 rails with M5 and M6 straps in the strips and
+            partition                   columns, M7 straps onto the partition pins, M8 and M9 mesh
+==========  ==========================  =============================================================
+
+8 Clock Tree
+============
+
+The insertion limit is 595 ps from the ``clk`` pin to any flop or macro clock
+pin, of which at most 350 ps lies inside a partition, and the skew limit is
+100 ps. The plan divides the insertion as below. These figures are estimates
+until the first clock tree is built.
+
+==================================  ==========  ==========
+Segment                             Plan (ps)   Limit (ps)
+==================================  ==========  ==========
+``clk`` pin to partition ``clk``    200
+Partition ``clk`` to flop or macro  280         350
+``clk`` pin to flop or macro        480         595
+Skew between flops and macros                   100
+==================================  ==========  ==========
+
+The top segment is a balanced H-tree over the south strip. The ``clk`` pin
+sits at x = 230 um, the middle of the partition row rather than of the die,
+because the west column is wider than the east one. The partition clock pins
+lie at the middle of each south edge, at x = 83, 181, 279 and 377 um. The
+trunk branches at x = 132 and 328 um, the midpoints of the two pairs, so every
+path runs 98 + 49 = 147 um along the strip before it turns north into its
+partition. Buffers sit at the branch points with equal loads on each branch.
+
+Inside a partition the SRAM clock pins hang on the register tree, without a
+separate macro tree, so a macro's clock arrives together with the flops that
+drive its address and capture its read data. Top flops, the port registers of
+the west and east columns included, are balanced to the mean arrival of the
+partitions' flops. The port budgets count from that mean arrival.
+
+The ``ring_clk`` and ``tap_tck`` trees are small and stay in the south strip.
+Their crossings are bounded by ``set_max_delay`` with clock latency ignored.
+In shift mode ``clk`` and ``ring_clk`` are timed together, and the lockup
+latches of the chains absorb the difference between the two trees.
+
+9 Power
+=======
+
+9.1 Grid
+--------
+
+Each partition has M1 and M2 rails on the cell rows and M5 and M6 straps at a
+pitch of 5.4 um, and its supply pins are the M6 straps. Macros connect from
+their M4 supply pins through M5. The top has the same rails and straps in its
+strips and columns. Its M7 straps run north to south over the whole die and
+land on the M6 pins of every partition, and its M8 and M9 mesh carries the
+current from the bumps. The M9 straps of each rail have a pitch of at most
+10 um, so at least two straps of each rail cross every pad.
+
+9.2 Bump map
+------------
+
+The bump array is centred on the die, with 15 um margins at the west and east
+edges and 9.5 um at the north and south edges. The SoC places its bumps over
+the block at the coordinates below.
+
+==============  ============================================================
+Item            Rule
+==============  ============================================================
+Pitch           50 um in x and y
+Columns         x = 15 + 50i um, i = 0 to 8
+Rows            y = 9.5 + 50j um, j = 0 to 5
+Rail            VDD at even i (30 bumps), VSS at odd i (24 bumps)
+Pad             20 um square centred on the bump
+IR sources      Each M9 strap of the bump's rail whose centre line crosses
+                the pad, at the strap's x and the bump's y
+==============  ============================================================
+
+The odd number of columns puts VDD at both edges. A cell is then at most
+50 um in x from a VDD column and at most 65 um from a VSS column.
+
+9.3 IR-drop budget
+------------------
+
+The limit is 3 % of the supply per rail at 1.25 times the higher of the
+sustained workload power and the power of an all-memory MBIST run. Static
+drop scales with current, so at that power itself the limit is
+3 % / 1.25 = 2.4 %, and sign-off judges the drop at the workload power
+against that figure. The drops of the two levels add, because a partition's
+current crosses the top mesh before it reaches the partition pins. The 2.4 %
+is split as follows, in millivolts at the typical corner (0.70 V) at which
+the drop is analysed.
+
+==========  ==============================================  ======  ========
+Level       Path                                            Share   Drop
+==========  ==============================================  ======  ========
+Top         Bump sources to partition pins and top cells    2.0 %   14.0 mV
+Partition   M6 pins to the cell rails                       0.4 %   2.8 mV
+Total                                                       2.4 %   16.8 mV
+==========  ==============================================  ======  ========
+
+The top takes the larger share because its current spreads up to 65 um
+sideways from the nearest bump column of its rail through M8 and M9. A
+partition is fed over its whole area from the M7 straps, so its current
+travels no more than a strap pitch on M6 and M5 before it reaches the rails.
+
+Every memory instance counts 3.5 mW for a ``fakeram_256x128`` and 2.0 mW for a
+``fakeram_256x64`` in both cases, which is 16 mW in a partition and 68 mW in
+the block. These figures are estimates, because the macros are abstract models
+without power data. With the memories equal in both cases, the sustained
+workload is the higher one, because it switches the datapath of all four
+partitions while an MBIST run switches only the controller, the collars and
+the clock tree. A project script confirms this by running the power analysis
+on the MBIST run as well. The top drop is first checked on the floorplan with
+the synthesized power, before routing.
+
+10 Cells and Test Insertion
+===========================
+
+10.1 Threshold voltage mix
+--------------------------
+
+At most 32 % of the cells of each level are SLVT, which holds the block to the
+same limit. Synthesis and repair start from RVT and LVT cells, and SLVT cells
+are swapped in only on paths that fail without them, mainly the SRAM read
+paths and the complex multipliers. A project script counts the SLVT share on
+the final netlist of each level.
+
+10.2 Scan insertion
 -------------------
 
-The clock insertion limit is 595 ps from ``clk`` to any flop or macro, of
-which 350 ps lies inside a partition, and skew is at most 100 ps. SRAM clock
-pins hang on the register tree. The top flops are balanced to the partitions'
-mean arrival.
+OpenROAD's scan replacement fails on the asap7 platform, so a project script
+on the database inserts scan. It replaces each flop by its scan twin before
+placement and stitches the chains of section 6.1 in placement order after
+global placement. Each partition stitches its four chains to equal length
+within one flop. The partitions are identical, so their chains are too. The
+top divides its own scan flops into 16 segments of equal length within one
+flop, and top chain ``i`` runs from ``scan_in[i]`` through chain ``i mod 4``
+of partition ``i div 4``, a ``DLLx1`` lockup latch and top segment ``i`` to
+``scan_out[i]``. Chains then differ by at most two flops, which is within 1 %
+for any chain of more than 200 flops.
 
-The static IR-drop limit is 3 % per rail at 1.25 times the higher of the
-sustained workload and an all-memory MBIST run. It is shared as 2.0 % at the
-top and 0.4 % inside a partition. The bump array has a 50 um pitch with VDD
-and VSS in alternate columns. Memories count 3.5 mW per ``fakeram_256x128`` and
-2.0 mW per ``fakeram_256x64``.
+A further ``DLLx1`` sits wherever a top segment passes between ``clk`` and
+``ring_clk`` flops, and each segment with ``ring_clk`` flops is ordered to
+cross the domain boundary once. No chain ends on the first stage of a
+synchronizer. The TAP controller, its registers and the MBIST control bits use
+asynchronous-clear flops without a scan twin and stay out of the chains. The
+script writes the order and length of every chain as the chain description
+for hand-off.
+
+10.3 MBIST
+----------
+
+The MBIST controller sits in the south strip beside the TAP. It reaches the
+collars of each partition through the ``bist_`` ports on the partition's south
+edge, and the two staging collars in the west column through the south strip.
+The algorithm, backgrounds, run sequence and status rules are given in section
+6.2, and the TAP registers in the interface specification, section 4.

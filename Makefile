@@ -1,0 +1,50 @@
+# ============================================================================
+# Makefile  Muntjac-SIC build, test and sign-off targets
+# ============================================================================
+
+SIGNOFF     ?= signoff
+JOBS        ?= 8
+PART_CFG    := signoff/sic_part.toml
+TOP_CFG     := signoff/muntjac_sic.toml
+OUT         := build/signoff
+
+.PHONY: all ci ci-function ci-scripts ci-flow ci-early signoff cases lanes-check reset-xsim
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Flow targets of both levels
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: ci-function ci-scripts ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run $(PART_CFG) --only lock,design,bench --out $(OUT)/ci-part-function
+	$(SIGNOFF) run $(TOP_CFG) --only lock,design,bench --out $(OUT)/ci-top-function
+
+ci-scripts: lanes-check
+
+lanes-check:
+	bash scripts/check_lanes.sh
+
+reset-xsim:
+	bash scripts/reset_xsim.sh
+
+ci-flow: part-gpl-check
+
+ci-early:
+	$(SIGNOFF) run $(PART_CFG) --early build/sic_part/3_place.odb --out $(OUT)/ci-part-early
+	$(SIGNOFF) run $(TOP_CFG) --early build/muntjac_sic/synth.v --out $(OUT)/ci-top-early
