@@ -237,7 +237,10 @@ is accepted when both conditions hold:
   reading it;
 * no symbol is in flight, or the symbol in flight has at most 600 cycles
   (``ADMIT_LEAD``) of its schedule left. The schedule counts
-  ``passes x 24 x ceil(NUM_RB / 4)`` cycles from the start of its pass 1.
+  ``passes x 24 x ceil(NUM_RB / 4)`` cycles from the start of its pass 1,
+  and what is left is never taken as less than the nominal length of its
+  passes not yet finished. A pass 1 that waits for samples therefore delays
+  the next admission.
 
 The lead of 600 cycles lies between the two bounds that the sustained
 workload sets. Partition 3 receives the last RB of a full symbol 960 cycles
@@ -340,12 +343,18 @@ Clock         Port          Period                  Domain
 5.2 Register transfer
 ---------------------
 
-A ``ring_update`` copies the ring's configuration bits into a held register
-and raises a request. The core samples the held data after two synchronizer
-stages, raises its acknowledge, and the request and acknowledge then fall in
-turn. Both ends are idle in reset, and the held register is never reset, so a
-transfer is applied whole or not at all. A ``ring_update`` during a transfer
-is kept and starts the next transfer when the handshake is idle.
+A ``ring_update`` copies the ring's configuration bits into a shadow register
+and marks it pending. When the handshake is idle, the shadow is copied into a
+held register and a request is raised. The core samples the held data after
+two synchronizer stages, raises its acknowledge, and the request and
+acknowledge then fall in turn. Both ends are idle in reset, and the held
+register is never reset, so a transfer is applied whole or not at all. A
+``ring_update`` during a transfer is kept in the shadow and starts the next
+transfer when the handshake is idle. The core takes no transfer while
+``ring_rst_n`` is low, and the ring ignores ``ring_update`` in the first two
+``ring_clk`` cycles after ``ring_rst_n`` rises. A copy requested by the core
+after a core reset sends the shadow, which holds the last update or the reset
+values.
 
 The core keeps the last transfer as the pending values. They are applied to
 the first symbol of the next slot. After a core reset the core asks the ring
@@ -428,7 +437,7 @@ up. Descending elements step it backwards with the reciprocal polynomial, as in
 In-Array BIST Scheme for the Embedded RRAM Array, section III. A march of
 three backgrounds takes ``3 x 10 x 256`` operations, about 7,700 cycles.
 
-A run is started from the TAP (interface specification, section 5). The core
+A run is started from the TAP (interface specification, section 4). The core
 first flushes: both input ports go not ready, partial symbols, passes, queued
 sets and the merge are dropped, and an output beat already offered is kept
 stable until it is taken. The run then starts. A run that completes or is
