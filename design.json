@@ -1,0 +1,64 @@
+{
+  "top": "muntjac_sic",
+  "files": [
+    "rtl/sic_sync.sv",
+    "rtl/sic_reset_sync.sv",
+    "rtl/sic_clock_gate.sv",
+    "rtl/sic_bist_collar.sv",
+    "rtl/sic_sram_256x128.sv",
+    "rtl/sic_sram_256x64.sv",
+    "rtl/sic_*_dp_*.sv",
+    "rtl/sic_datapath.sv",
+    "rtl/sic_loader.sv",
+    "rtl/sic_coef_ctrl.sv",
+    "rtl/sic_pass_ctrl.sv",
+    "rtl/sic_part.sv",
+    "rtl/sic_ring.sv",
+    "rtl/sic_tap.sv",
+    "rtl/sic_mbist_ctrl.sv",
+    "rtl/sic_dist.sv",
+    "rtl/sic_staging.sv",
+    "rtl/sic_seq.sv",
+    "rtl/sic_merge.sv",
+    "rtl/muntjac_sic.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tap_tck", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": true},
+    {"port": "tap_trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sic_tb",
+    "files": ["tb/sic_fault_pkg.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv", "tb/sic_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=subbands",
+      "+test=backpressure +seed=3",
+      "+test=slots",
+      "+test=smp_last",
+      "+test=coef_rules",
+      "+test=resets",
+      "+test=reset_min +seed=5",
+      "+test=mbist",
+      "+test=mbist_stuck",
+      "+test=mbist_traffic"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sic_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "sic_part"],
+  "platform": "asap7",
+  "flow": {"config": "flow/muntjac_sic/config.mk", "sdc": ["constraints/muntjac_sic.sdc"]},
+  "goal": {"figure": "latency_excess_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,167 @@
+# ============================================================================
+# flow.mk  Physical flow targets of the partition and the top
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_CORES   ?= 8
+FLOW_ROOT    := $(CURDIR)
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on the
+# command line. DFFHQx4 has no scan twin, and the scan and clock-gate cells
+# are placed by the flow's own scripts only.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# $(1) level
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_ROOT)/build/$(1) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+results = $(FLOW_ROOT)/build/$(1)/results/asap7/$(1)/base
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# ORFS rebuilds by file dates and does not follow its configuration or most
+# hooks. Each stage group keeps a hash of its inputs, the matching section of
+# config.mk included, and drops its own and every later result when the hash
+# changes, so ORFS redoes the work from there.
+# $(1) level, $(2) stage group, $(3) config section, $(4) input files, $(5) results to drop
+define stamp
+	@mkdir -p build/$(1)/stamps
+	@sum=$$( { awk 'ruled && /^# [A-Z]/ { section = $$0 } { ruled = /^# =+$$/ } section == "" || section == "# $(3)"' flow/$(1)/config.mk; \
+	           cat $(4); } | sha1sum | cut -c1-40 ); \
+	if [ "$$sum" != "$$(cat build/$(1)/stamps/$(2) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs of $(2) changed, redoing from $(2)"; \
+	  rm -f $(addprefix $(call results,$(1))/,$(5)); \
+	  echo $$sum > build/$(1)/stamps/$(2); \
+	fi
+endef
+
+SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/scan_clock.tcl flow/scripts/scan_stitch.tcl
+
+# ============================================================================
+# Partition sic_part
+# ============================================================================
+
+PART_FLOORPLAN_SCRIPTS := flow/scripts/pins_part.tcl flow/scripts/macros_part.tcl \
+                          flow/scripts/tapcell.tcl flow/scripts/pdn_part.tcl $(SCAN_SCRIPTS)
+PART_MODES := func shift capture mbist merged
+
+.PHONY: part-synth part-floorplan part-place part-gpl part-gpl-check part-check-floorplan part-stamps part-cells
+
+part-stamps:
+	$(call stamp,sic_part,synth,Synthesis,constraints/sic_part.sdc $$($(call orfs,sic_part) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),1_* 2_* 3_*)
+	$(call stamp,sic_part,floorplan,Floorplan,$(PART_FLOORPLAN_SCRIPTS),2_* 3_*)
+	$(call stamp,sic_part,place,Placement,$(SCAN_SCRIPTS),3_*)
+
+part-synth: part-stamps
+	$(call orfs,sic_part) synth
+	cp -p $(call results,sic_part)/1_2_yosys.v build/sic_part/synth.v
+
+part-cells: part-synth
+	@mkdir -p build/f
+	grep -E "Number of cells|Chip area" $(FLOW_ROOT)/build/sic_part/reports/asap7/sic_part/base/synth_stat.txt | tail -2 | tee build/f/cells.txt
+
+part-floorplan: part-synth
+	$(call orfs,sic_part) floorplan
+	cp -p $(call results,sic_part)/2_floorplan.odb build/sic_part/2_floorplan.odb
+
+part-gpl: part-floorplan
+	$(call orfs,sic_part) 3_3_place_gp
+	cp -p $(call results,sic_part)/3_3_place_gp.odb build/sic_part/3_3_place_gp.odb
+
+part-place: part-gpl
+	$(call orfs,sic_part) place
+	cp -p $(call results,sic_part)/3_place.odb build/sic_part/3_place.odb
+	cp -p $(call results,sic_part)/sic_part.chains build/sic_part/sic_part.chains
+
+# CI: synthesis through global placement, every mode's constraints read from
+# the source, then the floorplan and scan targets
+part-gpl-check: part-gpl
+	for mode in $(PART_MODES); do \
+	  $(call orfs,sic_part) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/gpl_check.tcl \
+	    ODB_FILE=$(FLOW_ROOT)/build/sic_part/3_3_place_gp.odb SDC_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=gpl_check_$$mode || exit 1; \
+	done
+	$(MAKE) --no-print-directory part-check-floorplan PART_CHECK_ODB=build/sic_part/3_3_place_gp.odb
+
+PART_CHECK_ODB ?= build/sic_part/3_place.odb
+part-check-floorplan:
+	$(call orfs,sic_part) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  ODB_FILE=$(abspath $(PART_CHECK_ODB)) RUN_LOG_NAME_STEM=check_floorplan
+
+part-report:
+	for mode in func merged; do \
+	  $(call orfs,sic_part) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl \
+	    ODB_FILE=$(FLOW_ROOT)/build/sic_part/3_place.odb SDC_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=report_place_$$mode $$( [ $$mode = func ] && echo PICTURE=$(FLOW_ROOT)/build/f/sic_part_placed.png ) || exit 1; \
+	done
+
+# Views for the top, one session a corner. Until the partition is routed
+# they come from the placed database.
+PART_VIEW_SOURCE ?= build/sic_part/3_place.odb
+PART_VIEWS := build/sic_part/views
+
+part-views: part-place
+	for corner in slow fast; do \
+	  $(call orfs,sic_part) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	    ODB_FILE=$(abspath $(PART_VIEW_SOURCE)) CORNERS=$$corner SDC_MODE=merged \
+	    VIEWS_DIR=$(FLOW_ROOT)/$(PART_VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# ============================================================================
+# Top muntjac_sic
+# ============================================================================
+
+TOP_FLOORPLAN_SCRIPTS := flow/scripts/pins_top.tcl flow/scripts/macros_top.tcl \
+                         flow/scripts/tapcell.tcl flow/scripts/pdn_top.tcl $(SCAN_SCRIPTS)
+TOP_MODES := func shift capture mbist merged
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-gpl-check top-check-floorplan top-stamps top-report
+
+top-stamps:
+	$(call stamp,muntjac_sic,synth,Synthesis,constraints/muntjac_sic.sdc $(PART_VIEWS)/sic_part.lef \
+	  $(PART_VIEWS)/sic_part_slow.lib $(PART_VIEWS)/sic_part_fast.lib \
+	  $$($(call orfs,muntjac_sic) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),1_* 2_* 3_*)
+	$(call stamp,muntjac_sic,floorplan,Floorplan,$(TOP_FLOORPLAN_SCRIPTS),2_* 3_*)
+	$(call stamp,muntjac_sic,place,Placement,$(SCAN_SCRIPTS) build/sic_part/sic_part.chains,3_*)
+
+top-synth: top-stamps
+	$(call orfs,muntjac_sic) synth
+	cp -p $(call results,muntjac_sic)/1_2_yosys.v build/muntjac_sic/synth.v
+
+top-floorplan: top-synth
+	$(call orfs,muntjac_sic) floorplan
+	cp -p $(call results,muntjac_sic)/2_floorplan.odb build/muntjac_sic/2_floorplan.odb
+
+top-gpl: top-floorplan
+	$(call orfs,muntjac_sic) 3_3_place_gp
+	cp -p $(call results,muntjac_sic)/3_3_place_gp.odb build/muntjac_sic/3_3_place_gp.odb
+
+top-place: top-gpl
+	$(call orfs,muntjac_sic) place
+	cp -p $(call results,muntjac_sic)/3_place.odb build/muntjac_sic/3_place.odb
+	cp -p $(call results,muntjac_sic)/muntjac_sic.chains build/muntjac_sic/muntjac_sic.chains
+
+top-gpl-check: top-gpl
+	for mode in $(TOP_MODES); do \
+	  $(call orfs,muntjac_sic) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/gpl_check.tcl \
+	    ODB_FILE=$(FLOW_ROOT)/build/muntjac_sic/3_3_place_gp.odb SDC_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=gpl_check_$$mode || exit 1; \
+	done
+	$(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_ODB=build/muntjac_sic/3_3_place_gp.odb
+
+TOP_CHECK_ODB ?= build/muntjac_sic/3_place.odb
+top-check-floorplan:
+	$(call orfs,muntjac_sic) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  ODB_FILE=$(abspath $(TOP_CHECK_ODB)) RUN_LOG_NAME_STEM=check_floorplan
+
+top-report:
+	for mode in func merged; do \
+	  $(call orfs,muntjac_sic) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl \
+	    ODB_FILE=$(FLOW_ROOT)/build/muntjac_sic/3_place.odb SDC_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=report_place_$$mode $$( [ $$mode = func ] && echo PICTURE=$(FLOW_ROOT)/build/f/muntjac_sic_placed.png ) || exit 1; \
+	done

@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk  Top level muntjac_sic flow settings
+# ============================================================================
+
+export PROJECT_ROOT    ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS     = $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = muntjac_sic
+export DESIGN_NICKNAME  = muntjac_sic
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# sic_part is hardened. A port stub written from its layout stands for its
+# RTL, and its views for its logic.
+include $(PROJECT_ROOT)/flow/rtl.mk
+export PART_VIEWS       = $(PROJECT_ROOT)/build/sic_part/views
+TOP_RTL                ?= $(foreach name,$(TOP_RTL_NAMES) $(SHARED_RTL_NAMES),$(PROJECT_ROOT)/rtl/$(name).sv) \
+                          $(PART_VIEWS)/sic_part_stub.v
+export VERILOG_FILES    = $(TOP_RTL)
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/muntjac_sic.sdc
+export SDC_MODE         = merged
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# The first Vt gives the flops and the clock buffers. SLVT comes last so that
+# repair reaches for it only on critical cells.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+
+export MEMORY_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MEMORY_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS  = $(MEMORY_LEFS) $(PART_VIEWS)/sic_part.lef
+export ADDITIONAL_LIBS  = $(MEMORY_LIBS) $(PART_VIEWS)/sic_part_slow.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PART_VIEWS)/sic_part_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PART_VIEWS)/sic_part_fast.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Die at 1.6:1 around one row of partitions, see the floorplan section of the
+# specification: west column 40 um, channels 12 um, south strip 24 um
+export DIE_AREA         = 0 0 430.4 269.0
+export CORE_AREA        = 1.08 1.08 429.32 267.92
+export WEST_COLUMN      = 40.0
+export CHANNEL          = 12.0
+export SOUTH_STRIP      = 24.3
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins_top.tcl
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5 M7
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_top.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_CHAINS         = 16
+export SCAN_EXCLUDE_CLOCKS = tap_tck
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_BLOCK_MASTER     = sic_part
+export SCAN_BLOCK_CHAINS     = 4
+export SCAN_BLOCK_CHAIN_FILE = $(PROJECT_ROOT)/build/sic_part/sic_part.chains
+export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/muntjac_sic.chains
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+export PROJECT_SDC           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN     = 10
+export SKIP_CTS_REPAIR_TIMING = 1

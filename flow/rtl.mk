@@ -1,0 +1,9 @@
+# ============================================================================
+# rtl.mk  RTL files of the partition and the top
+# ============================================================================
+
+PART_RTL_NAMES   = sic_part sic_loader sic_pass_ctrl sic_coef_ctrl sic_datapath \
+                   sic_sram_256x128 sic_sram_256x64 sic_bist_collar sic_clock_gate sic_sync
+TOP_RTL_NAMES    = muntjac_sic sic_reset_sync sic_ring sic_tap sic_mbist_ctrl sic_dist \
+                   sic_staging sic_seq sic_merge
+SHARED_RTL_NAMES = sic_sram_256x64 sic_bist_collar sic_clock_gate sic_sync

@@ -1,0 +1,64 @@
+# ============================================================================
+# abstract.tcl  Block views for the level above
+# ============================================================================
+
+# Run by ORFS's run target once for each corner, with CORNERS naming that
+# corner alone: with several corners loaded, the fast view takes the slow
+# clock-to-output and hides hold at the top.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ODB_FILE)
+
+set ::env(SDC_VIEWS) 1
+read_sdc $::env(PROJECT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set spef [file rootname $::env(ODB_FILE)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# The top's tree allows for the block's own insertion delay, which the arcs
+# carry from the clock pin
+set_clock_latency -source 0 [all_clocks]
+
+set corner [lindex $::env(CORNERS) 0]
+file mkdir $::env(VIEWS_DIR)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+
+  # The level above reads this port stub in place of the block's RTL, so that its
+  # synthesis sees the hardened ports and no parameters.
+  set widths {}
+  set directions {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set index -1
+    regexp {^(.*)\[(\d+)\]$} $name -> name index
+    dict set directions $name [string tolower [$bterm getIoType]]
+    if {![dict exists $widths $name] || $index > [dict get $widths $name]} {
+      dict set widths $name $index
+    }
+  }
+  set stub [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_stub.v w]
+  puts $stub "// Ports of the hardened $::env(DESIGN_NAME), written from its layout"
+  puts $stub "module $::env(DESIGN_NAME) ("
+  set ports {}
+  foreach name [lsort [dict keys $widths]] {
+    set range [expr {[dict get $widths $name] < 0 ? "" : "\[[dict get $widths $name]:0\] "}]
+    lappend ports "  [dict get $directions $name] wire $range$name"
+  }
+  puts $stub [join $ports ",\n"]
+  puts $stub ");"
+  puts $stub "endmodule"
+  close $stub
+}

@@ -1,0 +1,85 @@
+# ============================================================================
+# config.mk  Partition sic_part flow settings
+# ============================================================================
+
+export PROJECT_ROOT    ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS     = $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = sic_part
+export DESIGN_NICKNAME  = sic_part
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+include $(PROJECT_ROOT)/flow/rtl.mk
+PART_RTL               ?= $(foreach name,$(PART_RTL_NAMES),$(PROJECT_ROOT)/rtl/$(name).sv)
+export VERILOG_FILES    = $(PART_RTL)
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/sic_part.sdc
+export SDC_MODE         = merged
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# The first Vt gives the flops and the clock buffers. SLVT comes last so that
+# repair reaches for it only on critical cells.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+
+export MEMORY_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MEMORY_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS  = $(MEMORY_LEFS)
+export ADDITIONAL_LIBS  = $(MEMORY_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline from the placed run, see the floorplan section of the specification
+export PART_WIDTH       = 86.4
+export PART_HEIGHT      = 230.04
+export DIE_AREA         = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
+export CORE_AREA        = 1.08 1.08 85.32 228.96
+export TARGET_UTILIZATION = 54
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins_part.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_part.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_part.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_CHAINS         = 4
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/sic_part.chains
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+export PROJECT_SDC           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN     = 10
+export SKIP_CTS_REPAIR_TIMING = 1

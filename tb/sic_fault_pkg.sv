@@ -1,0 +1,37 @@
+// ============================================================================
+// sic_fault_pkg.sv  Stuck-bit fault selection for memory models
+// ============================================================================
+
+package sic_fault_pkg;
+
+  // Selected fault
+  bit    stuck_enable   = 1'b0;
+  string stuck_instance = "";
+  int    stuck_address  = 0;
+  int    stuck_bit      = 0;
+  bit    stuck_value    = 1'b0;
+
+  // Reads that returned the forced bit, and the instance that gave them
+  int    stuck_reads    = 0;
+  string stuck_path     = "";
+
+  // True when the last names of path equal the selected instance name
+  function automatic bit stuck_selects(string path);
+    int path_length;
+    int name_length;
+    path_length = path.len();
+    name_length = stuck_instance.len();
+    if (!stuck_enable || name_length == 0 || name_length > path_length)
+      return 1'b0;
+    if (name_length < path_length && path[path_length - name_length - 1] != ".")
+      return 1'b0;
+    return path.substr(path_length - name_length, path_length - 1) == stuck_instance;
+  endfunction
+
+  // Count a read that returned the forced bit
+  function automatic void stuck_note(string path);
+    stuck_reads++;
+    stuck_path = path;
+  endfunction
+
+endpackage

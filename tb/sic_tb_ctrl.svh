@@ -1,0 +1,885 @@
+// ============================================================================
+// sic_tb_ctrl.svh  Ring, TAP, reset and MBIST runs of the testbench
+// ============================================================================
+
+// ============================================================================
+// Constants
+// ============================================================================
+
+localparam logic [3:0]  TAP_MBIST_CTRL      = 4'b0100;
+localparam logic [3:0]  TAP_MBIST_STATUS    = 4'b0101;
+localparam logic [3:0]  TAP_MBIST_FAIL_ADDR = 4'b0110;
+localparam logic [3:0]  TAP_BYPASS          = 4'b1111;
+localparam logic [3:0]  TAP_IR_CAPTURE      = 4'b0001;
+localparam int          STATUS_BITS         = 25;
+localparam int          FAIL_ADDR_BITS      = 176;
+localparam int          MEMORIES            = 22;
+localparam int          MBIST_CYCLE_LIMIT   = 40000;
+localparam int          MBIST_POLL_LIMIT    = 100;
+
+// Ring words. Case ctrl_ring_check expects RING_CHECK applied, with its leakage
+// clear. Every field but PASSES differs from the reset value.
+localparam logic [39:0] RING_RESET          = 40'h02020207d0;
+localparam logic [39:0] RING_CHECK          = 40'h0ce13adb87;
+localparam logic [39:0] RING_STATUS_CLEAR   = 40'h1000000000;
+localparam logic [39:0] RING_RANGE_ERROR    = 40'h0101010500;
+localparam int          RING_BIST_DIRTY     = 38;
+localparam int          RING_CFG_ERR        = 39;
+localparam logic [36:0] RING_CONFIG_MASK    = '1;
+
+// Reset lengths and sweeps
+localparam int          CORE_RESET_CYCLES   = 16;
+localparam int          RING_RESET_CYCLES   = 4;
+localparam realtime     TAP_RESET_NS        = 10.0;
+localparam int          RING_SETTLE_CYCLES  = 12;
+localparam int          CORE_SWEEP_FIRST    = -4;
+localparam int          CORE_SWEEP_LAST     = 63;
+localparam int          RING_SWEEP_FIRST    = -3;
+localparam int          RING_SWEEP_LAST     = 8;
+localparam int          READY_LOW_CYCLES    = 12;
+localparam int          COPY_WAIT_LIMIT     = 3000;
+
+// Stuck bit of the fault run: partition 2, bank 1 macro B
+localparam int          STUCK_MEMORY        = 13;
+localparam int          STUCK_ADDRESS       = 90;
+localparam int          STUCK_BIT           = 77;
+localparam string       STUCK_INSTANCE      = "g_part[2].u_part.buffer[3].sram.macro";
+
+// ============================================================================
+// Port monitor
+// ============================================================================
+
+clocking ctrl_mon @(posedge clk);
+  input smp_valid, smp_ready, smp_last, coef_valid, coef_ready;
+  input out_valid, out_ready, out_data, out_last;
+endclocking
+
+longint      ctrl_cycle        = 0;
+int          ctrl_smp_lasts    = 0;
+int          ctrl_out_lasts    = 0;
+bit          ctrl_watch        = 1'b0;
+bit          ctrl_watch_armed  = 1'b0;
+bit          ctrl_held         = 1'b0;
+logic [84:0] ctrl_held_beat    = '0;
+realtime     ctrl_ready_times[$];
+realtime     ctrl_beat_times[$];
+
+// Ready and output beats while watched, the beat offered at the start apart
+always @(ctrl_mon) begin
+  ctrl_cycle++;
+  if (ctrl_mon.smp_valid && ctrl_mon.smp_ready && ctrl_mon.smp_last)
+    ctrl_smp_lasts++;
+  if (ctrl_mon.out_valid && ctrl_mon.out_ready && ctrl_mon.out_last)
+    ctrl_out_lasts++;
+
+  if (ctrl_watch) begin
+    if (!ctrl_watch_armed) begin
+      ctrl_watch_armed = 1'b1;
+      ctrl_held = ctrl_mon.out_valid;
+      ctrl_held_beat = {ctrl_mon.out_data, ctrl_mon.out_last};
+    end
+    if (ctrl_mon.smp_ready || ctrl_mon.coef_ready)
+      ctrl_ready_times.push_back($realtime);
+    if (ctrl_held) begin
+      if (!ctrl_mon.out_valid || {ctrl_mon.out_data, ctrl_mon.out_last} !== ctrl_held_beat) begin
+        ctrl_beat_times.push_back($realtime);
+        ctrl_held = 1'b0;
+      end
+      else if (ctrl_mon.out_ready)
+        ctrl_held = 1'b0;
+    end
+    else if (ctrl_mon.out_valid)
+      ctrl_beat_times.push_back($realtime);
+  end
+end
+
+task automatic watch_start();
+  ctrl_ready_times.delete();
+  ctrl_beat_times.delete();
+  ctrl_watch_armed = 1'b0;
+  ctrl_watch = 1'b1;
+endtask
+
+function automatic int count_between(input realtime times[$], input realtime from, input realtime to);
+  int count;
+  count = 0;
+  foreach (times[index])
+    if (times[index] >= from && times[index] < to)
+      count++;
+  return count;
+endfunction
+
+function automatic realtime first_between(input realtime times[$], input realtime from, input realtime to);
+  foreach (times[index])
+    if (times[index] >= from && times[index] < to)
+      return times[index];
+  return -1.0;
+endfunction
+
+// Ready must stay low in [ready_from, ready_to), and no beat may appear in [beat_from, beat_to)
+task automatic watch_check(input string label, input realtime ready_from, input realtime ready_to,
+                           input realtime beat_from, input realtime beat_to);
+  int ready_count;
+  int beat_count;
+  ctrl_watch = 1'b0;
+  ready_count = count_between(ctrl_ready_times, ready_from, ready_to);
+  beat_count = count_between(ctrl_beat_times, beat_from, beat_to);
+  if (ready_count > 0)
+    tb_fail($sformatf("%s: smp_ready or coef_ready high in %0d cycles between %0.1f and %0.1f ns, first at %0.1f ns",
+                      label, ready_count, ready_from, ready_to,
+                      first_between(ctrl_ready_times, ready_from, ready_to)));
+  if (beat_count > 0)
+    tb_fail($sformatf("%s: %0d output beats appeared or changed between %0.1f and %0.1f ns, first at %0.1f ns",
+                      label, beat_count, beat_from, beat_to, first_between(ctrl_beat_times, beat_from, beat_to)));
+endtask
+
+// ============================================================================
+// Register ring
+// ============================================================================
+
+// Ring inputs change on the falling edge of ring_clk, away from its rising edge
+task automatic ring_write(input logic [39:0] value);
+  for (int index = 0; index < 40; index++) begin
+    @(negedge ring_clk);
+    ring_shift = 1'b1;
+    ring_din = value[index];
+  end
+  @(negedge ring_clk);
+  ring_shift = 1'b0;
+  ring_din = 1'b0;
+endtask
+
+// The wait covers the whole four-phase handshake, not only the core sampling
+task automatic ring_config(input logic [39:0] value);
+  ring_write(value);
+  pulse_ring_update();
+  repeat (RING_SETTLE_CYCLES)
+    @(negedge ring_clk);
+endtask
+
+// Each bit goes back in at ring_din, so the ring ends as it started
+task automatic ring_read(output logic [39:0] value);
+  repeat (4)
+    @(negedge ring_clk);
+  for (int index = 0; index < 40; index++) begin
+    @(negedge ring_clk);
+    value[index] = ring_dout;
+    ring_shift = 1'b1;
+    ring_din = ring_dout;
+  end
+  @(negedge ring_clk);
+  ring_shift = 1'b0;
+  ring_din = 1'b0;
+endtask
+
+task automatic ring_expect(input string label, input logic [39:0] value, input logic [39:0] mask);
+  logic [39:0] seen;
+  ring_read(seen);
+  if ((seen & mask) !== (value & mask))
+    tb_fail($sformatf("%s: ring reads %010h, expected %010h under mask %010h", label, seen, value, mask));
+endtask
+
+// ============================================================================
+// TAP
+// ============================================================================
+
+realtime ctrl_capture_time = 0.0;
+realtime ctrl_update_time  = 0.0;
+realtime ctrl_edge_time    = 0.0;
+bit      ctrl_stop_tap     = 1'b0;
+bit      ctrl_stop_ring    = 1'b0;
+
+// TMS and TDI change on the falling edge of TCK and TDO is taken on the rising
+// edge. Once ctrl_stop_tap is set the steps are skipped, so that a scan cut by
+// tap_trst_n ends at once.
+task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+  tdo = 1'b0;
+  if (ctrl_stop_tap)
+    return;
+  tck_run = 1'b1;
+  @(negedge tap_tck);
+  ctrl_edge_time = $realtime;
+  tap_tms = tms;
+  tap_tdi = tdi;
+  @(posedge tap_tck);
+  tdo = tap_tdo;
+endtask
+
+task automatic tap_stop();
+  if (tck_run) begin
+    @(negedge tap_tck);
+    tck_run = 1'b0;
+  end
+endtask
+
+task automatic tap_reset();
+  logic tdo;
+  repeat (5)
+    tap_step(1'b1, 1'b0, tdo);
+  tap_step(1'b0, 1'b0, tdo);
+endtask
+
+// From Run-Test/Idle back to Run-Test/Idle, bit 0 first
+task automatic tap_scan(input bit instruction, input int bits, input logic [255:0] din, output logic [255:0] dout);
+  logic tdo;
+  dout = '0;
+  tap_step(1'b1, 1'b0, tdo);
+  if (instruction)
+    tap_step(1'b1, 1'b0, tdo);
+  tap_step(1'b0, 1'b0, tdo);
+  tap_step(1'b0, 1'b0, tdo);
+  ctrl_capture_time = $realtime;
+  for (int index = 0; index < bits; index++) begin
+    tap_step(index == bits - 1, din[index], tdo);
+    dout[index] = tdo;
+  end
+  tap_step(1'b1, 1'b0, tdo);
+  tap_step(1'b0, 1'b0, tdo);
+  ctrl_update_time = ctrl_edge_time;
+endtask
+
+task automatic tap_ir(input logic [3:0] code);
+  logic [255:0] dout;
+  tap_scan(1'b1, 4, {252'd0, code}, dout);
+  if (dout[3:0] !== TAP_IR_CAPTURE)
+    tb_fail($sformatf("TAP: instruction register captured %b, expected %b", dout[3:0], TAP_IR_CAPTURE));
+endtask
+
+task automatic tap_dr(input int bits, input logic [255:0] din, output logic [255:0] dout);
+  tap_scan(1'b0, bits, din, dout);
+endtask
+
+// A one-bit BYPASS register captures 0 and delays TDI by one TCK
+task automatic tap_expect_bypass(input string label);
+  logic [255:0] dout;
+  tap_dr(9, 256'h0b5, dout);
+  if (dout[8:0] !== 9'h16a)
+    tb_fail($sformatf("%s: BYPASS shifted out %09b for 010110101, expected %09b", label, dout[8:0], 9'h16a));
+endtask
+
+// Test-Logic-Reset left in the first TCK cycle, then BYPASS, START clear and MBIST idle
+task automatic tap_expect_reset(input string label);
+  logic [255:0] dout;
+  logic         tdo;
+  ctrl_stop_tap = 1'b0;
+  tap_step(1'b0, 1'b0, tdo);
+  tap_expect_bypass(label);
+  tap_ir(TAP_MBIST_CTRL);
+  tap_dr(2, '0, dout);
+  if (dout[1:0] !== 2'b00)
+    tb_fail($sformatf("%s: MBIST_CTRL reads %b after tap_trst_n, expected 00", label, dout[1:0]));
+  tap_ir(TAP_MBIST_STATUS);
+  tap_dr(STATUS_BITS, '0, dout);
+  if (dout[0] !== 1'b0)
+    tb_fail($sformatf("%s: MBIST busy after tap_trst_n", label));
+endtask
+
+// Random scans that never select MBIST_CTRL, until ctrl_stop_tap is set
+task automatic tap_noise();
+  logic [255:0] dout;
+  logic [3:0]   codes[4];
+  codes = '{TAP_MBIST_STATUS, TAP_MBIST_FAIL_ADDR, TAP_BYPASS, 4'b1010};
+  tap_reset();
+  while (!ctrl_stop_tap)
+    if ($urandom_range(0, 1) == 1)
+      tap_scan(1'b1, 4, {252'd0, codes[$urandom_range(0, 3)]}, dout);
+    else
+      tap_scan(1'b0, $urandom_range(1, 30), {8{$urandom}}, dout);
+endtask
+
+// ============================================================================
+// MBIST from the TAP
+// ============================================================================
+
+typedef struct {
+  logic [24:0]  status;
+  logic [175:0] fail_addr;
+  int           polls;
+  realtime      busy_time;
+  longint       cycles;
+} mbist_result_t;
+
+task automatic mbist_start(input logic start);
+  logic [255:0] dout;
+  tap_ir(TAP_MBIST_CTRL);
+  tap_dr(2, {255'd0, start}, dout);
+endtask
+
+// Poll until BUSY falls, keeping the capture time of the last busy status
+task automatic mbist_poll(inout mbist_result_t result, input string label);
+  logic [255:0] dout;
+  tap_ir(TAP_MBIST_STATUS);
+  result.polls = 0;
+  do begin
+    tap_dr(STATUS_BITS, '0, dout);
+    result.status = dout[24:0];
+    result.polls++;
+    if (result.status[0])
+      result.busy_time = ctrl_capture_time;
+  end while (result.status[0] && result.polls < MBIST_POLL_LIMIT);
+  if (result.status[0])
+    tb_fail($sformatf("%s: MBIST still busy after %0d status reads", label, result.polls));
+endtask
+
+task automatic mbist_expect_busy(input string label);
+  logic [255:0] dout;
+  tap_ir(TAP_MBIST_STATUS);
+  tap_dr(STATUS_BITS, '0, dout);
+  if (dout[1:0] !== 2'b01)
+    tb_fail($sformatf("%s: status reads BUSY %b DONE %b in the run, expected 1 0", label, dout[0], dout[1]));
+endtask
+
+// The whole TAP sequence of a run, counted in clk cycles from its first TCK
+task automatic mbist_tap_run(output mbist_result_t result, input string label);
+  logic [255:0] dout;
+  longint       first;
+  result.status = '0;
+  result.fail_addr = '0;
+  result.polls = 0;
+  result.busy_time = 0.0;
+  first = ctrl_cycle;
+  tap_reset();
+  tap_ir(TAP_MBIST_CTRL);
+  tap_dr(2, 256'd1, dout);
+  if (dout[0] !== 1'b0)
+    tb_fail($sformatf("%s: MBIST_CTRL captured START %b before the run", label, dout[0]));
+  mbist_expect_busy(label);
+  mbist_poll(result, label);
+  tap_ir(TAP_MBIST_FAIL_ADDR);
+  tap_dr(FAIL_ADDR_BITS, '0, dout);
+  result.fail_addr = dout[175:0];
+  tap_ir(TAP_MBIST_CTRL);
+  tap_dr(2, '0, dout);
+  if (dout[1:0] !== 2'b01)
+    tb_fail($sformatf("%s: MBIST_CTRL captured %b at the end of the run, expected 01", label, dout[1:0]));
+  result.cycles = ctrl_cycle - first;
+endtask
+
+// memory -1 expects every memory to pass
+task automatic mbist_expect(input mbist_result_t result, input string label, input int memory, input int address);
+  logic [21:0] fails;
+  fails = (memory < 0) ? 22'd0 : 22'd1 << memory;
+  if (result.status[2:0] !== {memory >= 0, 2'b10})
+    tb_fail($sformatf("%s: status BUSY %b DONE %b FAIL %b, expected 0 1 %0d", label, result.status[0],
+                      result.status[1], result.status[2], memory >= 0));
+  if (result.status[24:3] !== fails)
+    tb_fail($sformatf("%s: fail flags %022b, expected %022b", label, result.status[24:3], fails));
+  for (int index = 0; index < MEMORIES; index++) begin
+    logic [7:0] expected;
+    expected = (index == memory) ? 8'(address) : 8'd0;
+    if (result.fail_addr[8 * index +: 8] !== expected)
+      tb_fail($sformatf("%s: first failing address of memory %0d reads %0d, expected %0d", label, index,
+                        result.fail_addr[8 * index +: 8], expected));
+  end
+  if (result.cycles > MBIST_CYCLE_LIMIT)
+    tb_fail($sformatf("%s: TAP-driven run took %0d clk cycles, limit %0d", label, result.cycles, MBIST_CYCLE_LIMIT));
+endtask
+
+// ============================================================================
+// Resets and port probes
+// ============================================================================
+
+task automatic core_reset(input int cycles);
+  @(negedge clk);
+  rst_n = 1'b0;
+  repeat (cycles)
+    @(negedge clk);
+  rst_n = 1'b1;
+endtask
+
+task automatic ring_reset(input int cycles);
+  @(negedge ring_clk);
+  ring_rst_n = 1'b0;
+  repeat (cycles)
+    @(negedge ring_clk);
+  ring_rst_n = 1'b1;
+endtask
+
+task automatic tap_trst(input realtime length);
+  tap_trst_n = 1'b0;
+  #(length);
+  tap_trst_n = 1'b1;
+endtask
+
+task automatic reset_all();
+  tap_stop();
+  tap_tms = 1'b1;
+  tap_tdi = 1'b0;
+  fork
+    core_reset(2 * CORE_RESET_CYCLES);
+    ring_reset(2 * RING_RESET_CYCLES);
+    tap_trst(4 * TAP_RESET_NS);
+  join
+  repeat (2)
+    @(negedge ring_clk);
+endtask
+
+// Sample beat without smp_slot and a coefficient word that no check case reads
+task automatic probe_hold();
+  smp_valid = 1'b1;
+  smp_data = {8{24'h5a5a5a}};
+  smp_last = 1'b0;
+  smp_slot = 1'b0;
+  coef_valid = 1'b1;
+  coef_addr = 9'd319;
+  coef_data = 64'h0;
+  coef_last = 1'b0;
+endtask
+
+// Offer both until taken. Ready within low_cycles of the start is an error,
+// because the ring copy cannot have arrived by then.
+task automatic probe_ports(input string label, input int low_cycles);
+  bit smp_taken;
+  bit coef_taken;
+  int cycles;
+  smp_taken = 1'b0;
+  coef_taken = 1'b0;
+  cycles = 0;
+  probe_hold();
+  while (!(smp_taken && coef_taken) && cycles < COPY_WAIT_LIMIT) begin
+    @(ctrl_mon);
+    if (cycles < low_cycles && (ctrl_mon.smp_ready || ctrl_mon.coef_ready))
+      tb_fail($sformatf("%s: port ready %0d cycles after the reset ended, before the ring copy can arrive", label,
+                        cycles));
+    if (ctrl_mon.smp_ready && ctrl_mon.smp_valid)
+      smp_taken = 1'b1;
+    if (ctrl_mon.coef_ready && ctrl_mon.coef_valid)
+      coef_taken = 1'b1;
+    #(drive_skew);
+    if (smp_taken)
+      smp_valid = 1'b0;
+    if (coef_taken)
+      coef_valid = 1'b0;
+    cycles++;
+  end
+  smp_valid = 1'b0;
+  coef_valid = 1'b0;
+  if (!smp_taken || !coef_taken)
+    tb_fail($sformatf("%s: block did not come up, sample taken %0d, word taken %0d after %0d cycles", label,
+                      smp_taken, coef_taken, cycles));
+endtask
+
+task automatic check_case(input string name, input string label);
+  int errors_before;
+  errors_before = errors;
+  play_case(name);
+  if (errors != errors_before)
+    $display("ERROR: %s: case %s failed", label, name);
+endtask
+
+// Random shifts without an update, until ctrl_stop_ring is set
+task automatic ring_noise();
+  while (!ctrl_stop_ring) begin
+    @(negedge ring_clk);
+    ring_shift = 1'($urandom_range(0, 1));
+    ring_din = 1'($urandom_range(0, 1));
+  end
+  ring_shift = 1'b0;
+  ring_din = 1'b0;
+endtask
+
+// ============================================================================
+// Run: MBIST
+// ============================================================================
+
+task automatic run_mbist();
+  mbist_result_t result;
+  reset_all();
+  mbist_tap_run(result, "mbist");
+  tap_stop();
+  $display("FIGURE mbist_cycles %0d", result.cycles);
+  $display("mbist: %0d status reads, status %07h", result.polls, result.status);
+  mbist_expect(result, "mbist", -1, 0);
+  ring_expect("mbist", 40'd1 << RING_BIST_DIRTY, 40'd1 << RING_BIST_DIRTY);
+endtask
+
+// ============================================================================
+// Run: MBIST with a stuck bit
+// ============================================================================
+
+// +stuck_instance= names the macro where a netlist keeps other instance names
+task automatic run_mbist_stuck();
+  mbist_result_t result;
+  string         macro_name;
+  macro_name = STUCK_INSTANCE;
+  void'($value$plusargs("stuck_instance=%s", macro_name));
+  reset_all();
+  sic_fault_pkg::stuck_instance = macro_name;
+  sic_fault_pkg::stuck_address = STUCK_ADDRESS;
+  sic_fault_pkg::stuck_bit = STUCK_BIT;
+  sic_fault_pkg::stuck_value = 1'b1;
+  sic_fault_pkg::stuck_reads = 0;
+  sic_fault_pkg::stuck_enable = 1'b1;
+  mbist_tap_run(result, "mbist_stuck");
+  tap_stop();
+  sic_fault_pkg::stuck_enable = 1'b0;
+  $display("FIGURE mbist_cycles %0d", result.cycles);
+  $display("mbist_stuck: bit %0d of word %0d stuck at 1 in %s, %0d reads, status %07h", STUCK_BIT, STUCK_ADDRESS,
+           sic_fault_pkg::stuck_path, sic_fault_pkg::stuck_reads, result.status);
+  if (sic_fault_pkg::stuck_reads == 0)
+    tb_fail($sformatf("mbist_stuck: no memory model matched %s", macro_name));
+  mbist_expect(result, "mbist_stuck", STUCK_MEMORY, STUCK_ADDRESS);
+endtask
+
+// ============================================================================
+// Run: MBIST during traffic
+// ============================================================================
+
+// START lands about 300 cycles after the last sample of a ctrl_background
+// symbol, which is in its second pass then. abort 0 lets the run complete,
+// 1 clears START and 2 pulses tap_trst_n during the march.
+task automatic mbist_in_traffic(input string label, input int abort);
+  mbist_result_t result;
+  logic [255:0]  dout;
+  realtime       window_start;
+  realtime       window_end;
+  int            lasts;
+
+  ring_config(RING_RESET | RING_STATUS_CLEAR);
+  ring_expect(label, 40'd0, 40'd1 << RING_BIST_DIRTY);
+  lasts = ctrl_smp_lasts;
+  start_case("ctrl_background");
+  tap_reset();
+  tap_ir(TAP_MBIST_CTRL);
+  wait (ctrl_smp_lasts > lasts);
+  lasts = ctrl_out_lasts;
+  repeat (40)
+    @(posedge clk);
+  watch_start();
+  tap_dr(2, 256'd1, dout);
+  window_start = ctrl_update_time + 20.0 * clk_period;
+  if (ctrl_out_lasts != lasts)
+    tb_fail($sformatf("%s: a symbol left the output before START landed", label));
+  $display("%s: START at %0.1f ns with %0d symbols in and %0d out", label, ctrl_update_time, ctrl_smp_lasts,
+           ctrl_out_lasts);
+
+  result.busy_time = 0.0;
+  case (abort)
+    0: begin
+      mbist_poll(result, label);
+      window_end = result.busy_time;
+      if (result.status[1] !== 1'b1)
+        tb_fail($sformatf("%s: run ended without DONE, status %07h", label, result.status));
+      mbist_start(1'b0);
+    end
+    1: begin
+      repeat (1800)
+        @(posedge clk);
+      mbist_expect_busy(label);
+      mbist_start(1'b0);
+      window_end = ctrl_update_time;
+      mbist_poll(result, label);
+      if (result.status[1] !== 1'b0)
+        tb_fail($sformatf("%s: DONE set after the run was aborted by START", label));
+    end
+    default: begin
+      repeat (2500)
+        @(posedge clk);
+      mbist_expect_busy(label);
+      repeat ($urandom_range(0, 40))
+        @(posedge clk);
+      window_end = $realtime;
+      tap_trst(TAP_RESET_NS);
+      tap_expect_reset(label);
+      tap_ir(TAP_MBIST_STATUS);
+      tap_dr(STATUS_BITS, '0, dout);
+      if (dout[1] !== 1'b0)
+        tb_fail($sformatf("%s: DONE set after the run was aborted by tap_trst_n", label));
+    end
+  endcase
+  tap_stop();
+  if (window_end <= window_start)
+    tb_fail($sformatf("%s: no status read saw the run busy", label));
+
+  stop_traffic();
+  repeat (50)
+    @(posedge clk);
+  watch_check(label, window_start, window_end, window_start, $realtime);
+  $display("%s: ports held from %0.1f to %0.1f ns, no output beat to %0.1f ns", label, window_start, window_end,
+           $realtime);
+
+  ring_expect(label, 40'd1 << RING_BIST_DIRTY, 40'd1 << RING_BIST_DIRTY);
+  check_case("ctrl_traffic", label);
+endtask
+
+task automatic run_mbist_traffic();
+  reset_all();
+  mbist_in_traffic("mbist_traffic complete", 0);
+  mbist_in_traffic("mbist_traffic START abort", 1);
+  mbist_in_traffic("mbist_traffic tap_trst_n abort", 2);
+endtask
+
+// ============================================================================
+// Run: each reset alone
+// ============================================================================
+
+// Shifting starts in the first ring_clk cycle after the reset. The two
+// synchronizer stages hold the ring in reset for two more rising edges, so
+// exactly two shifts are lost and the reset values come out from the third.
+task automatic ring_first_cycle(input string label);
+  logic [39:0] pattern;
+  logic [79:0] seen;
+  logic [79:0] expected;
+  int          lost;
+  pattern = 40'h96c35a0f1e;
+  @(negedge ring_clk);
+  ring_rst_n = 1'b0;
+  repeat (RING_RESET_CYCLES + 2)
+    @(negedge ring_clk);
+  ring_rst_n = 1'b1;
+  for (int index = 0; index < 80; index++) begin
+    seen[index] = ring_dout;
+    ring_shift = 1'b1;
+    ring_din = pattern[index % 40];
+    @(negedge ring_clk);
+  end
+  ring_shift = 1'b0;
+  ring_din = 1'b0;
+
+  lost = -1;
+  for (int candidate = 0; candidate <= 4 && lost < 0; candidate++) begin
+    for (int index = 0; index < 80; index++)
+      if (index <= candidate)
+        expected[index] = RING_RESET[0];
+      else if (index - candidate < 37)
+        expected[index] = RING_RESET[index - candidate];
+      else if (index - candidate < 40)
+        expected[index] = 1'b0;
+      else
+        expected[index] = pattern[(index - 40) % 40];
+    if (seen === expected)
+      lost = candidate;
+  end
+  if (lost != 2)
+    tb_fail($sformatf("%s: shifting from the first cycle after ring_rst_n read %020h, %s", label, seen,
+                      lost < 0 ? "not the reset values" : $sformatf("%0d shifts lost, expected 2", lost)));
+endtask
+
+task automatic run_resets();
+  logic [255:0] dout;
+  logic         tdo;
+  realtime      reset_start;
+  realtime      reset_end;
+
+  // Core reset in traffic, inputs valid across it, no beat out of it
+  reset_all();
+  start_case("ctrl_background");
+  wait (ctrl_smp_lasts > 0);
+  repeat (300)
+    @(posedge clk);
+  ring_write(RING_CHECK);
+  stop_traffic();
+  probe_hold();
+  watch_start();
+  reset_start = $realtime + 6.0 * clk_period;
+  core_reset(2 * CORE_RESET_CYCLES);
+  reset_end = $realtime;
+  probe_ports("resets rst_n", READY_LOW_CYCLES);
+  repeat (200)
+    @(posedge clk);
+  watch_check("resets rst_n", reset_start, reset_end, reset_start, $realtime);
+  check_case("ctrl_ring_check", "resets rst_n");
+
+  // Core reset ending while the ring is still in reset, so no copy can arrive
+  watch_start();
+  fork
+    ring_reset(40);
+    begin
+      repeat (20)
+        @(negedge clk);
+      probe_hold();
+      core_reset(2 * CORE_RESET_CYCLES);
+      reset_start = $realtime;
+    end
+  join
+  reset_end = $realtime + 20.0 * clk_period;
+  probe_ports("resets rst_n in ring reset", 20);
+  watch_check("resets rst_n in ring reset", reset_start, reset_end, reset_start, reset_end);
+  ring_expect("resets rst_n in ring reset", RING_RESET, {3'b000, RING_CONFIG_MASK});
+  ring_config(RING_CHECK);
+  check_case("ctrl_ring_check", "resets rst_n in ring reset");
+
+  // Ring reset in traffic after an update, with a lost update in its first cycle
+  start_case("ctrl_background");
+  wait (ctrl_smp_lasts > 0);
+  ring_config(RING_CHECK);
+  ring_reset(2 * RING_RESET_CYCLES);
+  ring_update = 1'b1;
+  @(negedge ring_clk);
+  ring_update = 1'b0;
+  wait_case_done();
+  ring_expect("resets ring_rst_n", RING_RESET, {3'b000, RING_CONFIG_MASK});
+  check_case("ctrl_ring_check", "resets ring_rst_n");
+  ring_first_cycle("resets ring_rst_n first cycle");
+
+  // TAP reset in traffic with TCK stopped in Shift-DR
+  start_case("ctrl_background");
+  tap_reset();
+  tap_ir(TAP_MBIST_CTRL);
+  tap_dr(2, 256'd2, dout);
+  tap_ir(TAP_MBIST_STATUS);
+  tap_step(1'b1, 1'b0, tdo);
+  tap_step(1'b0, 1'b0, tdo);
+  tap_step(1'b0, 1'b0, tdo);
+  tap_step(1'b0, 1'b1, tdo);
+  tap_stop();
+  tap_tms = 1'b0;
+  tap_trst(2 * TAP_RESET_NS);
+  tap_expect_reset("resets tap_trst_n");
+  tap_stop();
+  wait_case_done();
+
+  check_case("ctrl_traffic", "resets final");
+endtask
+
+// ============================================================================
+// Run: resets at their minimum length
+// ============================================================================
+
+// Core reset asserted offset clk cycles after the edge that takes a
+// ring_update of RING_CHECK. The core then copies the ring, which holds it.
+task automatic core_reset_in_transfer(input int offset, input string label);
+  fork
+    pulse_ring_update();
+    begin
+      @(posedge ring_clk);
+      repeat (10 + offset)
+        @(negedge clk);
+      core_reset(CORE_RESET_CYCLES);
+    end
+  join
+  probe_ports(label, 0);
+  check_case("ctrl_ring_check", label);
+endtask
+
+// Ring reset asserted offset ring_clk cycles after the edge that takes the
+// update. The values applied before equal the ones in transfer, so either
+// outcome passes the check case, and an update of defaults fails it.
+task automatic ring_reset_in_transfer(input int offset, input int earlier, input string label);
+  ring_config(RING_RANGE_ERROR);
+  ring_expect(label, 40'd1 << RING_CFG_ERR, 40'd1 << RING_CFG_ERR);
+  ring_config(RING_CHECK | RING_STATUS_CLEAR);
+  if (earlier % 2 == 1)
+    ring_config(RING_CHECK);
+  @(negedge ring_clk);
+  if (offset < 0) begin
+    fork
+      ring_reset(RING_RESET_CYCLES);
+      begin
+        repeat (-offset - 1)
+          @(negedge ring_clk);
+        pulse_ring_update();
+      end
+    join
+  end
+  else begin
+    pulse_ring_update();
+    repeat (offset)
+      @(negedge ring_clk);
+    ring_reset(RING_RESET_CYCLES);
+  end
+  check_case("ctrl_ring_check", label);
+endtask
+
+task automatic run_reset_min();
+  int updates;
+
+  // Core reset alone, cutting traffic and a transfer
+  reset_all();
+  start_case("ctrl_background");
+  wait (ring_finished);
+  repeat ($urandom_range(100, 1500))
+    @(posedge clk);
+  ring_write(RING_CHECK);
+  pulse_ring_update();
+  repeat ($urandom_range(0, 60))
+    @(negedge clk);
+  fork
+    core_reset(CORE_RESET_CYCLES);
+    begin
+      step();
+      stop_traffic();
+    end
+  join
+  probe_ports("reset_min rst_n", 3);
+  check_case("ctrl_ring_check", "reset_min rst_n");
+
+  // Ring reset alone, cutting random shifts
+  ring_config(RING_CHECK);
+  ctrl_stop_ring = 1'b0;
+  fork
+    ring_noise();
+    begin
+      repeat ($urandom_range(3, 40))
+        @(negedge ring_clk);
+      ctrl_stop_ring = 1'b1;
+      ring_reset(RING_RESET_CYCLES);
+    end
+  join
+  ring_expect("reset_min ring_rst_n", RING_RESET, {3'b000, RING_CONFIG_MASK});
+  check_case("ctrl_ring_check", "reset_min ring_rst_n");
+
+  // TAP reset alone, cutting random scans in traffic
+  start_case("ctrl_background");
+  ctrl_stop_tap = 1'b0;
+  fork
+    tap_noise();
+    begin
+      #($urandom_range(400, 4000) * 1.0);
+      ctrl_stop_tap = 1'b1;
+      tap_trst(TAP_RESET_NS);
+    end
+  join
+  tap_expect_reset("reset_min tap_trst_n");
+  tap_stop();
+  wait_case_done();
+
+  // All three together, cutting traffic, ring shifts and TAP scans
+  start_case("ctrl_background");
+  ctrl_stop_ring = 1'b0;
+  ctrl_stop_tap = 1'b0;
+  fork
+    ring_noise();
+    tap_noise();
+    begin
+      repeat ($urandom_range(300, 3000))
+        @(posedge clk);
+      @(negedge ring_clk);
+      ctrl_stop_ring = 1'b1;
+      ctrl_stop_tap = 1'b1;
+      fork
+        core_reset(CORE_RESET_CYCLES);
+        ring_reset(RING_RESET_CYCLES);
+        tap_trst(TAP_RESET_NS);
+        begin
+          step();
+          stop_traffic();
+        end
+      join
+    end
+  join
+  probe_ports("reset_min together", READY_LOW_CYCLES);
+  tap_expect_reset("reset_min together");
+  tap_stop();
+  ring_expect("reset_min together", RING_RESET, '1);
+  ring_config(RING_CHECK);
+  check_case("ctrl_ring_check", "reset_min together");
+
+  // Core reset in each clk cycle of a transfer. The ring has taken one
+  // update since its reset, and each step adds one, so the counts alternate.
+  updates = 1;
+  for (int offset = CORE_SWEEP_FIRST; offset <= CORE_SWEEP_LAST; offset++)
+    for (int parity = 0; parity < 2; parity++) begin
+      core_reset_in_transfer(offset, $sformatf("reset_min rst_n at cycle %0d after %0d updates", offset, updates));
+      updates++;
+    end
+
+  // Ring reset in each ring_clk cycle of a transfer, after two and three updates
+  ring_reset(RING_RESET_CYCLES);
+  for (int offset = RING_SWEEP_FIRST; offset <= RING_SWEEP_LAST; offset++)
+    for (int earlier = 2; earlier <= 3; earlier++)
+      ring_reset_in_transfer(offset, earlier,
+                             $sformatf("reset_min ring_rst_n at cycle %0d after %0d updates", offset, earlier));
+  ring_config(RING_RANGE_ERROR);
+  ring_expect("reset_min ring sweep end", 40'd1 << RING_CFG_ERR, 40'd1 << RING_CFG_ERR);
+endtask
