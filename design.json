@@ -1,13 +1,20 @@
 {
   "top": "muntjac_sic",
   "files": [
+    "rtl/sic_pkg.sv",
     "rtl/sic_sync.sv",
     "rtl/sic_reset_sync.sv",
     "rtl/sic_clock_gate.sv",
     "rtl/sic_bist_collar.sv",
     "rtl/sic_sram_256x128.sv",
     "rtl/sic_sram_256x64.sv",
-    "rtl/sic_*_dp_*.sv",
+    "rtl/sic_adder.sv",
+    "rtl/sic_booth.sv",
+    "rtl/sic_csa_tree.sv",
+    "rtl/sic_cmul.sv",
+    "rtl/sic_slicer.sv",
+    "rtl/sic_lane.sv",
+    "rtl/sic_update.sv",
     "rtl/sic_datapath.sv",
     "rtl/sic_loader.sv",
     "rtl/sic_coef_ctrl.sv",
@@ -24,20 +31,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tap_tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true},
-    {"port": "tap_trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sic_tb",
-    "files": ["tb/sic_fault_pkg.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv", "tb/sic_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/sic_fault_pkg.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/sic_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -56,9 +96,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/sic_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "sic_part"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "sic_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/muntjac_sic/config.mk", "sdc": ["constraints/muntjac_sic.sdc"]},
-  "goal": {"figure": "latency_excess_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/muntjac_sic/config.mk",
+    "sdc": [
+      "constraints/muntjac_sic.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "latency_excess_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

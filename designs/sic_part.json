@@ -1,11 +1,18 @@
 {
   "top": "sic_part",
   "files": [
-    "rtl/sic_sync.sv",
+    "rtl/sic_pkg.sv",
     "rtl/sic_clock_gate.sv",
     "rtl/sic_bist_collar.sv",
     "rtl/sic_sram_256x128.sv",
     "rtl/sic_sram_256x64.sv",
+    "rtl/sic_adder.sv",
+    "rtl/sic_booth.sv",
+    "rtl/sic_csa_tree.sv",
+    "rtl/sic_cmul.sv",
+    "rtl/sic_slicer.sv",
+    "rtl/sic_lane.sv",
+    "rtl/sic_update.sv",
     "rtl/sic_datapath.sv",
     "rtl/sic_loader.sv",
     "rtl/sic_coef_ctrl.sv",
@@ -28,6 +35,7 @@
   "bench": {
     "top": "sic_tb",
     "files": [
+      "rtl/sic_sync.sv",
       "rtl/sic_reset_sync.sv",
       "rtl/sic_ring.sv",
       "rtl/sic_tap.sv",

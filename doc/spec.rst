@@ -152,9 +152,11 @@ Word ``a`` of a bank holds local subcarrier ``a`` (0 to 239), local subcarrier
 ``[95:0]`` of the sample beat (ports 0 and 1), macro B bits ``[191:96]`` (ports
 2 and 3), in the same bit order. Bits ``[127:96]`` are written as zero.
 
-At two lanes a pass reads macro A in one cycle and macro B in the next, so the
-two lanes take ports 0 and 1, then ports 2 and 3 of the same subcarrier. A
-subcarrier takes 2 cycles, an RB 24 cycles and a pass ``24 x RBs`` cycles.
+A lane takes one port of one subcarrier a cycle. At one lane a pass reads
+macro A for ports 0 and 1 and then macro B for ports 2 and 3, so a subcarrier
+takes 4 cycles, an RB 48 cycles and a pass ``48 x RBs`` cycles. At two lanes
+the lanes take ports 0 and 1 in one cycle and ports 2 and 3 in the next, so
+``RB_CYCLES``, the cycles of one RB, is ``48 / LANES``.
 
 Pass 1 of a symbol may run while its bank is still being loaded. The loader
 splits each beat into its A and B halves and queues each half for its macro.
@@ -237,17 +239,19 @@ is accepted when both conditions hold:
   reading it;
 * no symbol is in flight, or the symbol in flight has at most 600 cycles
   (``ADMIT_LEAD``) of its schedule left. The schedule counts
-  ``passes x 24 x ceil(NUM_RB / 4)`` cycles from the start of its pass 1,
+  ``passes x RB_CYCLES x ceil(NUM_RB / 4)`` cycles from the start of its pass 1,
   and what is left is never taken as less than the nominal length of its
   passes not yet finished. A pass 1 that waits for samples therefore delays
   the next admission.
 
 The lead of 600 cycles lies between the two bounds that the sustained
-workload sets. Partition 3 receives the last RB of a full symbol 960 cycles
-after admission and writes it about 20 cycles later, while pass 1 reads it 456
-cycles after its start. The lead must therefore be at least about 525 cycles,
+workload sets, at either lane count. Partition 3 receives the last RB of a
+full symbol 960 cycles after admission and writes it about 20 cycles later,
+while pass 1 reads it ``19 x RB_CYCLES`` cycles after its start. The lead must
+therefore be at least about 525 cycles at two lanes and about 70 at one lane,
 or pass 1 stalls. The latency from the last sample to the last output is about
-``lead + 480 + 40`` cycles, so the lead must be below about 920 cycles once the 20 cycles from pin to buffer write are counted.
+``lead - 960 + 3 x 20 x RB_CYCLES + 60`` cycles, against a limit of
+``60 x RB_CYCLES + 20``, so the lead must stay below about 920 cycles.
 
 The remaining beats of an admitted symbol are accepted every cycle.
 
@@ -267,7 +271,7 @@ close.
 
 Each partition runs the passes of a symbol back to back in its own time, and
 the top queues pass commands ahead, so there is no gap between passes. A pass
-issues the RBs of the partition in ascending order, one every 24 cycles, and
+issues the RBs of the partition in ascending order, one every ``RB_CYCLES``, and
 the datapath behind the issue never stalls. An RB is issued only when:
 
 * in pass 1, the load pointer of its bank covers the RB, or the symbol is
@@ -296,21 +300,21 @@ leakage clear has taken effect since the last core reset or MBIST run.
 4.6 Latency and throughput
 --------------------------
 
-At two lanes a symbol of 80 RBs and three passes occupies the partitions for
-1,440 cycles, which is the sustained symbol period. The latency budget from
-the last sample in to the last subcarrier out is ``3 x 960 / LANES + 20``
-cycles, 1,460 at two lanes. The plan for a full symbol in the sustained
-workload is given below.
+At one lane a symbol of 80 RBs and three passes occupies the partitions for
+2,880 cycles, which is the sustained symbol period (1,440 at two lanes). The
+latency budget from the last sample in to the last subcarrier out is
+``3 x 960 / LANES + 20`` cycles, 2,900 at one lane. The plan for a full symbol
+in the sustained workload at one lane is given below.
 
 =================================================  =======
 Segment                                            Cycles
 =================================================  =======
 Last sample to its buffer write                    20
-Rest of pass 1 after the last sample (lead 600)    120
-Passes 2 and 3                                     960
+Rest of pass 1 after the last sample (lead 600)    600
+Passes 2 and 3                                     1,920
 Read to combined output                            16
 Reorder wait, merge and output register            24
-Total                                              1,140
+Total                                              2,580
 =================================================  =======
 
 4.7 Lanes
@@ -320,8 +324,15 @@ Total                                              1,140
 The sample port brings one subcarrier a cycle and the output port takes two a
 beat. At three or four lanes pass 3 would produce more than two subcarriers a
 cycle, so the latency limit of 980 or 740 cycles could not be met, and three
-lanes cannot split four ports evenly. The default is 2 and the top never
-overrides it.
+lanes cannot split four ports evenly.
+
+The value is the partition's default, taken from ``sic_pkg``, which the top
+also reads for ``RB_CYCLES``. The top never overrides it. It was chosen at the
+first synthesis to come nearest 25,000 cells per partition: the datapath alone
+came to 44,935 cells at two lanes and 27,119 at one, and the rest of the
+partition to about 12,500, so one lane (about 40,000 cells) is nearer than two
+(about 57,000). The difference from the estimate is reported in the run
+records.
 
 5 Clocks, Resets and Modes
 ==========================

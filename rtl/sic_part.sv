@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sic_part #(
-  parameter int LANES = 2,
+  parameter int LANES = sic_pkg::LANES,
   parameter int EQ_CREDITS = 36
 ) (
   input  logic          clk,

@@ -82,7 +82,7 @@ module sic_seq (
   // Register map reset values: steps 0x40, QAM 3, three passes, 80 RBs
   localparam ring_values_t RING_DEFAULT = {8'h40, 8'h40, 8'h40, 2'd3, 2'd3, 7'd80};
 
-  localparam logic [10:0] ADMIT_LEAD = 11'd600;
+  localparam logic [11:0] ADMIT_LEAD = 12'd600;
 
   // Pass commands of a symbol wait until its ld_start has crossed the whole
   // north strip, so that pass 1 never follows the load pointer of the symbol
@@ -195,10 +195,10 @@ module sic_seq (
   // --------------------------------------------------------------------------
 
   context_t [1:0] context_store;
-  logic [8:0]     rb_cycles [2];
-  logic [10:0]    schedule [2];
+  logic [9:0]     rb_cycles [2];
+  logic [11:0]    schedule [2];
   logic [1:0]     schedule_short;
-  logic [10:0]    later_passes [2];
+  logic [11:0]    later_passes [2];
   logic [1:0]     busy;
   logic [5:0]     guard [2];
   logic           last_bank;
@@ -220,8 +220,8 @@ module sic_seq (
 
   logic           tracked_valid;
   logic           tracked_bank;
-  logic [10:0]    tracked_left;
-  logic [10:0]    tracked_floor;
+  logic [11:0]    tracked_left;
+  logic [11:0]    tracked_floor;
   logic           tracked_near;
   logic           in_flight_near;
   logic           retire;
@@ -251,14 +251,14 @@ module sic_seq (
     assign quarter = 5'((context_store[b].values.num_rb + 7'd3) >> 2);
 
     always_ff @(posedge clk) begin
-      rb_cycles[b] <= 9'(quarter) * 9'd24;
+      rb_cycles[b] <= 10'(quarter) * 10'(sic_pkg::RB_CYCLES);
       case (context_store[b].values.passes)
-        2'd1:    schedule[b] <= 11'(rb_cycles[b]);
-        2'd2:    schedule[b] <= 11'(rb_cycles[b]) << 1;
-        default: schedule[b] <= 11'(rb_cycles[b]) + (11'(rb_cycles[b]) << 1);
+        2'd1:    schedule[b] <= 12'(rb_cycles[b]);
+        2'd2:    schedule[b] <= 12'(rb_cycles[b]) << 1;
+        default: schedule[b] <= 12'(rb_cycles[b]) + (12'(rb_cycles[b]) << 1);
       endcase
       schedule_short[b] <= schedule[b] <= ADMIT_LEAD;
-      later_passes[b] <= schedule[b] - 11'(rb_cycles[b]);
+      later_passes[b] <= schedule[b] - 12'(rb_cycles[b]);
     end
 
     assign bank_holds_wh[b] = busy[b] | (guard[b] != 6'd0);
@@ -529,8 +529,8 @@ module sic_seq (
       start_bank <= 1'b0;
       tracked_valid <= 1'b0;
       tracked_bank <= 1'b0;
-      tracked_left <= 11'd0;
-      tracked_floor <= 11'd0;
+      tracked_left <= 12'd0;
+      tracked_floor <= 12'd0;
       tracked_near <= 1'b1;
     end else begin
       outstanding <= outstanding + 3'(issue) - 3'(seq_done[0]);
@@ -559,13 +559,13 @@ module sic_seq (
         tracked_near <= schedule_short[start_now_bank];
       end else begin
         if (tracked_left > tracked_floor) begin
-          tracked_left <= tracked_left - 11'd1;
-          tracked_near <= tracked_left <= ADMIT_LEAD + 11'd1;
+          tracked_left <= tracked_left - 12'd1;
+          tracked_near <= tracked_left <= ADMIT_LEAD + 12'd1;
         end else begin
           tracked_near <= tracked_left <= ADMIT_LEAD;
         end
         if (seq_done[0])
-          tracked_floor <= (tracked_floor > 11'(rb_cycles[tracked_bank])) ? tracked_floor - 11'(rb_cycles[tracked_bank]) : 11'd0;
+          tracked_floor <= (tracked_floor > 12'(rb_cycles[tracked_bank])) ? tracked_floor - 12'(rb_cycles[tracked_bank]) : 12'd0;
       end
     end
   end
