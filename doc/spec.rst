@@ -201,8 +201,9 @@ The rules below decide where a set goes and when it is used. Each in-flight
 symbol carries the ``{w, h}`` bank that it uses in its context.
 
 1. A complete set in staging is copied into the bank that is not current,
-   once no loading or processing symbol's context selects that bank and no
-   earlier copied set waits there. ``coef_ready`` stays low from
+   once no loading or processing symbol's context selects that bank. A set
+   copied earlier and not yet taken by a slot is overwritten, so a slot
+   always takes the newest complete set. ``coef_ready`` stays low from
    ``coef_last`` until the copy has finished.
 2. At a slot start (the beat with ``smp_slot``), if a set has been completed
    since the last slot start, the slot takes it. If its copy has not finished,
@@ -362,8 +363,8 @@ acknowledge then fall in turn. Both ends are idle in reset, and the held
 register is never reset, so a transfer is applied whole or not at all. A
 ``ring_update`` during a transfer is kept in the shadow and starts the next
 transfer when the handshake is idle. The core takes no transfer while
-``ring_rst_n`` is low, and the ring ignores ``ring_update`` in the first two
-``ring_clk`` cycles after ``ring_rst_n`` rises. A copy requested by the core
+``ring_rst_n`` is low, and the ring ignores ``ring_update`` and ``ring_shift`` in the
+first two ``ring_clk`` cycles after ``ring_rst_n`` rises. A copy requested by the core
 after a core reset sends the shadow, which holds the last update or the reset
 values.
 

@@ -179,7 +179,6 @@ module muntjac_sic (
   logic               next_bank;
   logic [6:0]         load_num_rb;
   logic               slot_block;
-  logic               set_copied;
   logic               admit_valid;
   logic               admit_slot;
   logic               admit_bank;
@@ -245,7 +244,6 @@ module muntjac_sic (
     .flush        (flush),
     .admit_ok     (admit_ok),
     .slot_block   (slot_block),
-    .set_copied   (set_copied),
     .set_arriving (set_arriving),
     .next_bank    (next_bank),
     .load_num_rb  (load_num_rb),
@@ -312,7 +310,6 @@ module muntjac_sic (
     .next_bank     (next_bank),
     .load_num_rb   (load_num_rb),
     .slot_block    (slot_block),
-    .set_copied    (set_copied),
     .admit_valid   (admit_valid),
     .admit_slot    (admit_slot),
     .admit_bank    (admit_bank),

@@ -18,7 +18,6 @@ module sic_dist (
   input  logic               flush,
   input  logic               admit_ok,
   input  logic               slot_block,
-  input  logic               set_copied,
   input  logic               set_arriving,
   input  logic               next_bank,
   input  logic [6:0]         load_num_rb,
@@ -117,7 +116,7 @@ module sic_dist (
 
   // While a completed set waits for its copy, a first beat is taken only once
   // it has been seen without smp_slot, because a slot beat must wait.
-  assign blocked = slot_block | (set_arriving & ~set_copied);
+  assign blocked = slot_block | set_arriving;
   assign lookahead = smp_valid & ~smp_slot & ~accept;
   assign admit_now = admit_ok & (holdoff == 2'd0) & ~first;
 

@@ -28,7 +28,6 @@ module sic_seq (
   output logic             next_bank,
   output logic [6:0]       load_num_rb,
   output logic             slot_block,
-  output logic             set_copied,
   input  logic             admit_valid,
   input  logic             admit_slot,
   input  logic             admit_bank,
@@ -306,11 +305,13 @@ module sic_seq (
         guard[retire_bank] <= WH_GUARD;
       end
 
-      // Coefficient copy
+      // Coefficient copy. A slot takes the last completed set, so a newer set
+      // overwrites a copied set that no slot has taken yet.
       copy_start <= 1'b0;
-      if (set_full & ~copying & ~copied_waiting & ~wh_in_use[~current_wh]) begin
+      if (set_full & ~copying & ~wh_in_use[~current_wh]) begin
         copy_start <= 1'b1;
         copying <= 1'b1;
+        copied_waiting <= 1'b0;
         wh_valid[~current_wh] <= 1'b0;
       end
       if (copy_done) begin
@@ -342,8 +343,7 @@ module sic_seq (
 
   assign next_bank = ~last_bank;
   assign load_num_rb = last_bank ? context_store[1].values.num_rb : context_store[0].values.num_rb;
-  assign slot_block = set_held & ~copied_waiting;
-  assign set_copied = copied_waiting;
+  assign slot_block = set_held;
 
   // --------------------------------------------------------------------------
   // Pass issue

@@ -97,7 +97,9 @@ module sic_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The parallel registers change on the falling edge of TCK in their Update
+  // state, as IEEE 1149.1 requires, half a cycle ahead of the next rising edge.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= INSTR_BYPASS;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -194,7 +196,7 @@ module sic_tap (
   end
 
   // MBIST_CTRL, bit 0 START and bit 1 HOLD
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       control <= 2'b00;
     end else if (state == UPDATE_DR && select_control) begin
