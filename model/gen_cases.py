@@ -79,8 +79,8 @@ def extreme(rng, limit):
 class Leakage:
     """Leakage coefficient of each RB and port, kept over the slots of a case."""
 
-    def __init__(self, rng, size=0.25):
-        self.c = [[cmath.rect(rng.uniform(0.02, size), rng.uniform(-math.pi, math.pi)) for _ in range(model.PORTS)]
+    def __init__(self, rng):
+        self.c = [[cmath.rect(rng.uniform(0.02, 0.25), rng.uniform(-math.pi, math.pi)) for _ in range(model.PORTS)]
                   for _ in range(model.RB_MAX)]
 
 
@@ -88,7 +88,6 @@ class Channel:
     """Uplink channel and combining weights of one coefficient set."""
 
     def __init__(self, rng, stress=False):
-        self.stress = stress
         self.h = []
         self.w = []
         for _ in range(model.RB_MAX):
@@ -115,12 +114,12 @@ class Channel:
         return [(model.PORTS * rb + port, self.word(model.PORTS * rb + port)) for rb in rbs for port in range(model.PORTS)]
 
 
-def sample_words(rng, channel, leakage, qam, count, stress=False, first=0):
-    """count sample beats from global subcarrier first: uplink through channel plus leakage."""
+def sample_words(rng, channel, leakage, qam, count, stress=False):
+    """count sample beats from subcarrier 0 on, the uplink through the channel plus leakage."""
     words = []
     levels = 1 << (qam + 1)
     spacing = 1.0 / levels
-    for subcarrier in range(first, first + count):
+    for subcarrier in range(count):
         rb = subcarrier // model.RB_SUBCARRIERS
         ports = []
         if stress:
@@ -155,6 +154,7 @@ class Case:
         self.races = []
         self.reads = []
         self.last_slot = None
+        self.hold_next = False
         self.sequence = 0
 
     def event(self, position, kind, payload, race=None):
@@ -186,19 +186,23 @@ class Case:
         self.event(after, "ring", value, race=(len(self.races) - 1, after))
 
     def ring_read(self, after, delay=200):
-        """Status read, compared with the model at the point where it starts."""
+        """Status read. The next beat waits for it, so that no later close changes the status first."""
         self.ring.append(("r", 0, model.STATUS_MASK, after, delay))
         self.reads.append(len(self.ring) - 1)
         self.event(after, "read", len(self.ring) - 1)
+        self.hold_next = True
 
     # Coefficients
 
-    def coef_set(self, words, last_after=None):
-        """Set whose words go as early as the block takes them, and whose last word waits for last_after beats."""
+    def coef_set(self, words, last_after=None, complete=True):
+        """Words that go as early as the block takes them, and a last word that waits for last_after beats.
+
+        With complete false the last word carries no coef_last, and the set goes on in the next call.
+        """
         last_after = len(self.beats) if last_after is None else last_after
         self.check_anchor(last_after, 0, "coefficient set")
         for number, (addr, data) in enumerate(words):
-            last = number == len(words) - 1
+            last = complete and number == len(words) - 1
             self.coef.append((addr, data, int(last), last_after if last else 0, 0))
             self.event(last_after, "coef", (addr, data, int(last)))
 
@@ -206,6 +210,9 @@ class Case:
 
     def beat(self, data, last=0, slot=0, isolate=False, ring=0, coef=0, delay=0):
         index = len(self.beats)
+        if self.hold_next:
+            ring = len(self.ring)
+            self.hold_next = False
         self.beats.append(dict(flags=last | slot << 1, data=data, ring=ring, coef=coef, out=0, delay=delay, isolate=isolate))
         self.event(index, "beat", (data, last, slot))
         if slot:
@@ -480,7 +487,7 @@ def case_slots(directory):
 
 
 def case_smp_last(directory):
-    """Discard before the first slot, early and late smp_last, status read back from the ring."""
+    """Discard before the first slot, output enable, early and late smp_last, status read back from the ring."""
     case = Case("smp_last", 8)
     leakage = Leakage(case.rng)
     channel = Channel(case.rng)
@@ -495,8 +502,12 @@ def case_smp_last(directory):
 
     case.junk(5)
     case.ring_read(after=5, delay=100)
-    case.ring_config(config | 1 << 35)
+
+    # No output until a leakage clear has taken effect
+    case.ring_config(config)
     case.coef_set(channel.words())
+    case.symbol(words(), slot=True)
+    case.ring_config(config | 1 << 35)
     case.symbol(words(), slot=True)
     case.symbol(words())
     case.ring_read(after=len(case.beats))
@@ -552,7 +563,7 @@ def case_coef_rules(directory):
 
     # Set D completes in the cycle before the slot D beat
     words = sets[3].words()
-    case.coef_set(words[:-1], last_after=slot_c + 1)
+    case.coef_set(words[:-1], last_after=slot_c + 1, complete=False)
     slot_d = len(case.beats)
     case.coef_set(words[-1:], last_after=slot_d)
     case.symbol(sample_words(case.rng, sets[3], leakage, 3, 80 * model.RB_SUBCARRIERS), slot=True, gate_coef_now=True)

@@ -14,7 +14,7 @@ COEF_WORDS = RB_MAX * PORTS
 MASK = {bits: (1 << bits) - 1 for bits in (1, 2, 7, 8, 10, 12, 16, 37, 40)}
 
 # ----------------------------------------------------------------------------
-# Arithmetic helpers
+# Arithmetic functions
 # ----------------------------------------------------------------------------
 
 
@@ -447,7 +447,7 @@ def check(condition, message):
         raise AssertionError(message)
 
 
-def selftest_helpers():
+def selftest_functions():
     check(rnd(3, 1) == 2 and rnd(-3, 1) == -1 and rnd(-1, 1) == 0, "rnd rounds half up")
     check(rnd(0x2000, 14) == 1 and rnd(0x1FFF, 14) == 0 and rnd(-0x2000, 14) == 0, "rnd at 14 bits")
     check(rnd(-0x2001, 14) == -1, "rnd below half")
@@ -628,7 +628,7 @@ def selftest_ports():
 
 
 def selftest():
-    selftest_helpers()
+    selftest_functions()
     selftest_arithmetic()
     first, last = selftest_convergence()
     selftest_ports()

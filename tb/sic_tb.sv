@@ -49,11 +49,15 @@ module sic_tb;
   // ==========================================================================
 
   // LANES of sic_part at its specified default, which the top never overrides
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
-  localparam int    ERROR_LIMIT   = 20;
-  localparam int    ALTS_MAX      = 4;
-  localparam string CASE_DIR      = "tests/cases";
+  localparam int      ERROR_LIMIT   = 20;
+  localparam int      ALTS_MAX      = 4;
+  localparam string   CASE_DIR      = "tests/cases";
+
+  // Periods a little off 10 and 40 ns, so that the clock phases drift through every offset
+  localparam realtime RING_PERIOD   = 10.006;
+  localparam realtime TCK_PERIOD    = 40.022;
 
   realtime     clk_period      = 1.0;
   realtime     drive_skew      = 0.2;
@@ -91,9 +95,9 @@ module sic_tb;
     #2.9;
     forever begin
       ring_clk = 1'b1;
-      #5.0;
+      #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
-      #5.0;
+      #(RING_PERIOD / 2.0);
     end
   end
 
@@ -104,9 +108,9 @@ module sic_tb;
     forever begin
       wait (tck_run);
       tap_tck = 1'b1;
-      #20.0;
+      #(TCK_PERIOD / 2.0);
       tap_tck = 1'b0;
-      #20.0;
+      #(TCK_PERIOD / 2.0);
     end
   end
 
@@ -305,6 +309,7 @@ module sic_tb;
   bit [3:0]    alt_alive      = '0;
   int          alt_followed   = 0;
   int          mismatches     = 0;
+  int          first_mismatch = 0;
   bit          outputs_done   = 1'b0;
   bit          held_valid     = 1'b0;
   logic [84:0] held_beat      = '0;
@@ -342,9 +347,13 @@ module sic_tb;
         if (alt_alive[a])
           alt_pointer[a]++;
       end
+      for (int a = alt_count - 1; a >= 0; a--)
+        if (alt_alive[a])
+          alt_followed = a;
 
       if (alt_alive == 0) begin
         mismatches++;
+        first_mismatch = out_beats;
         if (alt_pointer[alt_followed] >= alt_lines[alt_followed].size())
           tb_fail($sformatf("case %s: output beat %0d is more than expected: %s", case_name, out_beats,
                             beat_text(data, last)));
@@ -366,7 +375,7 @@ module sic_tb;
         close = expects[alt_lines[alt_followed][alt_pointer[alt_followed] - 1]].close;
       out_symbols++;
       last_out_times.push_back($realtime);
-      if (close >= 0 && close < smp_accepted) begin
+      if (alt_alive != 0 && close >= 0 && close < smp_accepted) begin
         cycles = $rtoi(($realtime - smp_times[close]) / clk_period + 0.5);
         if (cycles > latency_max)
           latency_max = cycles;
@@ -549,6 +558,7 @@ module sic_tb;
     out_symbols = 0;
     out_beats = 0;
     mismatches = 0;
+    first_mismatch = 0;
     outputs_done = alt_lines[0].size() == 0;
     for (int a = 0; a < ALTS_MAX; a++)
       alt_pointer[a] = 0;
@@ -595,9 +605,11 @@ module sic_tb;
       step();
     case_active = 1'b0;
     if (mismatches == 0)
-      $display("case %s: %0d output beats in %0d symbols match", case_name, out_beats, out_symbols);
+      $display("case %s: %0d output beats in %0d symbols match, alternatives %b", case_name, out_beats, out_symbols,
+               alt_alive);
     else
-      tb_fail($sformatf("case %s: %0d output beats do not match", case_name, mismatches));
+      tb_fail($sformatf("case %s: output differs from beat %0d on, %0d beats in all", case_name, first_mismatch,
+                        mismatches));
   endtask
 
   task automatic play_case(input string name);
@@ -647,6 +659,15 @@ module sic_tb;
   // Runs
   // ==========================================================================
 
+  task automatic read_knobs();
+    void'($value$plusargs("smp_gap=%d", smp_gap_pct));
+    void'($value$plusargs("coef_gap=%d", coef_gap_pct));
+    void'($value$plusargs("out_stall=%d", out_stall_pct));
+    void'($value$plusargs("out_stall_max=%d", out_stall_max));
+    if (out_stall_max < 1)
+      out_stall_max = 1;
+  endtask
+
   task automatic run_workload();
     print_symbol = 1'b1;
     play_case("workload");
@@ -665,10 +686,7 @@ module sic_tb;
     coef_gap_pct = 30;
     out_stall_pct = 2;
     out_stall_max = 120;
-    void'($value$plusargs("smp_gap=%d", smp_gap_pct));
-    void'($value$plusargs("coef_gap=%d", coef_gap_pct));
-    void'($value$plusargs("out_stall=%d", out_stall_pct));
-    void'($value$plusargs("out_stall_max=%d", out_stall_max));
+    read_knobs();
     play_case("backpressure");
   endtask
 
@@ -740,6 +758,7 @@ module sic_tb;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     drive_skew = clk_period * 0.2;
+    read_knobs();
     void'($urandom(seed));
     watchdog_cycles = (watchdog_cycles + 999) / 1000 * 1000;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
@@ -750,6 +769,10 @@ module sic_tb;
     tap_trst_n = 1'b1;
     ring_rst_n = 1'b1;
     rst_n = 1'b1;
+
+    // The ring ignores shifts and updates for two ring_clk cycles after its reset
+    repeat (3)
+      @(negedge ring_clk);
 
     case (test_name)
       "workload":      run_workload();

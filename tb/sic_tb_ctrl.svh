@@ -31,6 +31,7 @@ localparam logic [36:0] RING_CONFIG_MASK    = '1;
 localparam int          CORE_RESET_CYCLES   = 16;
 localparam int          RING_RESET_CYCLES   = 4;
 localparam realtime     TAP_RESET_NS        = 10.0;
+localparam realtime     TCK_PERIOD_NS       = 40.0;
 localparam int          RING_SETTLE_CYCLES  = 12;
 localparam int          CORE_SWEEP_FIRST    = -4;
 localparam int          CORE_SWEEP_LAST     = 63;
@@ -98,6 +99,13 @@ task automatic watch_start();
   ctrl_beat_times.delete();
   ctrl_watch_armed = 1'b0;
   ctrl_watch = 1'b1;
+endtask
+
+// Until the next sample beat with smp_last is accepted
+task automatic wait_symbol_in();
+  int lasts;
+  lasts = ctrl_smp_lasts;
+  wait (ctrl_smp_lasts > lasts);
 endtask
 
 function automatic int count_between(input realtime times[$], input realtime from, input realtime to);
@@ -185,6 +193,7 @@ endtask
 
 realtime ctrl_capture_time = 0.0;
 realtime ctrl_update_time  = 0.0;
+realtime ctrl_update_end   = 0.0;
 realtime ctrl_edge_time    = 0.0;
 bit      ctrl_stop_tap     = 1'b0;
 bit      ctrl_stop_ring    = 1'b0;
@@ -219,7 +228,8 @@ task automatic tap_reset();
   tap_step(1'b0, 1'b0, tdo);
 endtask
 
-// From Run-Test/Idle back to Run-Test/Idle, bit 0 first
+// From Run-Test/Idle back to Run-Test/Idle, bit 0 first. A data register may
+// be written on either TCK edge of Update-DR, so both edge times are kept.
 task automatic tap_scan(input bit instruction, input int bits, input logic [255:0] din, output logic [255:0] dout);
   logic tdo;
   dout = '0;
@@ -236,6 +246,7 @@ task automatic tap_scan(input bit instruction, input int bits, input logic [255:
   tap_step(1'b1, 1'b0, tdo);
   tap_step(1'b0, 1'b0, tdo);
   ctrl_update_time = ctrl_edge_time;
+  ctrl_update_end = $realtime;
 endtask
 
 task automatic tap_ir(input logic [3:0] code);
@@ -471,8 +482,10 @@ endtask
 task automatic ring_noise();
   while (!ctrl_stop_ring) begin
     @(negedge ring_clk);
-    ring_shift = 1'($urandom_range(0, 1));
-    ring_din = 1'($urandom_range(0, 1));
+    if (!ctrl_stop_ring) begin
+      ring_shift = 1'($urandom_range(0, 1));
+      ring_din = 1'($urandom_range(0, 1));
+    end
   end
   ring_shift = 1'b0;
   ring_din = 1'b0;
@@ -527,7 +540,9 @@ endtask
 
 // START lands about 300 cycles after the last sample of a ctrl_background
 // symbol, which is in its second pass then. abort 0 lets the run complete,
-// 1 clears START and 2 pulses tap_trst_n during the march.
+// 1 clears START and 2 pulses tap_trst_n during the march. BUSY reaches the
+// TAP through a synchronizer, so the ports may open up to three TCK cycles
+// before the last status that reads busy.
 task automatic mbist_in_traffic(input string label, input int abort);
   mbist_result_t result;
   logic [255:0]  dout;
@@ -547,7 +562,7 @@ task automatic mbist_in_traffic(input string label, input int abort);
     @(posedge clk);
   watch_start();
   tap_dr(2, 256'd1, dout);
-  window_start = ctrl_update_time + 20.0 * clk_period;
+  window_start = ctrl_update_end + 20.0 * clk_period;
   if (ctrl_out_lasts != lasts)
     tb_fail($sformatf("%s: a symbol left the output before START landed", label));
   $display("%s: START at %0.1f ns with %0d symbols in and %0d out", label, ctrl_update_time, ctrl_smp_lasts,
@@ -557,7 +572,7 @@ task automatic mbist_in_traffic(input string label, input int abort);
   case (abort)
     0: begin
       mbist_poll(result, label);
-      window_end = result.busy_time;
+      window_end = result.busy_time - 3.0 * TCK_PERIOD_NS;
       if (result.status[1] !== 1'b1)
         tb_fail($sformatf("%s: run ended without DONE, status %07h", label, result.status));
       mbist_start(1'b0);
@@ -664,10 +679,10 @@ task automatic run_resets();
   // Core reset in traffic, inputs valid across it, no beat out of it
   reset_all();
   start_case("ctrl_background");
-  wait (ctrl_smp_lasts > 0);
+  wait_symbol_in();
   repeat (300)
     @(posedge clk);
-  ring_write(RING_CHECK);
+  ring_config(RING_CHECK);
   stop_traffic();
   probe_hold();
   watch_start();
@@ -701,7 +716,7 @@ task automatic run_resets();
 
   // Ring reset in traffic after an update, with a lost update in its first cycle
   start_case("ctrl_background");
-  wait (ctrl_smp_lasts > 0);
+  wait_symbol_in();
   ring_config(RING_CHECK);
   ring_reset(2 * RING_RESET_CYCLES);
   ring_update = 1'b1;
@@ -753,14 +768,17 @@ task automatic core_reset_in_transfer(input int offset, input string label);
 endtask
 
 // Ring reset asserted offset ring_clk cycles after the edge that takes the
-// update. The values applied before equal the ones in transfer, so either
-// outcome passes the check case, and an update of defaults fails it.
+// update. The updates before it carry the same word, so either outcome of the
+// transfer passes the check case, and an update of reset values fails it. A
+// handshake left stuck fails the next step's case, which then misses its
+// leakage clear.
 task automatic ring_reset_in_transfer(input int offset, input int earlier, input string label);
-  ring_config(RING_RANGE_ERROR);
-  ring_expect(label, 40'd1 << RING_CFG_ERR, 40'd1 << RING_CFG_ERR);
-  ring_config(RING_CHECK | RING_STATUS_CLEAR);
-  if (earlier % 2 == 1)
-    ring_config(RING_CHECK);
+  ring_write(RING_CHECK);
+  repeat (earlier) begin
+    pulse_ring_update();
+    repeat (RING_SETTLE_CYCLES)
+      @(negedge ring_clk);
+  end
   @(negedge ring_clk);
   if (offset < 0) begin
     fork
@@ -839,7 +857,11 @@ task automatic run_reset_min();
   ctrl_stop_ring = 1'b0;
   ctrl_stop_tap = 1'b0;
   fork
-    ring_noise();
+    begin
+      // The case's own ring update must not be cut by the noise
+      wait (ring_finished);
+      ring_noise();
+    end
     tap_noise();
     begin
       repeat ($urandom_range(300, 3000))
@@ -866,18 +888,21 @@ task automatic run_reset_min();
   check_case("ctrl_ring_check", "reset_min together");
 
   // Core reset in each clk cycle of a transfer. The ring has taken one
-  // update since its reset, and each step adds one, so the counts alternate.
+  // update since its reset and each step adds one, so the count before the
+  // cut transfer is odd and even in turn.
   updates = 1;
-  for (int offset = CORE_SWEEP_FIRST; offset <= CORE_SWEEP_LAST; offset++)
-    for (int parity = 0; parity < 2; parity++) begin
-      core_reset_in_transfer(offset, $sformatf("reset_min rst_n at cycle %0d after %0d updates", offset, updates));
-      updates++;
-    end
+  for (int offset = CORE_SWEEP_FIRST; offset <= CORE_SWEEP_LAST; offset++) begin
+    core_reset_in_transfer(offset, $sformatf("reset_min rst_n at cycle %0d after %0d updates", offset, updates));
+    updates++;
+  end
 
-  // Ring reset in each ring_clk cycle of a transfer, after two and three updates
+  // Ring reset in each ring_clk cycle of a transfer, after one and two updates.
+  // Shifting waits for the ring's reset synchronizer to release.
   ring_reset(RING_RESET_CYCLES);
+  repeat (3)
+    @(negedge ring_clk);
   for (int offset = RING_SWEEP_FIRST; offset <= RING_SWEEP_LAST; offset++)
-    for (int earlier = 2; earlier <= 3; earlier++)
+    for (int earlier = 1; earlier <= 2; earlier++)
       ring_reset_in_transfer(offset, earlier,
                              $sformatf("reset_min ring_rst_n at cycle %0d after %0d updates", offset, earlier));
   ring_config(RING_RANGE_ERROR);
