@@ -122,6 +122,7 @@ module sic_tb;
   longint  progress       = 0;
   int      latency_max    = -1;
   bit      out_ready_low  = 1'b0;
+  bit      out_hold       = 1'b0;
   bit      print_symbol   = 1'b0;
   realtime last_out_times[$];
 
@@ -534,7 +535,13 @@ module sic_tb;
     out_ready = 1'b1;
     forever begin
       step();
-      if (case_active && chance(out_stall_pct)) begin
+      if (out_hold) begin
+        out_ready = 1'b0;
+        out_ready_low = 1'b1;
+        wait (!out_hold);
+        step();
+        out_ready = 1'b1;
+      end else if (case_active && chance(out_stall_pct)) begin
         out_ready = 1'b0;
         out_ready_low = 1'b1;
         repeat (1 + $urandom % out_stall_max)
@@ -637,7 +644,7 @@ module sic_tb;
     ignore_output = 1'b1;
     smp_valid = 1'b0;
     coef_valid = 1'b0;
-    out_ready = 1'b1;
+    out_ready = !out_hold;
     $display("case %s: traffic stopped after %0d beats and %0d output symbols", case_name, smp_accepted, out_symbols);
   endtask
 

@@ -560,6 +560,11 @@ task automatic mbist_in_traffic(input string label, input int abort);
   lasts = ctrl_out_lasts;
   repeat (40)
     @(posedge clk);
+
+  // The demapper stops taking output, so the merge and the partitions'
+  // reorder credits are full when the run starts
+  if (abort == 3)
+    out_hold = 1'b1;
   watch_start();
   tap_dr(2, 256'd1, dout);
   window_start = ctrl_update_end + 20.0 * clk_period;
@@ -570,7 +575,7 @@ task automatic mbist_in_traffic(input string label, input int abort);
 
   result.busy_time = 0.0;
   case (abort)
-    0: begin
+    0, 3: begin
       mbist_poll(result, label);
       window_end = result.busy_time - 3.0 * TCK_PERIOD_NS;
       if (result.status[1] !== 1'b1)
@@ -613,6 +618,21 @@ task automatic mbist_in_traffic(input string label, input int abort);
   $display("%s: ports held from %0.1f to %0.1f ns, no output beat to %0.1f ns", label, window_start, window_end,
            $realtime);
 
+  // The beat offered before the run is still there, and is the only one
+  if (abort == 3) begin
+    int stale;
+    stale = 0;
+    ignore_output = 1'b1;
+    out_hold = 1'b0;
+    repeat (20) begin
+      @(posedge clk);
+      if (out_valid && out_ready)
+        stale++;
+    end
+    if (stale > 1)
+      tb_fail($sformatf("%s: %0d output beats after the run, at most the one offered before it", label, stale));
+  end
+
   ring_expect(label, 40'd1 << RING_BIST_DIRTY, 40'd1 << RING_BIST_DIRTY);
   check_case("ctrl_traffic", label);
 endtask
@@ -622,6 +642,7 @@ task automatic run_mbist_traffic();
   mbist_in_traffic("mbist_traffic complete", 0);
   mbist_in_traffic("mbist_traffic START abort", 1);
   mbist_in_traffic("mbist_traffic tap_trst_n abort", 2);
+  mbist_in_traffic("mbist_traffic output stalled", 3);
 endtask
 
 // ============================================================================
