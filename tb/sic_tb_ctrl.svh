@@ -557,14 +557,18 @@ task automatic mbist_in_traffic(input string label, input int abort);
   tap_reset();
   tap_ir(TAP_MBIST_CTRL);
   wait (ctrl_smp_lasts > lasts);
+
+  // The demapper stops taking output in a symbol's last pass, so the merge
+  // and the partitions' reorder credits are full when the run starts
+  if (abort == 3) begin
+    @(posedge clk iff out_valid);
+    out_hold = 1'b1;
+    repeat (400)
+      @(posedge clk);
+  end
   lasts = ctrl_out_lasts;
   repeat (40)
     @(posedge clk);
-
-  // The demapper stops taking output, so the merge and the partitions'
-  // reorder credits are full when the run starts
-  if (abort == 3)
-    out_hold = 1'b1;
   watch_start();
   tap_dr(2, 256'd1, dout);
   window_start = ctrl_update_end + 20.0 * clk_period;
