@@ -32,10 +32,10 @@ cases:
 ci: ci-function ci-scripts ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run $(PART_CFG) --only lock,design,bench --out $(OUT)/ci-part-function
-	$(SIGNOFF) run $(TOP_CFG) --only lock,design,bench --out $(OUT)/ci-top-function
+	$(SIGNOFF) run $(PART_CFG) --only lock,design,bench -j $(JOBS) --out $(OUT)/ci-part-function
+	$(SIGNOFF) run $(TOP_CFG) --only lock,design,bench,mutants -j $(JOBS) --out $(OUT)/ci-top-function
 
-ci-scripts: lanes-check
+ci-scripts: lanes-check reset-xsim
 
 lanes-check:
 	bash scripts/check_lanes.sh
