@@ -20,8 +20,8 @@ recorded.
 Each finding is listed below with its failing case, its severity, the fix as
 the Muntjac-SIC Specification and the Muntjac-SIC Interface Specification now
 state it, and the test or run that covers it. Tests are runs of the block
-testbench, selected by ``+test=NAME``. Every covering test and run is planned
-and none has been run yet.
+testbench, selected by ``+test=NAME``. The status names the run that gave
+it (see the run records).
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ and none has been run yet.
        (specification, sections 3.1 and 3.2).
      - ``+test=workload`` at full input rate with the wrapper assertions,
        ``symbol_cycles`` at most 1,440 and ``latency_cycles`` at most 1,460.
-     - Planned
+     - Passing: workload, bench-1
    * - R2
      - High
      - ``LANES`` set to 4 because two lanes synthesize well below 25,000
@@ -63,7 +63,7 @@ and none has been run yet.
        differs from the estimate is reported against it.
      - Lanes elaboration check (``scripts/check_lanes.sh``), which must fail
        for 3 and 4. ``+test=workload`` at the default.
-     - Planned
+     - Passing: lane check, workload
    * - R3
      - High
      - Slot change in the sustained workload. The first symbol of the new
@@ -81,7 +81,7 @@ and none has been run yet.
        ``NUM_RB`` (80, 5, 1, 79), pass count (3, 1, 2), step sizes and
        weights, with ring updates before, on and after the ``smp_slot``
        beat. Bit exact against the reference model.
-     - Planned
+     - Passing: slots, bench-1
    * - R4
      - High
      - Ring-to-core transfer by a toggle synchronizer. After two updates a
@@ -100,7 +100,7 @@ and none has been run yet.
        even number of updates, and an access in the first cycle after each
        reset), ``+test=reset_min`` (minimum lengths alone and together, from a
        random state and in every cycle of the handshake), ``+test=smp_last``.
-     - Planned
+     - Passing: resets, reset_min, smp_last
    * - R5
      - High
      - ``tap_trst_n`` synchronized like the other resets while ``tap_tck`` is
@@ -115,7 +115,7 @@ and none has been run yet.
      - ``scripts/reset_xsim.sh``: four-state Icarus run with ``tap_tck`` held
        at 0 and ``tap_trst_n`` pulsed. TAP in Test-Logic-Reset, MBIST idle, no
        control output unknown, then traffic that matches the model.
-     - Planned
+     - Passing: reset_xsim.sh
    * - R6
      - High
      - MBIST started from the TAP in mid-traffic, or aborted by
@@ -132,7 +132,7 @@ and none has been run yet.
        an element, each followed by traffic. No beat accepted or sent during
        the run, ``BIST_DIRTY`` set, model match after the new set.
        ``+test=mbist`` and ``+test=mbist_stuck`` for the run itself.
-     - Planned
+     - Passing: mbist_traffic
    * - R7
      - Medium
      - IR-drop limit split as 1.8 % at the top and 0.6 % in a partition,
@@ -148,7 +148,7 @@ and none has been run yet.
        every M9 strap of its rail under its pad (section 9.2).
      - Sign-off ``drop`` and ``ir`` on the routed top and partition. An early
        top run on the floorplan with the synthesized power and the bump map.
-     - Planned
+     - Not run
    * - R8
      - Medium
      - Partition outline of 86 x 230 um sized for 54 % with the synthesized
@@ -161,7 +161,7 @@ and none has been run yet.
        recomputed after the first placed run and fixed at RTL freeze.
      - Utilization of the routed ``sic_part``, at most 54 %.
        ``scripts/check_floorplan.tcl`` on the placed partition.
-     - Planned
+     - Open: placed 45.5 %, not routed
    * - R9
      - High
      - A set completed just after a slot start is copied into the bank that
@@ -173,7 +173,7 @@ and none has been run yet.
        ``coef_ready`` stays low from ``coef_last`` until the copy has finished
        (specification, section 3.5, rule 1).
      - ``+test=coef_rules``
-     - Planned
+     - Passing: coef_rules
    * - R10
      - High
      - MBIST started in mid-symbol, or while ``out_ready`` is held low. A
@@ -185,7 +185,7 @@ and none has been run yet.
        dropped, and an output beat already offered stays stable until it is
        taken (specification, section 6.2).
      - ``+test=mbist_traffic``
-     - Planned
+     - Passing: mbist_traffic
    * - R11
      - High
      - ``coef_last`` accepted a few cycles before the ``smp_slot`` beat. The
@@ -196,7 +196,7 @@ and none has been run yet.
        finished. The bank select then flips (specification, section 3.5,
        rule 2).
      - ``+test=coef_rules``
-     - Planned
+     - Passing: coef_rules
    * - R12
      - Medium
      - A leakage clear with no defined extent. Copied into every symbol's
@@ -210,7 +210,7 @@ and none has been run yet.
        clears the flag, and one still in flight from an earlier symbol leaves
        it set (specification, section 2.4).
      - ``+test=coef_rules``
-     - Planned
+     - Passing: coef_rules
 
 2 Minor Point
 =============
