@@ -60,9 +60,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 switch $sdc_mode {
   func -
   mbist {
-    # Mission modes hold the clock-gate test enable and reset bypass off
+    # Mission modes hold the reset bypass and test mode off
     set_case_analysis 0 [get_ports test_mode]
-    # Mission modes hold scan shift off
+    # Mission modes hold scan shift and the clock-gate test enables off
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
@@ -130,6 +130,16 @@ set_input_delay  {*}$core -min 0       $test_inputs
 set_output_delay {*}$core -max $common [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0       [get_ports {scan_out[*]}]
 
+# The flow times scan_en and test_mode in merged mode only. They change
+# between shift cycles of 10 ns, so they get ten core cycles there, as in
+# shift, and the scan enable tree is not built for 1 GHz.
+if {$sdc_mode eq "merged"} {
+  # scan_en and test_mode settle over a shift cycle
+  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
+  # Hold of scan_en and test_mode stays at the launching edge
+  set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+}
+
 # ----------------------------------------------------------------------------
 # ring_clk: register ring, 4 ns outside
 # ----------------------------------------------------------------------------
@@ -155,11 +165,11 @@ set_output_delay {*}$tap -min 0     [get_ports tap_tdo]
 # Asynchronous inputs and crossings
 # ============================================================================
 
-# The resets are asynchronous to every clock. Each input is given the
-# common port budget of its domain, and the bounds below replace it.
-set_input_delay {*}$core -max $common [get_ports rst_n]
-set_input_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports ring_rst_n]
-set_input_delay {*}$tap  -max [expr {0.40 * $tck_period}] [get_ports tap_trst_n]
+# The resets are asynchronous to every clock. Their input delay is zero, so
+# that each bound below counts from the pin itself.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+set_input_delay {*}$tap  0 [get_ports tap_trst_n]
 
 # rst_n is sampled by its two-stage synchronizer, and in test mode drives
 # the synchronous resets directly from the tester
@@ -178,7 +188,7 @@ set_false_path -hold -from [get_ports tap_trst_n]
 # The three clocks are asynchronous. Every crossing goes through a
 # two-stage synchronizer or a request and acknowledge with held data, and
 # each is bounded to one core period. In shift, clk and ring_clk run in
-# phase and are timed together.
+# phase and are timed together. No path joins the ring and the TAP.
 if {$sdc_mode ne "shift"} {
   # Ring configuration and status handshake, ring side to core
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -197,11 +207,3 @@ set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
 # MBIST status and fail data, no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
-# No functional path joins the ring and the TAP; this bounds any that appears
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tap_tck]
-# Ring to TAP, no hold relation
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tap_tck]
-# No functional path joins the TAP and the ring; this bounds any that appears
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks ring_clk]
-# TAP to ring, no hold relation
-set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks ring_clk]

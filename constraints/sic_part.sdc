@@ -56,9 +56,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 switch $sdc_mode {
   func -
   mbist {
-    # Mission modes hold the clock-gate test enable off
+    # Mission modes hold test mode off
     set_case_analysis 0 [get_ports test_mode]
-    # Mission modes hold scan shift off
+    # Mission modes hold scan shift and the clock-gate test enables off
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
@@ -81,7 +81,7 @@ switch $sdc_mode {
 # Every port is registered at the partition edge. Each side of a
 # partition-to-top path gets half the period, less the uncertainty, because
 # the top side runs from a strip register next to the partition edge while
-# the partition side may cross the full 230 um height from pin to register.
+# the partition side may cross the partition height from pin to register.
 set port_share 0.50
 
 set data_inputs  [all_inputs -no_clocks]
@@ -97,3 +97,13 @@ set_input_delay  {*}$outside -max [expr {$port_share * $clk_period}] $data_input
 set_input_delay  {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max [expr {$port_share * $clk_period}] $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# The flow times scan_en and test_mode in merged mode only. They change
+# between shift cycles of 10 ns, so they get ten core cycles there, as in
+# shift, and the scan enable tree is not built for 1 GHz.
+if {$sdc_mode eq "merged"} {
+  # scan_en and test_mode settle over a shift cycle
+  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
+  # Hold of scan_en and test_mode stays at the launching edge
+  set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+}

@@ -11,14 +11,24 @@ FLOW_ROOT    := $(CURDIR)
 # are placed by the flow's own scripts only.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# $(1) level
+# Synthesis maps without SLVT, which ABC would otherwise take for four cells
+# in ten. Repair may still pick SLVT on critical paths, within the 32 % cap.
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+# $(1) level, $(2) dont-use list if not the default
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_ROOT)/build/$(1) \
 	NUM_CORES=$(FLOW_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
 
 results = $(FLOW_ROOT)/build/$(1)/results/asap7/$(1)/base
+
+# Later stages must never resynthesize with their own dont-use list, so they
+# take the synthesis results as given. The synthesis target renews them.
+# $(1) level
+after_synth = $(foreach file,clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc \
+	1_synth.odb 1_synth.sdc,-o $(call results,$(1))/$(file))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -28,11 +38,12 @@ results = $(FLOW_ROOT)/build/$(1)/results/asap7/$(1)/base
 # hooks. Each stage group keeps a hash of its inputs, the matching section of
 # config.mk included, and drops its own and every later result when the hash
 # changes, so ORFS redoes the work from there.
-# $(1) level, $(2) stage group, $(3) config section, $(4) input files, $(5) results to drop
+# $(1) level, $(2) stage group, $(3) config section, $(4) input files,
+# $(5) results to drop, $(6) settings given on the command line
 define stamp
 	@mkdir -p build/$(1)/stamps
 	@sum=$$( { awk 'ruled && /^# [A-Z]/ { section = $$0 } { ruled = /^# =+$$/ } section == "" || section == "# $(3)"' flow/$(1)/config.mk; \
-	           cat $(4); } | sha1sum | cut -c1-40 ); \
+	           echo '$(6)'; cat $(4); } | sha1sum | cut -c1-40 ); \
 	if [ "$$sum" != "$$(cat build/$(1)/stamps/$(2) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs of $(2) changed, redoing from $(2)"; \
 	  rm -f $(addprefix $(call results,$(1))/,$(5)); \
@@ -40,7 +51,8 @@ define stamp
 	fi
 endef
 
-SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/scan_clock.tcl flow/scripts/scan_stitch.tcl
+SCAN_SCRIPTS := flow/scripts/post_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/clock_gates.tcl \
+                flow/scripts/scan_clock.tcl flow/scripts/scan_stitch.tcl
 
 # ============================================================================
 # Partition sic_part
@@ -50,31 +62,28 @@ PART_FLOORPLAN_SCRIPTS := flow/scripts/pins_part.tcl flow/scripts/macros_part.tc
                           flow/scripts/tapcell.tcl flow/scripts/pdn_part.tcl $(SCAN_SCRIPTS)
 PART_MODES := func shift capture mbist merged
 
-.PHONY: part-synth part-floorplan part-place part-gpl part-gpl-check part-check-floorplan part-stamps part-cells
+.PHONY: part-synth part-floorplan part-place part-gpl part-gpl-check part-check-floorplan part-stamps \
+        part-report part-views
 
 part-stamps:
-	$(call stamp,sic_part,synth,Synthesis,constraints/sic_part.sdc $$($(call orfs,sic_part) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),1_* 2_* 3_*)
-	$(call stamp,sic_part,floorplan,Floorplan,$(PART_FLOORPLAN_SCRIPTS),2_* 3_*)
+	$(call stamp,sic_part,synth,Synthesis,constraints/sic_part.sdc $$($(call orfs,sic_part) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),1_* 2_* 3_*,$(FLOW_SYNTH_DONT_USE))
+	$(call stamp,sic_part,floorplan,Floorplan,$(PART_FLOORPLAN_SCRIPTS),2_* 3_*,$(FLOW_DONT_USE))
 	$(call stamp,sic_part,place,Placement,$(SCAN_SCRIPTS),3_*)
 
 part-synth: part-stamps
-	$(call orfs,sic_part) synth
+	$(call orfs,sic_part,$(FLOW_SYNTH_DONT_USE)) synth
 	cp -p $(call results,sic_part)/1_2_yosys.v build/sic_part/synth.v
 
-part-cells: part-synth
-	@mkdir -p build/f
-	grep -E "Number of cells|Chip area" $(FLOW_ROOT)/build/sic_part/reports/asap7/sic_part/base/synth_stat.txt | tail -2 | tee build/f/cells.txt
-
 part-floorplan: part-synth
-	$(call orfs,sic_part) floorplan
+	$(call orfs,sic_part) $(call after_synth,sic_part) floorplan
 	cp -p $(call results,sic_part)/2_floorplan.odb build/sic_part/2_floorplan.odb
 
 part-gpl: part-floorplan
-	$(call orfs,sic_part) 3_3_place_gp
+	$(call orfs,sic_part) $(call after_synth,sic_part) 3_3_place_gp
 	cp -p $(call results,sic_part)/3_3_place_gp.odb build/sic_part/3_3_place_gp.odb
 
 part-place: part-gpl
-	$(call orfs,sic_part) place
+	$(call orfs,sic_part) $(call after_synth,sic_part) place
 	cp -p $(call results,sic_part)/3_place.odb build/sic_part/3_place.odb
 	cp -p $(call results,sic_part)/sic_part.chains build/sic_part/sic_part.chains
 
@@ -97,7 +106,7 @@ part-report:
 	for mode in func merged; do \
 	  $(call orfs,sic_part) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl \
 	    ODB_FILE=$(FLOW_ROOT)/build/sic_part/3_place.odb SDC_MODE=$$mode \
-	    RUN_LOG_NAME_STEM=report_place_$$mode $$( [ $$mode = func ] && echo PICTURE=$(FLOW_ROOT)/build/f/sic_part_placed.png ) || exit 1; \
+	    RUN_LOG_NAME_STEM=report_place_$$mode $$( [ $$mode = func ] && echo PICTURE=$(FLOW_ROOT)/build/sic_part/sic_part_placed.png ) || exit 1; \
 	done
 
 # Views for the top, one session a corner. Until the partition is routed
@@ -106,7 +115,10 @@ PART_VIEW_SOURCE ?= build/sic_part/3_place.odb
 PART_VIEWS := build/sic_part/views
 
 part-views: part-place
-	for corner in slow fast; do \
+	$(MAKE) --no-print-directory $(PART_VIEWS)/sic_part.lef
+
+$(PART_VIEWS)/sic_part.lef: $(PART_VIEW_SOURCE) flow/scripts/abstract.tcl constraints/sic_part.sdc
+	for corner in slow fast typical; do \
 	  $(call orfs,sic_part) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
 	    ODB_FILE=$(abspath $(PART_VIEW_SOURCE)) CORNERS=$$corner SDC_MODE=merged \
 	    VIEWS_DIR=$(FLOW_ROOT)/$(PART_VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
@@ -120,29 +132,30 @@ TOP_FLOORPLAN_SCRIPTS := flow/scripts/pins_top.tcl flow/scripts/macros_top.tcl \
                          flow/scripts/tapcell.tcl flow/scripts/pdn_top.tcl $(SCAN_SCRIPTS)
 TOP_MODES := func shift capture mbist merged
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-gpl-check top-check-floorplan top-stamps top-report
+.PHONY: top-synth top-floorplan top-gpl top-place top-gpl-check top-check-floorplan top-stamps \
+        top-report
 
-top-stamps:
+top-stamps: part-views
 	$(call stamp,muntjac_sic,synth,Synthesis,constraints/muntjac_sic.sdc $(PART_VIEWS)/sic_part.lef \
 	  $(PART_VIEWS)/sic_part_slow.lib $(PART_VIEWS)/sic_part_fast.lib \
-	  $$($(call orfs,muntjac_sic) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),1_* 2_* 3_*)
-	$(call stamp,muntjac_sic,floorplan,Floorplan,$(TOP_FLOORPLAN_SCRIPTS),2_* 3_*)
+	  $$($(call orfs,muntjac_sic) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),1_* 2_* 3_*,$(FLOW_SYNTH_DONT_USE))
+	$(call stamp,muntjac_sic,floorplan,Floorplan,$(TOP_FLOORPLAN_SCRIPTS),2_* 3_*,$(FLOW_DONT_USE))
 	$(call stamp,muntjac_sic,place,Placement,$(SCAN_SCRIPTS) build/sic_part/sic_part.chains,3_*)
 
 top-synth: top-stamps
-	$(call orfs,muntjac_sic) synth
+	$(call orfs,muntjac_sic,$(FLOW_SYNTH_DONT_USE)) synth
 	cp -p $(call results,muntjac_sic)/1_2_yosys.v build/muntjac_sic/synth.v
 
 top-floorplan: top-synth
-	$(call orfs,muntjac_sic) floorplan
+	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) floorplan
 	cp -p $(call results,muntjac_sic)/2_floorplan.odb build/muntjac_sic/2_floorplan.odb
 
 top-gpl: top-floorplan
-	$(call orfs,muntjac_sic) 3_3_place_gp
+	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) 3_3_place_gp
 	cp -p $(call results,muntjac_sic)/3_3_place_gp.odb build/muntjac_sic/3_3_place_gp.odb
 
 top-place: top-gpl
-	$(call orfs,muntjac_sic) place
+	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) place
 	cp -p $(call results,muntjac_sic)/3_place.odb build/muntjac_sic/3_place.odb
 	cp -p $(call results,muntjac_sic)/muntjac_sic.chains build/muntjac_sic/muntjac_sic.chains
 
@@ -163,5 +176,5 @@ top-report:
 	for mode in func merged; do \
 	  $(call orfs,muntjac_sic) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl \
 	    ODB_FILE=$(FLOW_ROOT)/build/muntjac_sic/3_place.odb SDC_MODE=$$mode \
-	    RUN_LOG_NAME_STEM=report_place_$$mode $$( [ $$mode = func ] && echo PICTURE=$(FLOW_ROOT)/build/f/muntjac_sic_placed.png ) || exit 1; \
+	    RUN_LOG_NAME_STEM=report_place_$$mode $$( [ $$mode = func ] && echo PICTURE=$(FLOW_ROOT)/build/muntjac_sic/muntjac_sic_placed.png ) || exit 1; \
 	done

@@ -17,7 +17,7 @@ export DESIGN_NICKNAME  = muntjac_sic
 # RTL, and its views for its logic.
 include $(PROJECT_ROOT)/flow/rtl.mk
 export PART_VIEWS       = $(PROJECT_ROOT)/build/sic_part/views
-TOP_RTL                ?= $(foreach name,$(TOP_RTL_NAMES) $(SHARED_RTL_NAMES),$(PROJECT_ROOT)/rtl/$(name).sv) \
+TOP_RTL                ?= $(foreach name,$(TOP_RTL_NAMES),$(PROJECT_ROOT)/rtl/$(name).sv) \
                           $(PART_VIEWS)/sic_part_stub.v
 export VERILOG_FILES    = $(TOP_RTL)
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/muntjac_sic.sdc
@@ -49,8 +49,8 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PART_VIEWS)/sic_
 
 # Die at 1.6:1 around one row of partitions, see the floorplan section of the
 # specification: west column 40 um, channels 12 um, south strip 24 um
-export DIE_AREA         = 0 0 430.4 269.0
-export CORE_AREA        = 1.08 1.08 429.32 267.92
+export DIE_AREA         = 0 0 523.952 327.47
+export CORE_AREA        = 1.08 1.08 522.872 326.39
 export WEST_COLUMN      = 40.0
 export CHANNEL          = 12.0
 export SOUTH_STRIP      = 24.3
@@ -68,7 +68,7 @@ export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_top.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export SCAN_CHAINS         = 16
 export SCAN_EXCLUDE_CLOCKS = tap_tck
 

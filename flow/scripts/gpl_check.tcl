@@ -22,12 +22,21 @@ proc fail {message} {
 # Constraints
 # ----------------------------------------------------------------------------
 
+# Each pattern of a query is tried alone, so that one name that matches
+# nothing is found even when the others match
 set ::unmatched {}
 foreach finder {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $finder ::unchecked_$finder
   proc $finder {args} [string map [list FINDER $finder] {
     set found [uplevel 1 [list ::unchecked_FINDER {*}$args]]
-    if {[llength $found] == 0} {
+    set patterns [lindex $args end]
+    if {[llength $args] && ![string match -* $patterns] && "-of_objects" ni $args} {
+      foreach pattern $patterns {
+        if {![llength [uplevel 1 [list ::unchecked_FINDER -quiet {*}[lrange $args 0 end-1] $pattern]]]} {
+          lappend ::unmatched "FINDER $pattern"
+        }
+      }
+    } elseif {![llength $found]} {
       lappend ::unmatched "FINDER $args"
     }
     return $found
@@ -39,16 +48,9 @@ foreach query $::unmatched {
 }
 
 estimate_parasitics -placement
-# check_setup returns 1 when it finds nothing. In shift and capture the
-# clock-gate test enable is held at 1, and OpenSTA then passes no rising edge
-# through the gate, so the gated registers look unclocked. Those two modes
-# skip the unclocked and unconstrained checks, which merged covers with the
-# same paths.
-if {$::env(SDC_MODE) in {shift capture}} {
-  set clean [check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks]
-} else {
-  set clean [check_setup -verbose]
-}
+# check_setup returns 1 when it finds nothing: no unconstrained endpoint,
+# unclocked register, port without delay, loop or multiply clocked register
+set clean [check_setup -verbose]
 if {!$clean} {
   fail "$::env(SDC_MODE): check_setup reports problems"
 }

@@ -35,6 +35,20 @@ set buffer_height      [expr {double([[[$block findInst $bank0_a] getMaster] get
 set buffer_width       [expr {double([[[$block findInst $bank0_a] getMaster] getWidth]) / $units}]
 set coefficient_height [expr {double([[[$block findInst $coefficient] getMaster] getHeight]) / $units}]
 
+# place_macro puts the pins on the M4 tracks, which can move a macro a few
+# nanometres past the core edge. The top is then lowered by one track.
+set track [[[[ord::get_db] getTech] findLayer M4] getPitch]
+proc place_in_core {name x y orientation track} {
+  set block [ord::get_db_block]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set inst [$block findInst $name]
+  if {[[$inst getBBox] yMax] > [[$block getCoreArea] yMax]} {
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $origin_x [expr {$origin_y - $track}]
+  }
+}
+
 set west [expr {double([$core xMin]) / $units}]
 set east [expr {double([$core xMax]) / $units - $buffer_width}]
 set top  [expr {double([$core yMax]) / $units}]
@@ -43,17 +57,16 @@ set top  [expr {double([$core yMax]) / $units}]
 # West column, mirrored
 # ----------------------------------------------------------------------------
 
-place_macro -macro_name $bank0_a -location [list $west [expr {$top - $buffer_height}]] -orientation MY
-place_macro -macro_name $bank1_a -location [list $west [expr {$top - 2 * $buffer_height}]] -orientation MY
-place_macro -macro_name $coefficient \
-  -location [list $west [expr {$top - 2 * $buffer_height - $coefficient_height}]] -orientation MY
+place_in_core $bank0_a $west [expr {$top - $buffer_height}] MY $track
+place_in_core $bank1_a $west [expr {$top - 2 * $buffer_height - double($track) / $units}] MY $track
+place_in_core $coefficient $west [expr {$top - 2 * $buffer_height - $coefficient_height - 2.0 * $track / $units}] MY $track
 
 # ----------------------------------------------------------------------------
 # East column
 # ----------------------------------------------------------------------------
 
-place_macro -macro_name $bank0_b -location [list $east [expr {$top - $buffer_height}]] -orientation R0
-place_macro -macro_name $bank1_b -location [list $east [expr {$top - 2 * $buffer_height}]] -orientation R0
+place_in_core $bank0_b $east [expr {$top - $buffer_height}] R0 $track
+place_in_core $bank1_b $east [expr {$top - 2 * $buffer_height - double($track) / $units}] R0 $track
 
 foreach name [concat $buffers $coefficients] {
   set inst [$block findInst $name]

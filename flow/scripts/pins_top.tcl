@@ -30,7 +30,8 @@ proc port_names {block patterns} {
 # The staging memories fill the foot of the west column, so the coefficient
 # port sits just above them and the samples above that, toward the north
 # strip that carries them east.
-set staging_top [expr {2 * 42.0 + 4.0}]
+set staging_master [[ord::get_db] findMaster fakeram_256x64]
+set staging_top [expr {2.0 * [$staging_master getHeight] / $units + 4.0}]
 set split [format %.1f [expr {$staging_top + 0.25 * ($die_height - $staging_top)}]]
 set_io_pin_constraint -region left:$staging_top-$split -pin_names [port_names $block {coef_*}]
 set_io_pin_constraint -region left:$split-[format %.1f [expr {$die_height - 2.0}]] \

@@ -33,8 +33,5 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 # ----------------------------------------------------------------------------
 
 if {[info exists ::env(PICTURE)]} {
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Nets/*" visible false
-  save_image -width 1200 $::env(PICTURE)
+  save_image -width 480 $::env(PICTURE)
 }

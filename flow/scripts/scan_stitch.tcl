@@ -113,7 +113,57 @@ proc snake {members column_width} {
   return $order
 }
 
+# A strip that is much wider than tall is walked in rows instead
+proc rows {members row_height} {
+  set members [lsort -integer -index 2 $members]
+  set ys [lmap member $members {lindex $member 2}]
+  set count [expr {max(1, int(round(([lindex $ys end] - [lindex $ys 0]) / double($row_height))))}]
+  set size [expr {double([llength $members]) / $count}]
+  set order {}
+  for {set row 0} {$row < $count} {incr row} {
+    set part [lrange $members [expr {int(round($row * $size))}] [expr {int(round(($row + 1) * $size)) - 1}]]
+    if {$row % 2 == 0} {
+      lappend order {*}[lsort -integer -index 1 $part]
+    } else {
+      lappend order {*}[lsort -integer -decreasing -index 1 $part]
+    }
+  }
+  return $order
+}
+
+# At the top the flops of a stripe lie in strips apart from each other, south
+# and north of the partition row. The walk takes the west half of the lowest
+# strip, then every higher strip, then the east half of the lowest, so that
+# it crosses the partitions only twice and still ends at the south edge.
+proc walk {members column_width gap} {
+  set members [lsort -integer -index 2 $members]
+  set strips {}
+  set strip {}
+  set previous ""
+  foreach member $members {
+    if {$previous ne "" && [lindex $member 2] - $previous > $gap} {
+      lappend strips $strip
+      set strip {}
+    }
+    lappend strip $member
+    set previous [lindex $member 2]
+  }
+  lappend strips $strip
+  if {[llength $strips] == 1} {
+    return [snake $members $column_width]
+  }
+  set lowest [lsort -integer -index 1 [lindex $strips 0]]
+  set half [expr {[llength $lowest] / 2}]
+  set order [rows [lrange $lowest 0 [expr {$half - 1}]] $column_width]
+  foreach strip [lrange $strips 1 end] {
+    lappend order {*}[rows $strip $column_width]
+  }
+  lappend order {*}[lreverse [rows [lrange $lowest $half end] $column_width]]
+  return $order
+}
+
 set column_width [expr {4 * [$block getDbUnitsPerMicron]}]
+set strip_gap    [expr {20 * [$block getDbUnitsPerMicron]}]
 set flops [lsort -integer -index 1 $flops]
 set start 0
 set chains {}
@@ -125,7 +175,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ports [lsort -unique [lmap member $stripe {lindex $member 3}]]
   set order {}
   foreach port $ports {
-    lappend order {*}[snake [lsearch -all -inline -exact -index 3 $stripe $port] $column_width]
+    lappend order {*}[walk [lsearch -all -inline -exact -index 3 $stripe $port] $column_width $strip_gap]
   }
 
   # End on any flop that is not a synchronizer's first stage
@@ -208,7 +258,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm CLK] connect $previous_clock
       set previous_net [new_net $block scan_lockup_${chain}_${index}_q]
       [$latch findITerm Q] connect $previous_net
-      puts $description "  latch [$latch getName] DLLx1 $port"
+      puts $description "  latch [$latch getName] DLLx1 $previous_port"
       incr latches
     }
 

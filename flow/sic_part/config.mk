@@ -45,11 +45,10 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
 # Floorplan
 # ============================================================================
 
-# Outline from the placed run, see the floorplan section of the specification
-export PART_WIDTH       = 86.4
-export PART_HEIGHT      = 230.04
-export DIE_AREA         = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
-export CORE_AREA        = 1.08 1.08 85.32 228.96
+# Sized so that the routed partition sits at 54 %, from the first placed
+# run, and shaped so that the die stays at 1.6:1 around the partition row
+export DIE_AREA         = 0 0 109.296 289.17
+export CORE_AREA        = 1.08 1.08 108.216 288.09
 export TARGET_UTILIZATION = 54
 
 export MIN_ROUTING_LAYER     = M2
@@ -65,7 +64,7 @@ export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_part.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export SCAN_CHAINS         = 4
 
 # ============================================================================
@@ -83,3 +82,10 @@ export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/sic_part.chains
 export PROJECT_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN     = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# ============================================================================
+# Block views
+# ============================================================================
+
+# Sign-off of the top also reads a typical view of the partition
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS)
