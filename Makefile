@@ -45,6 +45,8 @@ reset-xsim:
 
 ci-flow: part-gpl-check
 
-ci-early:
-	$(SIGNOFF) run $(PART_CFG) --early build/sic_part/3_place.odb --out $(OUT)/ci-part-early
-	$(SIGNOFF) run $(TOP_CFG) --early build/muntjac_sic/synth.v --out $(OUT)/ci-top-early
+# The top is not placed in CI: its early run takes the synthesized netlist,
+# which needs the placed partition's views.
+ci-early: part-gpl top-synth
+	$(SIGNOFF) run $(PART_CFG) --early build/sic_part/3_3_place_gp.odb -j $(JOBS) --out $(OUT)/ci-part-early
+	$(SIGNOFF) run $(TOP_CFG) --early build/muntjac_sic/synth.v -j $(JOBS) --out $(OUT)/ci-top-early
