@@ -17,31 +17,30 @@ partition, 52 s and 46 s of simulation.
 
 The figures below come from the top's run.
 
-======================================  ==========  ==============  ==========================
-Figure                                  Measured    Limit           Goal
-======================================  ==========  ==============  ==========================
-``bench_lanes``                         1           ``-``           ``-``
-``bench_symbol_cycles`` (workload)      2,880       2,880           ``symbol_period_excess`` 0
-``bench_max_latency_cycles``            2,571       2,900           ``latency_excess`` -329
-``bench_max_mbist_cycles``              18,450      40,000          met
-======================================  ==========  ==============  ==========================
+====================.. list-table::
+   :header-rows: 1
 
-2 Failures on the Way
-=====================
-
-The first full build of the block failed six runs. Each was traced to its
-cause against the specification.
-
-==================  ===========================================================  ======================================
-Run                 Cause                                                        Fix
-==================  ===========================================================  ======================================
-``subbands``        First ring write started inside the ring's reset synchronizer, so bit 0 of ``NUM_RB`` was lost   Bench waits three ``ring_clk`` cycles after reset
-``smp_last``        Status read raced a later, deliberately bad symbol          Case generator holds the next symbol
-``coef_rules``      A second set completed before the slot took the first; the RTL took the older set   RTL copies the newest set (specification 3.5)
-``resets``          Bench wrote the ring without an update and raced its own case   Bench fixed
-``reset_min``       Ring noise started with the case's own update and cut it     Noise waits for the case's update
-``mbist_traffic``   START was updated on the rising TCK edge after Update-DR     TAP updates on the falling edge in Update-DR, as IEEE 1149.1 requires
-==================  ===========================================================  ======================================
+   * - Run
+     - Cause
+     - Fix
+   * - ``subbands``
+     - The first ring write started inside the ring's reset synchronizer, so bit 0 of ``NUM_RB`` was lost
+     - The bench waits three ``ring_clk`` cycles after reset
+   * - ``smp_last``
+     - The status read raced a later, deliberately bad symbol
+     - The case generator holds the next symbol
+   * - ``coef_rules``
+     - A second set completed before the slot took the first, and the RTL took the older set
+     - The RTL copies the newest set (specification 3.5)
+   * - ``resets``
+     - The bench wrote the ring without an update and raced its own case
+     - Bench corrected
+   * - ``reset_min``
+     - Ring noise started with the case's own update and cut it
+     - The noise waits for the case's update
+   * - ``mbist_traffic``
+     - START was updated on the rising TCK edge after Update-DR
+     - The TAP updates on the falling edge in Update-DR, as IEEE 1149.1 requires
 
 3 Mutants
 =========

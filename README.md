@@ -28,13 +28,15 @@ Each figure names the run that produced it (run records in `runs/`).
 | Stuck bit named by memory and address | named | memory 13, address 90 | bench-1, `+test=mbist_stuck` |
 | Partition cells | about 25,000 | 34,494 (flat synthesis), 53,349 (flow synthesis) | lanes-synth |
 | Top cells | about 14,000 | 20,150 (flow synthesis) | lanes-synth |
-| Placed partition setup WNS, SS, `func` | -50 ps or better | +162.5 ps, TNS 0 | part-place-1 |
+| Placed partition setup WNS, SS, `func` | -50 ps or better | +162.9 ps, TNS 0 | part-place-1 |
+| Placed top setup WNS, SS, `func` | -50 ps or better | +47.3 ps, TNS 0 | top-place-1 |
+| Scan chains at the block pins | 16, within 1 % | 16 of 2,576 to 2,577 flops | top-place-1 |
 | Partition utilization, routed | 54 % | 45.5 % placed (routing not run) | part-place-1 |
 | Partition outline | from R8 rule | 109.3 x 289.2 um | part-place-1 |
 | Die | 1.6:1 | 524.0 x 327.5 um (1.6:1) | top-place-1 |
 | Scan chains in a partition | 4, within 1 % | 4 of 2,120 to 2,121 flops | part-place-1 |
 | SLVT share | at most 32 % | 0 % placed partition | part-place-1 |
-| Mutants, all modules | 85 % | 83.3 % (25 of 30), see open items | bench-1 |
+| Mutants, all modules | 85 % | 83.3 % (25 of 30), open in `signoff/pending` | bench-1 |
 | Mutants, control logic | 70 % | 80 % (16 of 20) | bench-1 |
 | Clock insertion, skew, IR drop, routed timing, DRC, LVS | specification | not run | |
 
