@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Run by ORFS's run target on ODB_FILE with the level's flow settings in the
-# environment. The targets below are the plan's, not the flow's, so that a
-# setting that drifts from the plan fails here too.
+# environment. The targets are kept here, apart from the flow settings, so
+# that a setting that drifts from its target fails too.
 
 source $::env(FLOW_SCRIPTS)/scan_clock.tcl
 read_db $::env(ODB_FILE)
@@ -209,20 +209,36 @@ check [expr {[llength $high_pins] == 0}] "signal pin layers" \
 check [expr {$::env(MAX_ROUTING_LAYER) eq [dict get $target signal_layer]}] "flow routing layer" \
   "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
 
-set high_wires 0
+# Signal wiring, once there is any, is read back from a DEF of the database
+set routed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+}
+set high_wires 0
+if {$routed} {
+  set def_file [file join $::env(OBJECTS_DIR) check_floorplan.def]
+  write_def $def_file
+  set allowed {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [$signal_limit getRoutingLevel]} {
+      lappend allowed [$layer getName]
+    }
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$signal_limit getRoutingLevel]} {
+  set file [open $def_file r]
+  set in_nets 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets && [regexp {(?:ROUTED|NEW)\s+(\S+)} $line -> layer] && $layer ni $allowed} {
       incr high_wires
     }
   }
+  close $file
 }
 check [expr {$high_wires == 0}] "signal wiring layers" "$high_wires shapes above [dict get $target signal_layer]"
 

@@ -22,6 +22,8 @@ TOP_RTL                ?= $(foreach name,$(TOP_RTL_NAMES),$(PROJECT_ROOT)/rtl/$(
 export VERILOG_FILES    = $(TOP_RTL)
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/muntjac_sic.sdc
 export SDC_MODE         = merged
+# ORFS clears SDC_FILE after synthesis, and the hooks read the source
+export PROJECT_SDC      = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 export SYNTH_HDL_FRONTEND      = slang
@@ -47,8 +49,8 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PART_VIEWS)/sic_
 # Floorplan
 # ============================================================================
 
-# Die at 1.6:1 around one row of partitions, see the floorplan section of the
-# specification: west column 40 um, channels 12 um, south strip 24 um
+# Die at 1.6:1 around one row of partitions, with a 40 um west column,
+# 12 um channels, a 24 um south strip and a 14 um north strip
 export DIE_AREA         = 0 0 523.952 327.47
 export CORE_AREA        = 1.08 1.08 522.872 326.39
 export WEST_COLUMN      = 40.0
@@ -87,6 +89,4 @@ export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/muntjac_sic.chains
 # Clock tree and routing
 # ============================================================================
 
-export PROJECT_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN     = 10
-export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn_top.tcl  Top power grid, M7 to the partitions, M8 and M9 to the bumps
+# pdn_top.tcl  Top power grid from the bumps to the partitions
 # ============================================================================
 
 # The strips and columns have rails on M1 and M2 and straps on M5 and M6.

@@ -18,6 +18,8 @@ PART_RTL               ?= $(foreach name,$(PART_RTL_NAMES),$(PROJECT_ROOT)/rtl/$
 export VERILOG_FILES    = $(PART_RTL)
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/sic_part.sdc
 export SDC_MODE         = merged
+# ORFS clears SDC_FILE after synthesis, and the hooks read the source
+export PROJECT_SDC      = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 export SYNTH_HDL_FRONTEND      = slang
@@ -49,7 +51,6 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
 # run, and shaped so that the die stays at 1.6:1 around the partition row
 export DIE_AREA         = 0 0 109.296 289.17
 export CORE_AREA        = 1.08 1.08 108.216 288.09
-export TARGET_UTILIZATION = 54
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
@@ -79,9 +80,7 @@ export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/sic_part.chains
 # Clock tree and routing
 # ============================================================================
 
-export PROJECT_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN     = 10
-export SKIP_CTS_REPAIR_TIMING = 1
 
 # ============================================================================
 # Block views
