@@ -393,6 +393,11 @@ Reset           Minimum length              Effect alone
 No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` the MBIST start must return to 0 before a new run can start.
 
+In test mode (``test_mode = 1``) the synchronizers of ``rst_n`` and
+``ring_rst_n`` pass the pin straight through, so that the tester controls
+every synchronous reset during scan. The logic behind them then leaves reset
+two clock edges earlier than in mission mode.
+
 5.4 Modes
 ---------
 
@@ -681,24 +686,30 @@ current from the bumps. The M9 straps of each rail have a pitch of at most
 9.2 Bump map
 ------------
 
-The bump array is centred on the die, with 15 um margins at the west and east
-edges and 9.5 um at the north and south edges. The SoC places its bumps over
-the block at the coordinates below.
+The bump array is centred on the die (523.952 x 327.470 um), with margins of
+11.976 um at the west and east edges and 13.735 um at the north and south
+edges. The SoC places its bumps over the block at the coordinates below.
 
 ==============  ============================================================
 Item            Rule
 ==============  ============================================================
 Pitch           50 um in x and y
-Columns         x = 15 + 50i um, i = 0 to 8
-Rows            y = 9.5 + 50j um, j = 0 to 5
-Rail            VDD at even i (30 bumps), VSS at odd i (24 bumps)
+Columns         x = 11.976 + 50i um, i = 0 to 10
+Rows            y = 13.735 + 50j um, j = 0 to 6
+Rail            VDD at even i (42 bumps), VSS at odd i (35 bumps)
 Pad             20 um square centred on the bump
+M9 straps       1.6 um wide, 10 um pitch per rail, VDD centre lines at
+                x = bump column + 1 +- 5 um, VSS centre lines 5 um east of
+                each VDD strap
 IR sources      Each M9 strap of the bump's rail whose centre line crosses
                 the pad, at the strap's x and the bump's y
 ==============  ============================================================
 
 The odd number of columns puts VDD at both edges. A cell is then at most
-50 um in x from a VDD column and at most 65 um from a VSS column.
+50 um in x from a VDD column and at most 62 um from a VSS column.
+Two straps of each rail cross every pad, and their centre lines stand 4 um
+and 6 um (VDD) or 9 um and 1 um (VSS) from the bump centre, so that no centre
+line falls on a pad edge.
 
 9.3 IR-drop budget
 ------------------
@@ -720,7 +731,7 @@ Partition   M6 pins to the cell rails                       0.4 %   2.8 mV
 Total                                                       2.4 %   16.8 mV
 ==========  ==============================================  ======  ========
 
-The top takes the larger share because its current spreads up to 65 um
+The top takes the larger share because its current spreads up to 62 um
 sideways from the nearest bump column of its rail through M8 and M9. A
 partition is fed over its whole area from the M7 straps, so its current
 travels no more than a strap pitch on M6 and M5 before it reaches the rails.

@@ -51,6 +51,13 @@ define stamp
 	fi
 endef
 
+STAGES_FROM_CTS       := 4_* 5_* 6_*
+STAGES_FROM_PLACE     := 3_* $(STAGES_FROM_CTS)
+STAGES_FROM_FLOORPLAN := 2_* $(STAGES_FROM_PLACE)
+STAGES_FROM_SYNTH     := 1_* $(STAGES_FROM_FLOORPLAN)
+
+CTS_SCRIPTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+
 SCAN_SCRIPTS := flow/scripts/post_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/clock_gates.tcl \
                 flow/scripts/scan_clock.tcl flow/scripts/scan_stitch.tcl
 
@@ -62,13 +69,14 @@ PART_FLOORPLAN_SCRIPTS := flow/scripts/pins_part.tcl flow/scripts/macros_part.tc
                           flow/scripts/tapcell.tcl flow/scripts/pdn_part.tcl $(SCAN_SCRIPTS)
 PART_MODES := func shift capture mbist merged
 
-.PHONY: part-synth part-floorplan part-place part-gpl part-gpl-check part-check-floorplan part-stamps \
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-gpl part-gpl-check part-check-floorplan part-stamps \
         part-report part-views
 
 part-stamps:
-	$(call stamp,sic_part,synth,Synthesis,constraints/sic_part.sdc $$($(call orfs,sic_part) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),1_* 2_* 3_*,$(FLOW_SYNTH_DONT_USE))
-	$(call stamp,sic_part,floorplan,Floorplan,$(PART_FLOORPLAN_SCRIPTS),2_* 3_*,$(FLOW_DONT_USE))
-	$(call stamp,sic_part,place,Placement,$(SCAN_SCRIPTS),3_*)
+	$(call stamp,sic_part,synth,Synthesis,constraints/sic_part.sdc $$($(call orfs,sic_part) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),$(STAGES_FROM_SYNTH),$(FLOW_SYNTH_DONT_USE))
+	$(call stamp,sic_part,floorplan,Floorplan,$(PART_FLOORPLAN_SCRIPTS),$(STAGES_FROM_FLOORPLAN),$(FLOW_DONT_USE))
+	$(call stamp,sic_part,place,Placement,$(SCAN_SCRIPTS),$(STAGES_FROM_PLACE))
+	$(call stamp,sic_part,cts,Clock tree and routing,$(CTS_SCRIPTS),$(STAGES_FROM_CTS))
 
 part-synth: part-stamps
 	$(call orfs,sic_part,$(FLOW_SYNTH_DONT_USE)) synth
@@ -86,6 +94,24 @@ part-place: part-gpl
 	$(call orfs,sic_part) $(call after_synth,sic_part) place
 	cp -p $(call results,sic_part)/3_place.odb build/sic_part/3_place.odb
 	cp -p $(call results,sic_part)/sic_part.chains build/sic_part/sic_part.chains
+
+part-cts: part-place
+	$(call orfs,sic_part) $(call after_synth,sic_part) cts
+	cp -p $(call results,sic_part)/4_cts.odb build/sic_part/4_cts.odb
+
+part-grt: part-cts
+	$(call orfs,sic_part) $(call after_synth,sic_part) $(call results,sic_part)/5_1_grt.odb
+	cp -p $(call results,sic_part)/5_1_grt.odb build/sic_part/5_1_grt.odb
+
+part-route: part-grt
+	$(call orfs,sic_part) $(call after_synth,sic_part) route
+	cp -p $(call results,sic_part)/5_route.odb build/sic_part/5_route.odb
+
+part-final: part-route
+	$(call orfs,sic_part) $(call after_synth,sic_part) finish
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	  cp -p $(call results,sic_part)/$$file build/sic_part/$$file || exit 1; \
+	done
 
 # CI: synthesis through global placement, every mode's constraints read from
 # the source, then the floorplan and scan targets
@@ -109,12 +135,13 @@ part-report:
 	    RUN_LOG_NAME_STEM=report_place_$$mode $$( [ $$mode = func ] && echo PICTURE=$(FLOW_ROOT)/build/sic_part/sic_part_placed.png ) || exit 1; \
 	done
 
-# Views for the top, one session a corner. Until the partition is routed
-# they come from the placed database.
-PART_VIEW_SOURCE ?= build/sic_part/3_place.odb
+# Views for the top, one session a corner, from the routed partition and
+# its extracted parasitics. CI takes them from the placed partition instead,
+# for the top's early run.
+PART_VIEW_SOURCE ?= build/sic_part/6_final.odb
 PART_VIEWS := build/sic_part/views
 
-part-views: part-place
+part-views: $(if $(findstring 3_place,$(PART_VIEW_SOURCE)),part-place,part-final)
 	$(MAKE) --no-print-directory $(PART_VIEWS)/sic_part.lef
 
 $(PART_VIEWS)/sic_part.lef: $(PART_VIEW_SOURCE) flow/scripts/abstract.tcl constraints/sic_part.sdc
@@ -132,15 +159,16 @@ TOP_FLOORPLAN_SCRIPTS := flow/scripts/pins_top.tcl flow/scripts/macros_top.tcl \
                          flow/scripts/tapcell.tcl flow/scripts/pdn_top.tcl $(SCAN_SCRIPTS)
 TOP_MODES := func shift capture mbist merged
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-gpl-check top-check-floorplan top-stamps \
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final bump-sources top-gpl-check top-check-floorplan top-stamps \
         top-report
 
 top-stamps: part-views
 	$(call stamp,muntjac_sic,synth,Synthesis,constraints/muntjac_sic.sdc $(PART_VIEWS)/sic_part.lef \
 	  $(PART_VIEWS)/sic_part_slow.lib $(PART_VIEWS)/sic_part_fast.lib \
-	  $$($(call orfs,muntjac_sic) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),1_* 2_* 3_*,$(FLOW_SYNTH_DONT_USE))
-	$(call stamp,muntjac_sic,floorplan,Floorplan,$(TOP_FLOORPLAN_SCRIPTS),2_* 3_*,$(FLOW_DONT_USE))
-	$(call stamp,muntjac_sic,place,Placement,$(SCAN_SCRIPTS) build/sic_part/sic_part.chains,3_*)
+	  $$($(call orfs,muntjac_sic) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),$(STAGES_FROM_SYNTH),$(FLOW_SYNTH_DONT_USE))
+	$(call stamp,muntjac_sic,floorplan,Floorplan,$(TOP_FLOORPLAN_SCRIPTS),$(STAGES_FROM_FLOORPLAN),$(FLOW_DONT_USE))
+	$(call stamp,muntjac_sic,place,Placement,$(SCAN_SCRIPTS) flow/scripts/scan_stitch_top.tcl build/sic_part/sic_part.chains,$(STAGES_FROM_PLACE))
+	$(call stamp,muntjac_sic,cts,Clock tree and routing,$(CTS_SCRIPTS) $(PART_VIEWS)/sic_part_latency_slow.tcl,$(STAGES_FROM_CTS))
 
 top-synth: top-stamps
 	$(call orfs,muntjac_sic,$(FLOW_SYNTH_DONT_USE)) synth
@@ -158,6 +186,34 @@ top-place: top-gpl
 	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) place
 	cp -p $(call results,muntjac_sic)/3_place.odb build/muntjac_sic/3_place.odb
 	cp -p $(call results,muntjac_sic)/muntjac_sic.chains build/muntjac_sic/muntjac_sic.chains
+
+top-cts: top-place
+	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) cts
+	cp -p $(call results,muntjac_sic)/4_cts.odb build/muntjac_sic/4_cts.odb
+
+top-grt: top-cts
+	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) $(call results,muntjac_sic)/5_1_grt.odb
+	cp -p $(call results,muntjac_sic)/5_1_grt.odb build/muntjac_sic/5_1_grt.odb
+
+top-route: top-grt
+	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) route
+	cp -p $(call results,muntjac_sic)/5_route.odb build/muntjac_sic/5_route.odb
+
+top-final: top-route
+	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) finish
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	  cp -p $(call results,muntjac_sic)/$$file build/muntjac_sic/$$file || exit 1; \
+	done
+
+# IR feed points of the bump map, read from the top's M9 straps. The
+# committed copy in signoff/ is compared with this one by sign-off.
+build/muntjac_sic/muntjac_sic.bumps.toml: build/muntjac_sic/2_floorplan.odb flow/scripts/bump_sources.tcl
+	$(call orfs,muntjac_sic) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/bump_sources.tcl \
+	  ODB_FILE=$(FLOW_ROOT)/build/muntjac_sic/2_floorplan.odb SOURCES_FILE=$(FLOW_ROOT)/$@ \
+	  RUN_LOG_NAME_STEM=bump_sources
+
+bump-sources: top-floorplan
+	$(MAKE) --no-print-directory build/muntjac_sic/muntjac_sic.bumps.toml
 
 top-gpl-check: top-gpl
 	for mode in $(TOP_MODES); do \

@@ -11,6 +11,14 @@ package sic_fault_pkg;
   int    stuck_bit      = 0;
   bit    stuck_value    = 1'b0;
 
+  // Second cell on the same bit of the same memory. A model compares one
+  // address, so the two cells trade places after each access of the armed
+  // one. That keeps both faulty in every ascending march element, provided
+  // the lower address is armed first.
+  bit    second_enable  = 1'b0;
+  int    second_address = 0;
+  bit    second_value   = 1'b0;
+
   // Reads that returned the forced bit, and the instance that gave them
   int    stuck_reads    = 0;
   string stuck_path     = "";
@@ -28,10 +36,20 @@ package sic_fault_pkg;
     return path.substr(path_length - name_length, path_length - 1) == stuck_instance;
   endfunction
 
-  // Count a read that returned the forced bit
+  // Count a read that returned the forced bit, then arm the other cell
   function automatic void stuck_note(string path);
+    int address;
+    bit value;
     stuck_reads++;
     stuck_path = path;
+    if (second_enable) begin
+      address = stuck_address;
+      value = stuck_value;
+      stuck_address = second_address;
+      stuck_value = second_value;
+      second_address = address;
+      second_value = value;
+    end
   endfunction
 
 endpackage

@@ -46,6 +46,11 @@ localparam int          STUCK_ADDRESS       = 90;
 localparam int          STUCK_BIT           = 77;
 localparam string       STUCK_INSTANCE      = "g_part[2].u_part.buffer[3].sram.macro";
 
+// Two stuck cells of the same macro on bit 3 of a pattern repeat
+localparam int          PAIR_BIT            = 67;
+localparam int          PAIR_LOW_ADDRESS    = 37;
+localparam int          PAIR_HIGH_ADDRESS   = 90;
+
 // ============================================================================
 // Port monitor
 // ============================================================================
@@ -532,6 +537,27 @@ task automatic run_mbist_stuck();
   if (sic_fault_pkg::stuck_reads == 0)
     tb_fail($sformatf("mbist_stuck: no memory model matched %s", macro_name));
   mbist_expect(result, "mbist_stuck", STUCK_MEMORY, STUCK_ADDRESS);
+
+  // Stuck at 0 below and stuck at 1 above. The solid background reads 0 on
+  // the way up first, so only the upper cell fails there. A pattern bit of
+  // the wrong polarity fails the lower cell first and names it instead.
+  sic_fault_pkg::stuck_address = PAIR_LOW_ADDRESS;
+  sic_fault_pkg::stuck_bit = PAIR_BIT;
+  sic_fault_pkg::stuck_value = 1'b0;
+  sic_fault_pkg::second_address = PAIR_HIGH_ADDRESS;
+  sic_fault_pkg::second_value = 1'b1;
+  sic_fault_pkg::second_enable = 1'b1;
+  sic_fault_pkg::stuck_reads = 0;
+  sic_fault_pkg::stuck_enable = 1'b1;
+  mbist_tap_run(result, "mbist_stuck two cells");
+  tap_stop();
+  sic_fault_pkg::stuck_enable = 1'b0;
+  sic_fault_pkg::second_enable = 1'b0;
+  $display("mbist_stuck: bit %0d of words %0d and %0d stuck at 0 and 1, %0d reads, status %07h, %0d clk cycles",
+           PAIR_BIT, PAIR_LOW_ADDRESS, PAIR_HIGH_ADDRESS, sic_fault_pkg::stuck_reads, result.status, result.cycles);
+  if (sic_fault_pkg::stuck_reads == 0)
+    tb_fail($sformatf("mbist_stuck two cells: no memory model matched %s", macro_name));
+  mbist_expect(result, "mbist_stuck two cells", STUCK_MEMORY, PAIR_HIGH_ADDRESS);
 endtask
 
 // ============================================================================
@@ -656,7 +682,8 @@ endtask
 // Shifting starts in the first ring_clk cycle after the reset. The two
 // synchronizer stages hold the ring in reset for two more rising edges, so
 // exactly two shifts are lost and the reset values come out from the third.
-task automatic ring_first_cycle(input string label);
+// In test mode the pin bypasses the stages and no shift is lost.
+task automatic ring_first_cycle(input string label, input int expected_lost);
   logic [39:0] pattern;
   logic [79:0] seen;
   logic [79:0] expected;
@@ -690,9 +717,10 @@ task automatic ring_first_cycle(input string label);
     if (seen === expected)
       lost = candidate;
   end
-  if (lost != 2)
+  if (lost != expected_lost)
     tb_fail($sformatf("%s: shifting from the first cycle after ring_rst_n read %020h, %s", label, seen,
-                      lost < 0 ? "not the reset values" : $sformatf("%0d shifts lost, expected 2", lost)));
+                      lost < 0 ? "not the reset values" : $sformatf("%0d shifts lost, expected %0d", lost,
+                                                                    expected_lost)));
 endtask
 
 task automatic run_resets();
@@ -750,7 +778,13 @@ task automatic run_resets();
   wait_case_done();
   ring_expect("resets ring_rst_n", RING_RESET, {3'b000, RING_CONFIG_MASK});
   check_case("ctrl_ring_check", "resets ring_rst_n");
-  ring_first_cycle("resets ring_rst_n first cycle");
+  ring_first_cycle("resets ring_rst_n first cycle", 2);
+
+  // Ring reset in test mode, capture setup
+  @(negedge ring_clk);
+  test_mode = 1'b1;
+  ring_first_cycle("resets ring_rst_n first cycle in test mode", 0);
+  test_mode = 1'b0;
 
   // TAP reset in traffic with TCK stopped in Shift-DR
   start_case("ctrl_background");

@@ -40,6 +40,8 @@ export CORNERS          = slow fast
 
 export MEMORY_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export MEMORY_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export PART_GDS        ?= $(PROJECT_ROOT)/build/sic_part/6_final.gds
+export ADDITIONAL_GDS   = $(PART_GDS)
 export ADDITIONAL_LEFS  = $(MEMORY_LEFS) $(PART_VIEWS)/sic_part.lef
 export ADDITIONAL_LIBS  = $(MEMORY_LIBS) $(PART_VIEWS)/sic_part_slow.lib
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PART_VIEWS)/sic_part_slow.lib
@@ -79,7 +81,7 @@ export SCAN_EXCLUDE_CLOCKS = tap_tck
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch_top.tcl
 export SCAN_BLOCK_MASTER     = sic_part
 export SCAN_BLOCK_CHAINS     = 4
 export SCAN_BLOCK_CHAIN_FILE = $(PROJECT_ROOT)/build/sic_part/sic_part.chains
@@ -89,4 +91,21 @@ export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/muntjac_sic.chains
 # Clock tree and routing
 # ============================================================================
 
-export HOLD_SLACK_MARGIN     = 10
+# The tree: the top's SRAM clock pins hang on the register tree, the
+# partitions get an H-tree of their own in the south strip, and the register
+# tree is delayed to the partitions' mean register arrival (cts_pre.tcl,
+# cts_post.tcl). Clock wires are estimated on M5, and BUFx12 drives it.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_DETACH_MASTERS     = fakeram_256x64
+export CTS_TRUNK_MASTERS      = sic_part
+export CTS_BLOCK_LATENCY      = $(PART_VIEWS)/sic_part_latency_slow.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# The flow's own repair after the tree would time the port budgets against
+# ideal clocks; cts_post.tcl repairs once the budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS    = 1
+
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10

@@ -11,13 +11,17 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_FILE)
 
+# A routed block has its tree: clocks are propagated, and the port budgets
+# follow the registers' mean arrival
+set spef [file rootname $::env(ODB_FILE)].spef
+set ::clock_tree_built [file exists $spef]
 set ::env(SDC_VIEWS) 1
 read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set spef [file rootname $::env(ODB_FILE)].spef
 if {[file exists $spef]} {
   read_spef $spef
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }
@@ -28,6 +32,13 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(VIEWS_DIR)
+
+# Mean insertion delay of the block's registers, which the top's tree adds
+# to the arrival at the block's clock pin
+set latency [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_latency_$corner.tcl w]
+puts $latency "# Mean register insertion delay of $::env(DESIGN_NAME) at $corner, written with its views"
+puts $latency [format "set block_latency(%s) %.1f" $corner [mean_clock_arrival clk]]
+close $latency
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {

@@ -57,16 +57,19 @@ set top  [expr {double([$core yMax]) / $units}]
 # West column, mirrored
 # ----------------------------------------------------------------------------
 
+# Macros in a column stand 4 um apart, the two 2 um halos, so that the
+# router can reach the pins at their ends
+set gap 4.0
 place_in_core $bank0_a $west [expr {$top - $buffer_height}] MY $track
-place_in_core $bank1_a $west [expr {$top - 2 * $buffer_height - double($track) / $units}] MY $track
-place_in_core $coefficient $west [expr {$top - 2 * $buffer_height - $coefficient_height - 2.0 * $track / $units}] MY $track
+place_in_core $bank1_a $west [expr {$top - 2 * $buffer_height - $gap}] MY $track
+place_in_core $coefficient $west [expr {$top - 2 * $buffer_height - $coefficient_height - 2 * $gap}] MY $track
 
 # ----------------------------------------------------------------------------
 # East column
 # ----------------------------------------------------------------------------
 
 place_in_core $bank0_b $east [expr {$top - $buffer_height}] R0 $track
-place_in_core $bank1_b $east [expr {$top - 2 * $buffer_height - double($track) / $units}] R0 $track
+place_in_core $bank1_b $east [expr {$top - 2 * $buffer_height - $gap}] R0 $track
 
 foreach name [concat $buffers $coefficients] {
   set inst [$block findInst $name]

@@ -43,9 +43,12 @@ foreach name [lsort -dictionary $partitions] {
 set west   [expr {double([$core xMin]) / $units}]
 set bottom [expr {double([$core yMin]) / $units}]
 set height [expr {double([[[$block findInst [lindex $staging 0]] getMaster] getHeight]) / $units}]
+# The two stand 4 um apart, the two 2 um halos, so that the router can
+# reach the pins at their ends
+set gap 4.0
 set index 0
 foreach name [lsort -dictionary $staging] {
-  place_macro -macro_name $name -location [list $west [expr {$bottom + $index * $height}]] -orientation MY
+  place_macro -macro_name $name -location [list $west [expr {$bottom + $index * ($height + $gap)}]] -orientation MY
   incr index
 }
 

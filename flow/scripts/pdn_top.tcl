@@ -27,8 +27,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 - $m9_width / 2}]
+# M9 straps of each rail at a 10 um pitch, so that two of them cross every
+# 20 um pad. They sit 1 um off the bump centres, so that no centre line falls
+# on a pad edge (bump map, specification 9.2).
+set m9_pitch   10.0
+set die_width  [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+set core_x0    [ord::dbu_to_microns [[ord::get_db_core] xMin]]
+set bump_x0    [expr {($die_width - 10 * $bump_pitch) / 2}]
+set m9_first   [expr {fmod($bump_x0 + 6.0, $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset [expr {$m9_first - $core_x0 - $m9_width / 2}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

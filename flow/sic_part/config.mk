@@ -47,10 +47,11 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
 # Floorplan
 # ============================================================================
 
-# Sized so that the routed partition sits at 54 %, from the first placed
+# Sized so that the routed partition sits at 54 %, from the first routed
 # run, and shaped so that the die stays at 1.6:1 around the partition row
-export DIE_AREA         = 0 0 109.296 289.17
-export CORE_AREA        = 1.08 1.08 108.216 288.09
+# (specification 7.2)
+export DIE_AREA         = 0 0 103.356 274.32
+export CORE_AREA        = 1.08 1.08 102.276 273.24
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
@@ -80,7 +81,23 @@ export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/sic_part.chains
 # Clock tree and routing
 # ============================================================================
 
-export HOLD_SLACK_MARGIN     = 10
+# The tree: macro clock pins hang on the register tree (cts_pre.tcl,
+# cts_post.tcl), clock wires are estimated on M5, and BUFx12 drives it.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_DETACH_MASTERS     = fakeram_256x128 fakeram_256x64
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# The flow's own repair after the tree would time the port budgets against
+# ideal clocks; cts_post.tcl repairs once the budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS    = 1
+
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block
+# alone, so the block keeps 8 ps. At 15 ps the scan shift paths took 9,500
+# hold buffers.
+export HOLD_SLACK_MARGIN      = 8
+export SETUP_SLACK_MARGIN     = 10
 
 # ============================================================================
 # Block views
