@@ -138,6 +138,9 @@ if {$sdc_mode eq "merged"} {
   set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
   # Hold of scan_en and test_mode stays at the launching edge
   set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+  # scan_en and test_mode reach the ring and TAP flops within a shift cycle
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] \
+    -to [get_clocks {ring_clk tap_tck}]
 }
 
 # ----------------------------------------------------------------------------

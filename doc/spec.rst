@@ -470,7 +470,7 @@ clear have taken effect at a slot start.
 7.1 Block
 ---------
 
-The block is a rectangle of 430 x 269 um (first estimate), wider than tall.
+The block is a rectangle of 500.192 x 312.620 um, wider than tall.
 The four partitions stand in one row with 12 um channels between them, and a
 west column and an east column flank the row. A north strip carries the
 sample and coefficient buses from west to east over the partition tops, with
@@ -480,24 +480,23 @@ the output merge, which runs east to the output pins. The west column holds
 the input registers, the coefficient port and both staging macros, and the
 east column holds the output register.
 
-The width is four partitions of 86 um, three channels of 12 um, the west
-column of 40 um and the east column of 10 um, which gives 430 um. The
-partitions (230 um) with a north strip of 14 um and a south strip of 24 um add
-up to 268 um, while a ratio of exactly 1.6:1 needs 268.75 um. The height is
-therefore rounded up to 269 um and the south strip takes the extra 1 um, so
-the ratio is 1.599:1. The regions lie as follows, with the origin at the
-south-west corner of the die.
+The width is four partitions of 103.356 um (section 7.2), three channels of
+12 um, the west column of 40 um and the east column of 10.768 um, which gives
+500.192 um. The height is the partition's 274.320 um, a south strip of
+24.300 um and a north strip of 14.000 um, which gives 312.620 um and a ratio
+of 1.600:1. The regions lie as follows, with the origin at the south-west
+corner of the die.
 
-=====================  ===========================  ==========
-Region                 x (um)                       y (um)
-=====================  ===========================  ==========
-South strip            0 to 430                     0 to 25
-West column            0 to 40                      25 to 255
-Partition ``q``        40 + 98q to 126 + 98q        25 to 255
-Channel ``q``          126 + 98q to 138 + 98q       25 to 255
-East column            420 to 430                   25 to 255
-North strip            0 to 430                     255 to 269
-=====================  ===========================  ==========
+=====================  =================================  ==============
+Region                 x (um)                             y (um)
+=====================  =================================  ==============
+South strip            0 to 500.192                       0 to 24.300
+West column            0 to 40                            24.300 to 298.620
+Partition ``q``        40 + 115.356q to 143.356 + 115.356q  24.300 to 298.620
+Channel ``q``          143.356 + 115.356q to 155.356 + 115.356q  24.300 to 298.620
+East column            489.424 to 500.192                 24.300 to 298.620
+North strip            0 to 500.192                       298.620 to 312.620
+=====================  =================================  ==============
 
 Partitions ``q`` run from 0 to 3 and channels from 0 to 2. All four
 partitions are placed unrotated (R0), so one abstract serves them all.
@@ -558,6 +557,25 @@ at the estimate sits near 49 % (macros and scan netlist over the core).
 ``A_scan`` is taken from the first placed run, and the outline is recomputed
 then and fixed at RTL freeze.
 
+The flow's synthesis gave 53,349 cells rather than 25,000, so the outline was
+first recomputed from the placed run to 109.296 x 289.170 um. Routed at that
+size, the partition held 8,697 um2 of cells and taps, 8,371 of its cells
+being hold buffers with a hold margin of 15 ps, and sat at 48.8 %. The hold
+margin was then lowered to 8 ps, which is expected to remove about 150 um2 of
+hold buffers, and the outline was recomputed from the routed figure.
+
+::
+
+   A_core = (6,320 + 8,697 - 150) / 0.54 = 27,530 um2
+   (w - 2.16) x (h - 2.16) = A_core
+   4 w + 86.768 = 1.6 x (h + 38.3)
+
+The 2.16 um is the core margin of 1.08 um on each side, and 86.768 um and
+38.3 um are the strips and columns of section 7.1. Rounded to whole rows and
+sites, the fixed outline is 103.356 x 274.320 um, with a core of
+101.196 x 272.160 um (27,541 um2).
+
+
 7.3 Macros
 ----------
 
@@ -569,22 +587,23 @@ specification, section 2.
 ======  ====================  ===================  ========  ========  ===========
 Memory  Contents              Macro                x (um)    y (um)    Orientation
 ======  ====================  ===================  ========  ========  ===========
-0       Bank 0, macro A       ``fakeram_256x128``  2.00      140.00    MY
-2       Bank 1, macro A       ``fakeram_256x128``  2.00      52.00     MY
-4       Coefficient memory    ``fakeram_256x64``   2.00      6.00      MY
-1       Bank 0, macro B       ``fakeram_256x128``  67.28     140.00    R0
-3       Bank 1, macro B       ``fakeram_256x128``  67.28     52.00     R0
+0       Bank 0, macro A       ``fakeram_256x128``  1.080     189.216   MY
+2       Bank 1, macro A       ``fakeram_256x128``  1.080     101.280   MY
+4       Coefficient memory    ``fakeram_256x64``   1.080     55.248    MY
+1       Bank 0, macro B       ``fakeram_256x128``  85.556    189.216   R0
+3       Bank 1, macro B       ``fakeram_256x128``  85.556    101.280   R0
 ======  ====================  ===================  ========  ========  ===========
 
 The A macros stand in the west column and the B macros in the east column,
 so each column holds one half of every sample beat and the write and read
 buses split evenly between the two sides. A macro has all its signal pins on
 its west edge on M4, so the west column is mirrored (MY) and both columns
-face the central datapath. No macro is rotated. For a recomputed width ``w``
-the east column moves to x = w - 18.72 um. A placement halo of 2 um
-surrounds every macro, which leaves the 4 um gaps within a column free of
-cells and 44.56 um between the halos of the two columns for the lanes, the
-write queues, the correlator and the edge registers.
+face the central datapath. No macro is rotated. The columns stand flush with
+the core edges and the top of the core, so the east column lies at
+x = w - 1.08 - 16.72 um. A placement halo of 2 um surrounds every macro,
+which leaves the 4 um gaps within a column free of cells and 63.76 um between
+the halos of the two columns for the lanes, the write queues, the correlator
+and the edge registers.
 
 The staging macros of the top stand in the west column beside the
 coefficient pins, with their pins facing west toward the coefficient port.
@@ -651,18 +670,28 @@ Skew between flops and macros                   100
 ==================================  ==========  ==========
 
 The top segment is a balanced H-tree over the south strip. The ``clk`` pin
-sits at x = 230 um, the middle of the partition row rather than of the die,
-because the west column is wider than the east one. The partition clock pins
-lie at the middle of each south edge, at x = 83, 181, 279 and 377 um. The
-trunk branches at x = 132 and 328 um, the midpoints of the two pairs, so every
-path runs 98 + 49 = 147 um along the strip before it turns north into its
-partition. Buffers sit at the branch points with equal loads on each branch.
+sits at x = 264.712 um, the middle of the partition row rather than of the
+die, because the west column is wider than the east one. The partition clock
+pins lie at the middle of each south edge, at x = 91.678 + 115.356q um. The
+trunk branches at x = 149.356 and 380.068 um, the midpoints of the two pairs,
+so every path runs 115.356 + 57.678 = 173.034 um along the strip before it
+turns north into its partition. A BUFx12 sits at the root, at each branch
+point and beside each partition clock pin.
 
 Inside a partition the SRAM clock pins hang on the register tree, without a
 separate macro tree, so a macro's clock arrives together with the flops that
-drive its address and capture its read data. Top flops, the port registers of
-the west and east columns included, are balanced to the mean arrival of the
-partitions' flops. The port budgets count from that mean arrival.
+drive its address and capture its read data. Each SRAM clock pin has a
+buffer of its own beside the pin, fed from the net ahead of the nearest leaf
+driver, because the wire from a leaf to the pin made the macro the latest
+sink of the tree. Top flops, the port registers of the west and east columns
+included, are balanced to the mean arrival of the partitions' flops. The port
+budgets count from that mean arrival.
+
+At the top the tree builder leaves the leaves over the strips and columns
+spread, so leaves that arrive early are delayed by buffers ahead of their
+drivers, and a chain of buffers ahead of the register tree or of the trunk
+then sets the top's mean arrival equal to that of the partitions' flops at
+the slow corner.
 
 The ``ring_clk`` and ``tap_tck`` trees are small and stay in the south strip.
 Their crossings are bounded by ``set_max_delay`` with clock latency ignored.
@@ -686,30 +715,29 @@ current from the bumps. The M9 straps of each rail have a pitch of at most
 9.2 Bump map
 ------------
 
-The bump array is centred on the die (523.952 x 327.470 um), with margins of
-11.976 um at the west and east edges and 13.735 um at the north and south
-edges. The SoC places its bumps over the block at the coordinates below.
+The bump array is centred on the die (500.192 x 312.620 um). It has as many
+columns and rows as fit with margins of at least 15 um in x and 9.5 um in y,
+which gives 10 columns with margins of 25.096 um and 6 rows with margins of
+31.310 um. The SoC places its bumps over the block at the coordinates below.
 
 ==============  ============================================================
 Item            Rule
 ==============  ============================================================
 Pitch           50 um in x and y
-Columns         x = 11.976 + 50i um, i = 0 to 10
-Rows            y = 13.735 + 50j um, j = 0 to 6
-Rail            VDD at even i (42 bumps), VSS at odd i (35 bumps)
+Columns         x = 25.096 + 50i um, i = 0 to 9
+Rows            y = 31.310 + 50j um, j = 0 to 5
+Rail            VDD at even i (30 bumps), VSS at odd i (30 bumps)
 Pad             20 um square centred on the bump
-M9 straps       1.6 um wide, 10 um pitch per rail, VDD centre lines at
-                x = bump column + 1 +- 5 um, VSS centre lines 5 um east of
-                each VDD strap
+M9 straps       1.6 um wide, 10 um pitch per rail, VDD centre lines 6 um
+                east and 4 um west of each VDD column, VSS centre lines 5 um
+                east of each VDD strap
 IR sources      Each M9 strap of the bump's rail whose centre line crosses
                 the pad, at the strap's x and the bump's y
 ==============  ============================================================
 
-The odd number of columns puts VDD at both edges. A cell is then at most
-50 um in x from a VDD column and at most 62 um from a VSS column.
-Two straps of each rail cross every pad, and their centre lines stand 4 um
-and 6 um (VDD) or 9 um and 1 um (VSS) from the bump centre, so that no centre
-line falls on a pad edge.
+A cell is at most 75 um in x from a column of either rail. Two straps of
+each rail cross every pad, with centre lines 6 um and 4 um (VDD) or 1 um and
+9 um (VSS) from the bump centre, so that no centre line falls on a pad edge.
 
 9.3 IR-drop budget
 ------------------
@@ -731,7 +759,7 @@ Partition   M6 pins to the cell rails                       0.4 %   2.8 mV
 Total                                                       2.4 %   16.8 mV
 ==========  ==============================================  ======  ========
 
-The top takes the larger share because its current spreads up to 62 um
+The top takes the larger share because its current spreads up to 75 um
 sideways from the nearest bump column of its rail through M8 and M9. A
 partition is fed over its whole area from the M7 straps, so its current
 travels no more than a strap pitch on M6 and M5 before it reaches the rails.

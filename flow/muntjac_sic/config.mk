@@ -53,8 +53,8 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PART_VIEWS)/sic_
 
 # Die at 1.6:1 around one row of partitions, with a 40 um west column,
 # 12 um channels, a 24 um south strip and a 14 um north strip
-export DIE_AREA         = 0 0 523.952 327.47
-export CORE_AREA        = 1.08 1.08 522.872 326.39
+export DIE_AREA         = 0 0 500.192 312.62
+export CORE_AREA        = 1.08 1.08 499.112 311.54
 export WEST_COLUMN      = 40.0
 export CHANNEL          = 12.0
 export SOUTH_STRIP      = 24.3
@@ -100,12 +100,23 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_DETACH_MASTERS     = fakeram_256x64
 export CTS_TRUNK_MASTERS      = sic_part
 export CTS_BLOCK_LATENCY      = $(PART_VIEWS)/sic_part_latency_slow.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_LEVEL_TCL          = $(FLOW_SCRIPTS)/cts_top.tcl
+export CTS_TRIM_LEAVES        = 1
+
+# The registers lie in strips and columns around the partitions. Larger
+# clusters and buffer spacing than the defaults took the spread of their
+# slow-corner arrivals from 452-640 ps to 395-533 ps.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                                -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+                                -distance_between_buffers 120
 
 # The flow's own repair after the tree would time the port budgets against
 # ideal clocks; cts_post.tcl repairs once the budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS    = 1
+
+export REPAIR_MAX_BUFFER_PERCENT = 60
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/repair_limit.tcl
 
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10

@@ -14,10 +14,11 @@ set block [ord::get_db_block]
 set die_width  [ord::dbu_to_microns [[$block getDieArea] dx]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
 
+# As many columns and rows as fit with margins of 15 um and 9.5 um
 set pitch   50.0
-set columns 11
-set rows    7
 set pad     20.0
+set columns [expr {int(floor(($die_width - 30.0) / $pitch)) + 1}]
+set rows    [expr {int(floor(($die_height - 19.0) / $pitch)) + 1}]
 set x0 [expr {($die_width  - ($columns - 1) * $pitch) / 2}]
 set y0 [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 

@@ -33,10 +33,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -off
 set m9_pitch   10.0
 set die_width  [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
 set core_x0    [ord::dbu_to_microns [[ord::get_db_core] xMin]]
-set bump_x0    [expr {($die_width - 10 * $bump_pitch) / 2}]
+set columns    [expr {int(floor(($die_width - 30.0) / $bump_pitch)) + 1}]
+set bump_x0    [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set m9_first   [expr {fmod($bump_x0 + 6.0, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
-  -pitch $m9_pitch -offset [expr {$m9_first - $core_x0 - $m9_width / 2}]
+  -pitch $m9_pitch -offset [expr {$m9_first - $core_x0}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -47,15 +47,18 @@ set_io_pin_constraint -region right:2.0-[format %.1f [expr {0.5 * $die_height}]]
 
 set pin_layer M5
 set pin_size  {0.024 0.240}
-place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width / 2}] 0] \
+# The clock enters below the middle of the partition row, where the
+# partition trunk branches
+set partition_master [[ord::get_db] findMaster sic_part]
+set partition_width [expr {double([$partition_master getWidth]) / $units}]
+set row_middle [expr {$::env(WEST_COLUMN) + 2 * $partition_width + 1.5 * $::env(CHANNEL)}]
+place_pin -pin_name clk -layer $pin_layer -location [list $row_middle 0] \
   -pin_size $pin_size -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer -location [list [expr {$die_width / 2 + 2.0}] 0] \
+place_pin -pin_name rst_n -layer $pin_layer -location [list [expr {$row_middle + 2.0}] 0] \
   -pin_size $pin_size -force_to_die_boundary
 
 # Scan chain i starts in partition i div 4, so its pins sit under that
 # partition's own scan pins
-set partition_master [[ord::get_db] findMaster sic_part]
-set partition_width [expr {double([$partition_master getWidth]) / $units}]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set part [expr {$chain / 4}]
   set local [expr {$chain % 4}]

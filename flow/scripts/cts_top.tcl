@@ -1,0 +1,240 @@
+# ============================================================================
+# cts_top.tcl  Block trunk and register balance at the top
+# ============================================================================
+
+# Sourced by cts_post.tcl once the clocks are propagated, in its scope.
+
+# ----------------------------------------------------------------------------
+# Block trunk
+# ----------------------------------------------------------------------------
+
+# Hardened blocks get an H-tree of their own in the strip below them: a root
+# buffer between the two pairs, one buffer for each pair and one beside each
+# block clock pin. Equal arms keep the blocks within a few ps of each other.
+set trunk_master BUFx12_ASAP7_75t_L
+set trunk_loads {}
+
+if {[llength $trunk_pins]} {
+  set root_net [$block findNet [lindex $trunk_pins 0 2]]
+  set pins {}
+  foreach entry $trunk_pins {
+    lassign $entry inst pin
+    set iterm [$inst findITerm $pin]
+    set box [$iterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $iterm]
+  }
+  set pins [lsort -integer -index 0 $pins]
+  if {[llength $pins] != 4} {
+    error "cts_post: the trunk is drawn for four blocks, found [llength $pins]"
+  }
+  set drop [expr {int(4.0 * $units)}]
+  set leaf_y [expr {[lindex $pins 0 1] - $drop}]
+  set pair_y [expr {$leaf_y - $drop}]
+
+  set pair_nets {}
+  set pair_x {}
+  foreach pair {0 1} {
+    set first  [lindex $pins [expr {2 * $pair}]]
+    set second [lindex $pins [expr {2 * $pair + 1}]]
+    set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+    lappend pair_x $x
+    set pair_inst [cts_new_buffer clktrunk_pair_$pair $trunk_master $x $pair_y]
+    set pair_net [odb::dbNet_create $block clktrunk_pair_${pair}_net]
+    $pair_net setSigType CLOCK
+    cts_connect $pair_inst Y $pair_net
+    lappend pair_nets $pair_inst
+    foreach pin_entry [list $first $second] {
+      lassign $pin_entry px py iterm
+      set index [lsearch -exact $pins $pin_entry]
+      set leaf_inst [cts_new_buffer clktrunk_leaf_$index $trunk_master $px $leaf_y]
+      set leaf_net [odb::dbNet_create $block clktrunk_leaf_${index}_net]
+      $leaf_net setSigType CLOCK
+      cts_connect $leaf_inst A $pair_net
+      cts_connect $leaf_inst Y $leaf_net
+      $iterm connect $leaf_net
+      lappend trunk_loads $iterm
+    }
+  }
+
+  set root_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}]
+  set root_inst [cts_new_buffer clktrunk_root $trunk_master $root_x $pair_y]
+  set root_out [odb::dbNet_create $block clktrunk_root_net]
+  $root_out setSigType CLOCK
+  cts_connect $root_inst A $root_net
+  cts_connect $root_inst Y $root_out
+  foreach pair_inst $pair_nets { cts_connect $pair_inst A $root_out }
+  puts "cts_post: trunk of [llength $pins] block clock pins from [$root_net getName]"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Early leaves trimmed
+# ----------------------------------------------------------------------------
+
+# Over the strips and columns the tree builder leaves some leaves well ahead
+# of the rest. Each leaf whose registers arrive more than 10 ps before the
+# registers' mean plus 15 ps gets delay buffers ahead of its driver, one a
+# round, at the slow corner, so that the late side sets the spread alone and
+# the earliest registers stay above the partitions' earliest. CTS_TRIM_LEAVES
+# turns this on.
+proc cts_mean_arrival {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means $corner] * 1e12}]
+}
+
+# A leaf here may also carry the tree builder's dummy loads (clkload*)
+proc cts_drives_registers {net} {
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} continue
+    if {[cts_is_buffer [$inst getMaster]]} { return 0 }
+    if {[regexp {^(DFF|SDF|ASYNC_DFF|DLL)} [[$inst getMaster] getName]]} { incr registers }
+  }
+  return [expr {$registers > 0}]
+}
+
+proc cts_leaf_mean {net} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(DFF|SDF|ASYNC_DFF|DLL)} [$master getName]]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} { return "" }
+  return [expr {$sum / $count}]
+}
+
+if {[info exists ::env(CTS_TRIM_LEAVES)] && $::env(CTS_TRIM_LEAVES)} {
+  set trim_master BUFx4_ASAP7_75t_L
+  set trim_leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ![cts_drives_registers $output]} continue
+    # Leaves of the ring and TAP clocks keep their own trees
+    set root [$block findNet [cts_root_net $output]]
+    if {[$root getBTermCount] > 0 && [[lindex [$root getBTerms] 0] getName] ne "clk"} continue
+    lappend trim_leaves $inst
+  }
+  set target [expr {[cts_mean_arrival clk slow] + 15.0}]
+  set trimmed 0
+  for {set round 0} {$round < 8} {incr round} {
+    set added 0
+    foreach leaf $trim_leaves {
+      set output [[$leaf findITerm Y] getNet]
+      set mean [cts_leaf_mean $output]
+      if {$mean eq "" || $mean > $target - 10.0} continue
+      set input [$leaf findITerm A]
+      set upstream [$input getNet]
+      lassign [$leaf getLocation] x y
+      set buffer [cts_new_buffer clktrim_${round}_[$leaf getName] $trim_master $x $y]
+      set net [odb::dbNet_create $block clktrim_${round}_[$leaf getName]_net]
+      $net setSigType CLOCK
+      cts_connect $buffer A $upstream
+      cts_connect $buffer Y $net
+      $input disconnect
+      $input connect $net
+      incr added
+    }
+    if {$added == 0} break
+    incr trimmed $added
+    estimate_parasitics -placement
+  }
+  puts [format "cts_post: %d trim buffers on early leaves, target %.1f ps, register mean now %.1f ps" \
+    $trimmed $target [cts_mean_arrival clk slow]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Register tree delayed to the blocks
+# ----------------------------------------------------------------------------
+
+# The top's registers are balanced to the blocks' mean register arrival:
+# the arrival at each block clock pin plus the block's own mean insertion
+# (CTS_BLOCK_LATENCY, written with the block's views). A chain of buffers
+# ahead of the register tree's root adds the difference, at the slow corner.
+
+proc cts_pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+if {[llength $trunk_loads]} {
+  # The input delays refer to a register near the mean, which the chain
+  # moves with the rest, so the constraints need no second reading. The
+  # latest arrival at a block pin is the slow corner's.
+  source $::env(CTS_BLOCK_LATENCY)
+  set corner slow
+  set block_arrivals {}
+  foreach iterm $trunk_loads { lappend block_arrivals [cts_pin_arrival $iterm] }
+  set block_mean [expr {[tcl::mathop::+ {*}$block_arrivals] / [llength $block_arrivals]}]
+  set target [expr {$block_mean + $block_latency($corner)}]
+  puts [format "cts_post: block pins %s ps, block insertion %.1f ps, target %.1f ps" \
+    [lmap value $block_arrivals {format %.1f $value}] $block_latency($corner) $target]
+
+  # The later side waits for the earlier: registers behind a chain after
+  # the root when the blocks are late, the trunk behind one when they are
+  # early
+  set root_net [$block findNet [lindex $trunk_pins 0 2]]
+  set mean [cts_mean_arrival clk $corner]
+  puts [format "cts_post: register mean %.1f ps before the chain" $mean]
+  set delayed {}
+  if {$mean < $target} {
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getInst] getName] eq "clktrunk_root"} continue
+      lappend delayed $iterm
+    }
+  } else {
+    lappend delayed [[$block findInst clktrunk_root] findITerm A]
+  }
+  lassign [cts_center [[lindex $delayed 0] getInst]] chain_x chain_y
+
+  set chain_master BUFx4_ASAP7_75t_L
+  set chain_net $root_net
+  set step 0
+  set error [expr {$target - $mean}]
+  while {abs($error) > 5.0 && $step < 60} {
+    set buffer [cts_new_buffer clkdelay_$step $chain_master $chain_x $chain_y]
+    set next [odb::dbNet_create $block clkdelay_${step}_net]
+    $next setSigType CLOCK
+    cts_connect $buffer A $chain_net
+    cts_connect $buffer Y $next
+    foreach iterm $delayed {
+      $iterm disconnect
+      $iterm connect $next
+    }
+    set chain_net $next
+    incr step
+    estimate_parasitics -placement
+    set previous $error
+    set block_arrivals {}
+    foreach iterm $trunk_loads { lappend block_arrivals [cts_pin_arrival $iterm] }
+    set block_mean [expr {[tcl::mathop::+ {*}$block_arrivals] / [llength $block_arrivals]}]
+    set target [expr {$block_mean + $block_latency($corner)}]
+    set mean [cts_mean_arrival clk $corner]
+    set error [expr {$target - $mean}]
+    # Stop once the next buffer would overshoot by more than it gains
+    if {($previous > 0) != ($error > 0)} break
+  }
+  puts [format "cts_post: %d delay buffers, register mean %.1f ps against %.1f ps" $step $mean $target]
+  if {abs($error) > 15.0} {
+    utl::warn FLW 940 "cts_post: registers still [format %.1f $error] ps from the blocks' mean"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Repair allowance
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/repair_limit.tcl
