@@ -59,8 +59,11 @@ signoff-steps:
 	  PHYS_TOP_ODB=build/muntjac_sic/6_final.odb openroad -no_splash -exit scripts/phys_report.tcl
 	bash scripts/run_check.sh chain-check python3 scripts/chain_check.py \
 	  --part build/sic_part/sic_part.chains --top build/muntjac_sic/muntjac_sic.chains
-	bash scripts/run_check.sh scan-shift-part $(SCAN_SHIFT_PART)
-	bash scripts/run_check.sh scan-shift-top $(SCAN_SHIFT_TOP)
+	bash scripts/run_check.sh scan-shift-part bash scripts/scan_shift.sh sic_part \
+	  build/sic_part/6_final.v build/sic_part/sic_part.chains
+	bash scripts/run_check.sh scan-shift-top bash scripts/scan_shift.sh muntjac_sic \
+	  build/muntjac_sic/6_final.v build/sic_part/6_final.v build/muntjac_sic/muntjac_sic.chains \
+	  build/sic_part/sic_part.chains
 	bash scripts/run_check.sh reset-xsim bash scripts/reset_xsim.sh
 
 # ----------------------------------------------------------------------------
