@@ -104,8 +104,7 @@ part-grt: part-cts
 	cp -p $(call results,sic_part)/5_1_grt.odb build/sic_part/5_1_grt.odb
 
 part-route: part-grt
-	$(call orfs,sic_part) $(call after_synth,sic_part) route
-	cp -p $(call results,sic_part)/5_route.odb build/sic_part/5_route.odb
+	$(call orfs,sic_part) $(call after_synth,sic_part) $(call results,sic_part)/5_2_route.odb
 
 part-final: part-route
 	$(call orfs,sic_part) $(call after_synth,sic_part) finish
@@ -196,8 +195,7 @@ top-grt: top-cts
 	cp -p $(call results,muntjac_sic)/5_1_grt.odb build/muntjac_sic/5_1_grt.odb
 
 top-route: top-grt
-	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) route
-	cp -p $(call results,muntjac_sic)/5_route.odb build/muntjac_sic/5_route.odb
+	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) $(call results,muntjac_sic)/5_2_route.odb
 
 top-final: top-route
 	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) finish

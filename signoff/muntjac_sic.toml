@@ -2,7 +2,7 @@
 # muntjac_sic.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/muntjac_sic.limits.toml"
+include = ["signoff/muntjac_sic.limits.toml", "signoff/muntjac_sic.bumps.toml"]
 design  = "design.json"
 patience = 3
 
@@ -58,6 +58,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, top chain segments and lockup latches are inserted after synthesis by the flow"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The feed points of the bump map are generated from the M9 straps
+[[rebuilt]]
+committed = "signoff/muntjac_sic.bumps.toml"
+built     = "build/muntjac_sic/muntjac_sic.bumps.toml"
 
 [[allow]]
 what   = "latch"

@@ -64,3 +64,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis by the flow"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's resets arrive synchronized from the top and its clock gates take scan_en as test enable, so no partition logic reads test_mode; the port stays for the scan interface of the interface specification"
