@@ -41,30 +41,73 @@ FLAT_FILES    := build/muntjac_sic/6_final.v build/sic_part/6_final.v \
 
 signoff: signoff-build
 	rm -rf build/signoff/steps
-	$(MAKE) --no-print-directory signoff-steps
+	$(MAKE) --no-print-directory -j 3 signoff-steps
 	bash scripts/signoff_summary.sh $(SIGNOFF_STEPS)
 
 signoff-build: part-views top-final build/muntjac_sic/muntjac_sic.bumps.toml
 
-signoff-steps:
+signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+
+step-signoff-part:
 	bash scripts/run_check.sh signoff-part $(SIGNOFF) run $(PART_CFG) -j $(JOBS) --record
+
+step-signoff-top:
 	bash scripts/run_check.sh signoff-top $(SIGNOFF) run $(TOP_CFG) -j $(JOBS) --record
+
+# The MBIST run's power is compared with the workload's from the top's run
+step-mbist-power: step-signoff-top
 	bash scripts/run_check.sh mbist-power bash scripts/mbist_power.sh
+
+step-flat-timing:
 	bash scripts/run_check.sh flat-timing env FLAT_DIR=build/flat_timing bash scripts/flat_timing.sh $(FLAT_FILES)
+
+step-clock-report:
 	bash scripts/run_check.sh clock-report bash -c 'status=0; for corner in slow fast; do \
 	  FLAT_CORNER=$$corner FLAT_TOP_NETLIST=build/muntjac_sic/6_final.v FLAT_PART_NETLIST=build/sic_part/6_final.v \
 	  FLAT_TOP_SPEF=build/muntjac_sic/6_final.spef FLAT_PART_SPEF=build/sic_part/6_final.spef \
 	  sta -no_splash -exit scripts/clock_report.tcl || status=1; done; exit $$status'
+
+step-phys-report:
 	bash scripts/run_check.sh phys-report env PHYS_PART_ODB=build/sic_part/6_final.odb \
 	  PHYS_TOP_ODB=build/muntjac_sic/6_final.odb openroad -no_splash -exit scripts/phys_report.tcl
+
+step-chain-check:
 	bash scripts/run_check.sh chain-check python3 scripts/chain_check.py \
 	  --part build/sic_part/sic_part.chains --top build/muntjac_sic/muntjac_sic.chains
+
+step-scan-shift-part:
 	bash scripts/run_check.sh scan-shift-part bash scripts/scan_shift.sh sic_part \
 	  build/sic_part/6_final.v build/sic_part/sic_part.chains
+
+step-scan-shift-top:
 	bash scripts/run_check.sh scan-shift-top bash scripts/scan_shift.sh muntjac_sic \
 	  build/muntjac_sic/6_final.v build/sic_part/6_final.v build/muntjac_sic/muntjac_sic.chains \
 	  build/sic_part/sic_part.chains
+
+step-reset-xsim:
 	bash scripts/run_check.sh reset-xsim bash scripts/reset_xsim.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# Views of the block for the chip team, from the signed-off layouts
+HANDOFF := build/handoff
+
+.PHONY: handoff
+
+handoff: signoff-build top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/muntjac_sic $(HANDOFF)/sic_part
+	cp build/muntjac_sic/6_final.gds build/muntjac_sic/6_final.v build/muntjac_sic/6_final.spef \
+	  build/muntjac_sic/6_final.sdc build/muntjac_sic/muntjac_sic.chains \
+	  build/muntjac_sic/views/muntjac_sic.lef build/muntjac_sic/views/muntjac_sic_*.lib $(HANDOFF)/muntjac_sic/
+	cp build/sic_part/6_final.gds build/sic_part/6_final.v build/sic_part/6_final.spef \
+	  build/sic_part/sic_part.chains build/sic_part/views/sic_part.lef build/sic_part/views/sic_part_*.lib \
+	  $(HANDOFF)/sic_part/
+	cp constraints/muntjac_sic.sdc constraints/sic_part.sdc $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
 # Continuous integration

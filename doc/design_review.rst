@@ -161,7 +161,7 @@ it (see the run records).
        recomputed after the first placed run and fixed at RTL freeze.
      - Utilization of the routed ``sic_part``, at most 54 %.
        ``scripts/check_floorplan.tcl`` on the placed partition.
-     - Open: placed 45.5 %, not routed
+     - Passing: routed 53.6 % at 103.356 x 274.320 um, partition pass 3
    * - R9
      - High
      - A set completed just after a slot start is copied into the bank that

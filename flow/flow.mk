@@ -158,7 +158,7 @@ TOP_FLOORPLAN_SCRIPTS := flow/scripts/pins_top.tcl flow/scripts/macros_top.tcl \
                          flow/scripts/tapcell.tcl flow/scripts/pdn_top.tcl $(SCAN_SCRIPTS)
 TOP_MODES := func shift capture mbist merged
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final bump-sources top-gpl-check top-check-floorplan top-stamps \
+.PHONY: top-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final bump-sources top-gpl-check top-check-floorplan top-stamps \
         top-report
 
 top-stamps: part-views
@@ -201,6 +201,19 @@ top-final: top-route
 	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) finish
 	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
 	  cp -p $(call results,muntjac_sic)/$$file build/muntjac_sic/$$file || exit 1; \
+	done
+
+# Views of the whole block for the level above, one session a corner
+TOP_VIEWS := build/muntjac_sic/views
+
+top-views: top-final
+	$(MAKE) --no-print-directory $(TOP_VIEWS)/muntjac_sic.lef
+
+$(TOP_VIEWS)/muntjac_sic.lef: build/muntjac_sic/6_final.odb flow/scripts/abstract.tcl constraints/muntjac_sic.sdc
+	for corner in slow fast typical; do \
+	  $(call orfs,muntjac_sic) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	    ODB_FILE=$(FLOW_ROOT)/build/muntjac_sic/6_final.odb CORNERS=$$corner SDC_MODE=func \
+	    VIEWS_DIR=$(FLOW_ROOT)/$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
 # IR feed points of the bump map, read from the top's M9 straps. The

@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. 2026-12-23-partition-routing.rst  Partition clock tree, routing and outline
+.. ===========================================================================
+
+======================================
+Partition Clock Tree, Routing, Outline
+======================================
+
+1 Runs
+======
+
+``make part-views`` took ``sic_part`` from its placed database through the
+clock tree, global and detailed routing, fill, extraction and GDS, and wrote
+its views one corner a session. Three passes ran at 8 threads. Each restarted
+from the stage whose inputs changed.
+
+=====  ==========================================  ======================
+Pass   Change                                      Restarted from
+=====  ==========================================  ======================
+1      First routed run, 109.296 x 289.170 um      clock tree
+2      Outline 103.356 x 274.320 um, 4 um macro    floorplan
+       gaps, hold margin 15 to 8 ps
+3      A clock buffer of its own for each SRAM     clock tree
+=====  ==========================================  ======================
+
+2 Results
+=========
+
+The figures of each pass are given below. Utilization counts cells, taps
+and macros over the core area. Insertion is the mean and latest register
+arrival at the slow corner, from the partition's ``clk`` pin, as the views
+state them.
+
+=============================  ==============  ==============  ==============
+Figure                         Pass 1          Pass 2          Pass 3
+=============================  ==============  ==============  ==============
+Core area                      30,749 um2      27,542 um2      27,542 um2
+Cells (fill and taps aside)    61,796          60,345          58,293
+Hold buffers                   8,371           6,352           5,889
+Utilization, routed            48.8 %          54.1 %          53.6 %
+Router violations              2               0               0
+Insertion, mean, slow          272 ps          286 ps          286 ps
+Insertion, latest, slow        340 ps          416 ps (SRAM)   317 ps
+SLVT share                     0.5 %           0.5 %           0.6 %
+=============================  ==============  ==============  ==============
+
+Global routing used 13.8 % of the M2 to M6 resources in pass 1 and 15.5 %
+in pass 2, with no overflow. Detailed routing took 29 minutes in pass 1 with
+a peak of 22 GB.
+
+3 Causes and Fixes
+==================
+
+Pass 1 left two M4 spacing violations at the lowest read-data pins of the two
+upper symbol-buffer macros. The macros of a column stood one M4 track apart,
+so the wire to a pin at the end of a macro had no room beside the macro
+below. The columns now keep the 4 um gaps of the specification (section
+7.3), and the router finished clean in passes 2 and 3.
+
+At a hold margin of 15 ps the tree's leaf-to-leaf skew made almost every
+scan shift path a hold violation. Of about 9,500 hold buffers inserted after
+the tree, 6,200 sat on ``SI`` paths. Flat timing reads hold inside a block
+only 4 to 6 ps worse than the block alone, so the margin was lowered to
+8 ps.
+
+The first routed utilization of 48.8 % gave the recomputed outline of the
+specification (section 7.2). Pass 2 sat at 54.1 %.
+
+In pass 2 the SRAM clock pins hung directly on the nearest leaf net. The wire
+from the leaf to the pin made every SRAM 60 to 90 ps later than the flops
+(365 to 416 ps at the slow corner), above the 350 ps limit, and a hold path
+into ``buffer[0].sram`` missed by 12.3 ps because the SRAM's 50 ps hold time
+counted from its late clock. Each SRAM now has a ``BUFx12`` beside its clock
+pin, fed from the net ahead of the nearest leaf driver. In pass 3 the latest
+sink arrives at 317 ps.
+
+4 Open
+======
+
+An engineering change was tried on the pass 3 database: hold repair on
+extracted parasitics, the touched nets' wires removed, incremental global
+routing and detailed routing. The repair inserted 26 buffers, but the
+detailed router then reported broken connectivity on about 700 untouched
+nets and crashed (exit 139). The change was withdrawn, and the flow ends at
+the routed database of pass 3. Its remaining hold misses are those that
+sign-off reports.
