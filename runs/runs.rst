@@ -68,3 +68,48 @@ the figure, and "not run" that the stage was not reached.
      - -
      - -
      - 2026-12-22-project-checks
+   * - bench-2
+     - RTL bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-23-bench
+   * - part-route-1
+     - GDS, 109.3 x 289.2 um
+     - -
+     - -
+     - -
+     - 0
+     - 2 router
+     - 48.8 %
+     - 2026-12-23-partition-routing
+   * - part-route-2
+     - GDS, 103.4 x 274.3 um
+     - -
+     - -
+     - -12.3
+     - 0
+     - 0
+     - 54.1 %
+     - 2026-12-23-partition-routing
+   * - part-route-3
+     - GDS, views
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 53.6 %
+     - 2026-12-23-partition-routing
+   * - part-signoff-3
+     - sign-off of part-route-3
+     - +78.7
+     - 0
+     - -3.4
+     - -
+     - 0
+     - 53.6 %
+     - 2026-12-23-partition-routing

@@ -10,11 +10,12 @@ each, 5 SRAMs each) and a top (`muntjac_sic`, 2 SRAMs) with sample
 distribution, pass sequencer, output merge, register ring, IEEE 1149.1 TAP and
 MBIST controller.
 
-![Placed top level, four partitions in one row](runs/img/muntjac_sic_placed.png)
+![Routed partition sic_part](runs/img/sic_part_routed.png)
 
-The design is **not signed off**. Its RTL, bench, constraints and flow reach
-placement at both levels; clock tree, routing, GDS and the full sign-off run
-are the next work.
+The design is **not signed off**. Both levels run from RTL to a routed
+database through `make signoff`, and sign-off fails at both. The open items
+stand in `signoff/pending`. The RTL is not frozen, because the runs below
+call for RTL changes (section "RTL freeze").
 
 ## Targets and results
 
@@ -25,38 +26,50 @@ Each figure names the run that produced it (run records in `runs/`).
 | Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | bench-1, `+test=workload` |
 | Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | bench-1 |
 | MBIST from the TAP pins, all 22 memories | 40,000 core cycles | 18,450 | bench-1, `+test=mbist` |
-| Stuck bit named by memory and address | named | memory 13, address 90 | bench-1, `+test=mbist_stuck` |
-| Partition cells | about 25,000 | 34,494 (flat synthesis), 53,349 (flow synthesis) | lanes-synth |
-| Top cells | about 14,000 | 20,150 (flow synthesis) | lanes-synth |
-| Placed partition setup WNS, SS, `func` | -50 ps or better | +162.9 ps, TNS 0 | part-place-1 |
-| Placed top setup WNS, SS, `func` | -50 ps or better | +47.3 ps, TNS 0 | top-place-1 |
-| Scan chains at the block pins | 16, within 1 % | 16 of 2,576 to 2,577 flops | top-place-1 |
-| Partition utilization, routed | 54 % | 45.5 % placed (routing not run) | part-place-1 |
-| Partition outline | from R8 rule | 109.3 x 289.2 um | part-place-1 |
-| Die | 1.6:1 | 524.0 x 327.5 um (1.6:1) | top-place-1 |
-| Scan chains in a partition | 4, within 1 % | 4 of 2,120 to 2,121 flops | part-place-1 |
-| SLVT share | at most 32 % | 0 % placed partition | part-place-1 |
-| Mutants, all modules | 85 % | 83.3 % (25 of 30), open in `signoff/pending` | bench-1 |
-| Mutants, control logic | 70 % | 80 % (16 of 20) | bench-1 |
-| Clock insertion, skew, IR drop, routed timing, DRC, LVS | specification | not run | |
+| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | bench-2 |
+| Mutants, all modules | 85 % | top 90 % (27 of 30), partition 100 % | bench-2, part-signoff-3 |
+| Mutants, control logic | 70 % | top 80 % (16 of 20), partition 95 % | bench-2, part-signoff-3 |
+| Partition cells | about 25,000 | 53,345 synthesized, 58,293 routed | part-signoff-3 |
+| Partition outline | 54 % routed | 103.356 x 274.320 um, 53.6 % routed | part-route-3 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-1 |
+| Partition setup WNS, SS | 0 | +78.7 ps, all modes | part-signoff-3 |
+| Partition hold WNS, FF | 0 | -3.4 ps, 8 endpoints, in `signoff/pending` | part-signoff-3 |
+| Partition insertion, mean and latest | 350 ps | 286 ps and 317 ps (slow) | part-route-3 |
+| Partition clock skew | 100 ps | 54.8 ps | part-signoff-3 |
+| Partition IR drop | 0.4 % | 0.403 %, in `signoff/pending` | part-signoff-3 |
+| Partition power, workload | | 56.5 mW | part-signoff-3 |
+| SLVT share | at most 32 % | 0.6 % partition | part-route-3 |
+| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops, shift simulation passes on the routed netlist | part-route-3 |
+| Top results | | see `runs/2026-12-23-top-routing.rst` | top-route-1 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
 the lane count nearest to 25,000 cells.
 
+## RTL freeze
+
+The RTL is not frozen. The sign-off runs call for these RTL changes first:
+
+- The assertion `copy_or_write` in `sic_staging` fires at the first clock
+  edge of a simulation that starts from random state, before the
+  synchronized reset has acted, so every gate-level run of the partition
+  fails (`signoff/pending`, `sic_part:gatesim`).
+- The top's long paths from the partitions to the west column, such as the
+  one into `u_staging/coef_ready`, need a register stage near the
+  partitions (run record of the top).
+
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`); the bit-exact
-reference model (`model/`); the full RTL (`rtl/`); the bench with twelve runs,
-passing at both levels under `signoff run --only lock,design,bench`; the
-four-state reset simulation (`scripts/reset_xsim.sh`); constraints for the four
-modes (`constraints/`); the flow through detailed placement at both levels
-with the floorplan and scan checks (`flow/`, `scripts/check_floorplan.tcl`).
+reference model (`model/`); the full RTL (`rtl/`); the bench with twelve runs
+at both levels, with coverage and mutants above their bars at the top; the
+partition from RTL to GDS with its views; the top through routing; the
+project checks of what `signoff` does not measure (`scripts/`): scan shift
+through every chain, four-state reset simulation, flat timing, flat clock
+insertion and skew, utilization, Vt mix and chain balance.
 
-Open: clock trees, routing, GDS and hand-off views; the full sign-off at both
-levels; coverage; one more mutant to catch; the scan shift simulation, flat
-timing, insertion and IR scripts. The open sign-off items stand in
-`signoff/pending`.
+Open: sign-off at both levels (`signoff/pending`), the top's clock skew and
+hold, and the RTL freeze.
 
 ## Tools and test command
 
@@ -67,11 +80,31 @@ Python 3. The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the bench at both levels through `signoff`, the lane elaboration
-check, the four-state reset simulation, the partition flow through global
-placement with its constraint and floorplan checks, and `signoff run --early`
-on each level. `make signoff` is the long run that rebuilds and judges every
-level.
+It runs the bench, coverage and (at the top) mutants at both levels through
+`signoff`, the lane elaboration check, the four-state reset simulation, the
+partition flow through global placement with its constraint and floorplan
+checks, and `signoff run --early` on each level. A rehearsal from a fresh
+clone with an empty HOME passed in 27 minutes at 4 threads.
+
+`make signoff` is the long run. It rebuilds both levels from the committed
+files (partition to GDS and views, then the top to GDS), runs `signoff` on
+each with `--record`, and then the project's own checks, each kept with its
+verdict under `build/signoff/steps/`. Where `signoff` measures a figure, the
+project's scripts do not measure it again; they cover what it leaves out.
+
+| Step | Script | Checks |
+|---|---|---|
+| `flat-timing` | `scripts/flat_timing.sh` | Setup and hold across both levels, every mode, slow and fast |
+| `clock-report` | `scripts/clock_report.tcl` | Insertion from `clk` to every flop and SRAM, 595 ps; 350 ps inside a partition; skew 100 ps |
+| `phys-report` | `scripts/phys_report.tcl` | Outlines, utilization, die ratio, SLVT share |
+| `chain-check` | `scripts/chain_check.py` | 16 chains within 1 %, lockup latches, chain ends |
+| `scan-shift-part`, `scan-shift-top` | `scripts/scan_shift.sh` | A pattern through every chain of the final netlist |
+| `reset-xsim` | `scripts/reset_xsim.sh` | Four-state reset simulation |
+| `mbist-power` | `scripts/mbist_power.sh` | MBIST run power against the workload's |
+
+`make handoff` collects the GDS, netlists, parasitics, constraints, chain
+descriptions and the LEF and Liberty views of both levels in
+`build/handoff/`.
 
 ## Layout of the repository
 
