@@ -116,6 +116,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS    = 1
 
 export REPAIR_MAX_BUFFER_PERCENT = 60
+
+# Hold repair after global routing ran for over 30 minutes in the south
+# strip without converging, while incremental routing dropped the clock
+# nets' non-default rules one by one. The top is repaired after the tree
+# only, and what is left is sign-off's to report.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/repair_limit.tcl
 
 export HOLD_SLACK_MARGIN      = 10
