@@ -240,7 +240,14 @@ module sic_staging (
     );
   end
 
-  // A copy runs only while coef_ready is low, so a macro never sees both
-  copy_or_write: assert property (@(posedge clk) disable iff (!rst_n) !(|(read_enable & write_enable)));
+  // A copy runs only while coef_ready is low, so a macro never sees both.
+  // Before the first reset the registers hold their power-up values, and
+  // the synchronized rst_n may start high: the check waits for a reset.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  copy_or_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|(read_enable & write_enable)));
+`endif
 
 endmodule
