@@ -123,6 +123,7 @@ export REPAIR_MAX_BUFFER_PERCENT = 60
 # only, and what is left is sign-off's to report.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/repair_limit.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_top.tcl
 
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10

@@ -64,6 +64,39 @@ if {[llength $trunk_pins]} {
   cts_connect $root_inst Y $root_out
   foreach pair_inst $pair_nets { cts_connect $pair_inst A $root_out }
   puts "cts_post: trunk of [llength $pins] block clock pins from [$root_net getName]"
+
+  # A lockup latch behind a block's scan output is clocked by the block's
+  # trunk leaf, the clock that launches into it, and stands beside the leaf.
+  # On a leaf of the register tree its hold counted the whole difference
+  # between the two trees (-213 ps at the fast corner on global-route
+  # parasitics, top run of partition pass 3).
+  set relatched 0
+  foreach iterm $trunk_loads {
+    set block_inst [$iterm getInst]
+    set leaf_net [$iterm getNet]
+    set leaf_inst [[$leaf_net getFirstOutput] getInst]
+    lassign [$leaf_inst getLocation] lx ly
+    foreach output [$block_inst getITerms] {
+      if {![string match scan_out* [[$output getMTerm] getName]]} continue
+      set net [$output getNet]
+      if {$net eq "NULL"} continue
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {$inst eq $block_inst} continue
+        if {![string match DLLx1_* [[$inst getMaster] getName]] || [[$sink getMTerm] getName] ne "D"} continue
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $leaf_net
+        $inst setLocation [expr {$lx + int(2.0 * $units) * (1 + $relatched % 4)}] $ly
+        $inst setPlacementStatus PLACED
+        incr relatched
+      }
+    }
+  }
+  puts "cts_post: $relatched lockup latches on the block trunk leaves"
+  if {$relatched != [llength $trunk_loads] * 4} {
+    utl::warn FLW 941 "cts_post: expected four lockup latches a block, found $relatched"
+  }
   detailed_placement
   estimate_parasitics -placement
 }
