@@ -89,6 +89,14 @@ step-scan-shift-top:
 step-reset-xsim:
 	bash scripts/run_check.sh reset-xsim bash scripts/reset_xsim.sh
 
+# Layout pictures of the routed levels for the run records (runs/img)
+.PHONY: pictures
+pictures: build/sic_part/6_final.odb build/muntjac_sic/6_final.odb
+	PICTURE_ODB=build/sic_part/6_final.odb PICTURE=runs/img/sic_part_routed.png PICTURE_WIDTH=220 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	PICTURE_ODB=build/muntjac_sic/6_final.odb PICTURE=runs/img/muntjac_sic_routed.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------

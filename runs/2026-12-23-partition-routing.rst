@@ -11,8 +11,9 @@ Partition Clock Tree, Routing, Outline
 
 ``make part-views`` took ``sic_part`` from its placed database through the
 clock tree, global and detailed routing, fill, extraction and GDS, and wrote
-its views one corner a session. Three passes ran at 8 threads. Each restarted
-from the stage whose inputs changed.
+its views one corner a session. Four passes ran at 8 threads. Passes 1 to 3
+restarted from the stage whose inputs changed. Pass 4 ran from synthesis in
+an empty build folder, on a new machine.
 
 =====  ==========================================  ======================
 Pass   Change                                      Restarted from
@@ -21,6 +22,8 @@ Pass   Change                                      Restarted from
 2      Outline 103.356 x 274.320 um, 4 um macro    floorplan
        gaps, hold margin 15 to 8 ps
 3      A clock buffer of its own for each SRAM     clock tree
+4      Hold margin 8 to 12 ps, slew margin 20 %    synthesis (empty
+                                                   build folder)
 =====  ==========================================  ======================
 
 2 Results
@@ -31,22 +34,24 @@ and macros over the core area. Insertion is the mean and latest register
 arrival at the slow corner, from the partition's ``clk`` pin, as the views
 state them.
 
-=============================  ==============  ==============  ==============
-Figure                         Pass 1          Pass 2          Pass 3
-=============================  ==============  ==============  ==============
-Core area                      30,749 um2      27,542 um2      27,542 um2
-Cells (fill and taps aside)    61,796          60,345          58,293
-Hold buffers                   8,371           6,352           5,889
-Utilization, routed            48.8 %          54.1 %          53.6 %
-Router violations              2               0               0
-Insertion, mean, slow          272 ps          286 ps          286 ps
-Insertion, latest, slow        340 ps          416 ps (SRAM)   317 ps
-SLVT share                     0.5 %           0.5 %           0.6 %
-=============================  ==============  ==============  ==============
+=============================  ==========  ==========  ==========  ==========
+Figure                         Pass 1      Pass 2      Pass 3      Pass 4
+=============================  ==========  ==========  ==========  ==========
+Core area (um2)                30,749      27,542      27,542      27,542
+Cells (fill and taps aside)    61,796      60,345      58,293      60,091
+Hold buffers                   8,371       6,352       5,889       8,340
+Utilization, routed            48.8 %      54.1 %      53.6 %      54.1 %
+Router violations              2           0           0           0
+Insertion, mean, slow (ps)     272         286         286         285
+Insertion, latest, slow (ps)   340         416 (SRAM)  317         see 4
+SLVT share                     0.5 %       0.5 %       0.6 %       0.5 %
+=============================  ==========  ==========  ==========  ==========
 
 Global routing used 13.8 % of the M2 to M6 resources in pass 1 and 15.5 %
-in pass 2, with no overflow. Detailed routing took 29 minutes in pass 1 with
-a peak of 22 GB.
+in pass 2, with no overflow; in pass 4 it used 15.5 % again, and 196 hold
+buffers were added after it. Detailed routing took 29 minutes in pass 1
+with a peak of 22 GB, and 58 minutes in pass 4 (peak 20.6 GB), beside the
+continuous-integration rehearsal.
 
 3 Causes and Fixes
 ==================

@@ -23,17 +23,49 @@ package sic_fault_pkg;
   int    stuck_reads    = 0;
   string stuck_path     = "";
 
+  // An instance path in one spelling for RTL and netlists: a netlist writes
+  // flattened names with '/' and escapes them, and a flattened gate-level
+  // netlist may prefix a macro instance with "u_". Each '/' becomes '.',
+  // escapes and blanks go, and so does a leading "u_" of each name.
+  function automatic string path_key(string path);
+    string key;
+    bit    start;
+    key = "";
+    start = 1'b1;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "\\" || path[i] == " ")
+        continue;
+      if (start && path[i] == "u" && i + 1 < path.len() && path[i + 1] == "_") begin
+        i++;
+        start = 1'b0;
+        continue;
+      end
+      if (path[i] == "/" || path[i] == ".") begin
+        key = {key, "."};
+        start = 1'b1;
+      end else begin
+        key = {key, path.substr(i, i)};
+        start = 1'b0;
+      end
+    end
+    return key;
+  endfunction
+
   // True when the last names of path equal the selected instance name
   function automatic bit stuck_selects(string path);
-    int path_length;
-    int name_length;
-    path_length = path.len();
-    name_length = stuck_instance.len();
+    string path_name;
+    string selected;
+    int    path_length;
+    int    name_length;
+    path_name = path_key(path);
+    selected = path_key(stuck_instance);
+    path_length = path_name.len();
+    name_length = selected.len();
     if (!stuck_enable || name_length == 0 || name_length > path_length)
       return 1'b0;
-    if (name_length < path_length && path[path_length - name_length - 1] != ".")
+    if (name_length < path_length && path_name[path_length - name_length - 1] != ".")
       return 1'b0;
-    return path.substr(path_length - name_length, path_length - 1) == stuck_instance;
+    return path_name.substr(path_length - name_length, path_length - 1) == selected;
   endfunction
 
   // Count a read that returned the forced bit, then arm the other cell

@@ -738,6 +738,11 @@ module sic_tb;
   // ==========================================================================
 
   initial begin
+    // The design's assertions hold from the first reset on: before it, its
+    // registers keep their power-up values, which gate-level runs start at
+    // random or all ones, while the synchronized resets take a few clocks to
+    // reach them
+    $assertoff(0, dut);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     tap_trst_n = 1'b0;
@@ -776,6 +781,7 @@ module sic_tb;
     tap_trst_n = 1'b1;
     ring_rst_n = 1'b1;
     rst_n = 1'b1;
+    $asserton(0, dut);
 
     // The ring ignores shifts and updates for two ring_clk cycles after its reset
     repeat (3)

@@ -1,0 +1,23 @@
+# ============================================================================
+# layout_picture.tcl  Small PNG of a routed database for the run records
+# ============================================================================
+
+# Usage: PICTURE_ODB=... PICTURE=... [PICTURE_WIDTH=...] QT_QPA_PLATFORM=offscreen \
+#          openroad -no_splash -exit scripts/layout_picture.tcl
+# The picture is for reading the layout in a record; it is no check.
+
+foreach name {PICTURE_ODB PICTURE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "layout_picture: $name is not set"
+    exit 1
+  }
+}
+set width 600
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+read_db $::env(PICTURE_ODB)
+save_image -width $width $::env(PICTURE)
+if {![file exists $::env(PICTURE)]} {
+  puts "layout_picture: no picture written"
+  exit 1
+}
+puts "layout_picture: $::env(PICTURE_ODB) to $::env(PICTURE), $width px wide"
