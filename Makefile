@@ -89,13 +89,21 @@ step-scan-shift-top:
 step-reset-xsim:
 	bash scripts/run_check.sh reset-xsim bash scripts/reset_xsim.sh
 
-# Layout pictures of the routed levels for the run records (runs/img)
-.PHONY: pictures
-pictures: build/sic_part/6_final.odb build/muntjac_sic/6_final.odb
-	PICTURE_ODB=build/sic_part/6_final.odb PICTURE=runs/img/sic_part_routed.png PICTURE_WIDTH=220 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
-	PICTURE_ODB=build/muntjac_sic/6_final.odb PICTURE=runs/img/muntjac_sic_routed.png PICTURE_WIDTH=800 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+# Layout pictures for the run records (runs/img), drawn from the databases
+picture = PICTURE_ODB=$(1) PICTURE=$(2) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+
+.PHONY: pictures picture-part picture-top-grt picture-top
+pictures: picture-part picture-top-grt picture-top
+
+picture-part: build/sic_part/6_final.odb
+	$(call picture,$<,runs/img/sic_part_routed.png,220)
+
+picture-top-grt: build/muntjac_sic/5_1_grt.odb
+	$(call picture,$<,runs/img/muntjac_sic_grt.png,600)
+
+picture-top: build/muntjac_sic/6_final.odb
+	$(call picture,$<,runs/img/muntjac_sic_routed.png,600)
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -148,7 +148,8 @@ it (see the run records).
        every M9 strap of its rail under its pad (section 9.2).
      - Sign-off ``drop`` and ``ir`` on the routed top and partition. An early
        top run on the floorplan with the synthesized power and the bump map.
-     - Not run
+     - Miss: partition 0.404 % against 0.4 %, part-signoff-4 (listed in
+       ``signoff/pending``); top not run, its routing unfinished
    * - R8
      - Medium
      - Partition outline of 86 x 230 um sized for 54 % with the synthesized
@@ -161,7 +162,8 @@ it (see the run records).
        recomputed after the first placed run and fixed at RTL freeze.
      - Utilization of the routed ``sic_part``, at most 54 %.
        ``scripts/check_floorplan.tcl`` on the placed partition.
-     - Passing: routed 53.6 % at 103.356 x 274.320 um, partition pass 3
+     - Miss: routed 54.1 % at 103.356 x 274.320 um, part-route-4, after the
+       hold margin rose from 8 to 12 ps (53.6 % in part-route-3)
    * - R9
      - High
      - A set completed just after a slot start is copied into the bank that

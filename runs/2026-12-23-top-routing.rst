@@ -9,10 +9,12 @@ Top Clock Tree and Routing
 1 Runs
 ======
 
-The top ``muntjac_sic`` ran from synthesis to GDS on the views of the
-routed partition (partition pass 3), in a die of 500.192 x 312.620 um. Its
-clock tree was first tried on earlier placements (trials below), then built
-by the committed flow. Runs were at 4 to 8 threads.
+The top ``muntjac_sic`` ran twice from synthesis on the views of the routed
+partition, in a die of 500.192 x 312.620 um: top-route-1 on the views of
+partition pass 3, and top-route-2 on those of partition pass 4, from an
+empty build folder. Neither finished detailed routing (section 4). Its clock
+tree was first tried on earlier placements (trials below), then built by the
+committed flow. Runs were at 4 to 8 threads.
 
 2 Clock tree trials
 ===================
@@ -62,3 +64,54 @@ of the top's register tree, not by the partition clock that launches into
 them, so any lateness of that leaf counts fully against their hold. Clocking
 each latch from its partition's trunk leaf would tie it to the launching
 clock.
+
+4 Second run (top-route-2)
+==========================
+
+The lockup latches behind the partitions' scan outputs now hang on the trunk
+leaf of their partition, beside it (16 latches moved), and the final report
+gets a resistance for M8 and M9 so that its drop analysis can run. The run
+was at 8 threads, on the views of partition pass 4 (mean insertion 284.6 ps
+at the slow corner).
+
+====================================  =====================================
+Step                                  Result
+====================================  =====================================
+Placement and the tree                20,869 cells placed,
+                                      30,935 after the tree and repair
+Block clock pins, slow                199.7 to 200.2 ps
+Trim buffers on early leaves          66, register mean 412.8 ps
+Delay chain ahead of the registers    3 buffers, mean 494.2 ps against
+                                      475.6 ps (18.6 ps late, flow warning)
+Repair after the tree                 setup -17.5 ps (34 endpoints, TNS
+                                      -131.4 ps, ``u_dist/ld_addr[29]``);
+                                      8,558 hold buffers, hold +10.0 ps
+                                      (placement parasitics)
+Global routing                        no overflow after extra iterations;
+                                      10.4 % of M2 to M7, M7 almost unused
+Detailed routing, iteration 0         43.5 minutes, 8,575 violations
+Detailed routing, iteration 1         13,235 at its start, 9,245 at 40 %
+====================================  =====================================
+
+The violations after iteration 0 lie on M2 and M3: 2,787 end-of-line
+keep-outs, 2,383 rechecks and 1,233 shorts on M2, and 1,669 rechecks and 804
+spacing violations on M3. The picture of the global-routed top
+(``runs/img/muntjac_sic_grt.png``) shows the top's cells packed in the south
+strip and the west column, where every partition pin (all on the partitions'
+south edges), the output merge and most of the 8,558 hold buffers meet.
+Iteration 1 had reached 40 % after 22 minutes and then stood there for more
+than ten, so the run could not reach GDS within this pass. Its figures stop
+at global routing.
+
+.. image:: img/muntjac_sic_grt.png
+   :width: 600
+
+5 Open
+======
+
+The top's detailed routing did not converge in the time of this pass. What
+the records support as causes: the density of pins and hold buffers in the
+24.3 um south strip, and the hold repair at the fast corner, which the tree's
+corner-dependent skew makes large (section 2). Sign-off of the top, flat
+timing, the flat clock report, the top's scan shift simulation and the MBIST
+power comparison have not run on this pass, since they need the routed top.

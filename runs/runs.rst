@@ -113,3 +113,39 @@ the figure, and "not run" that the stage was not reached.
      - 0
      - 53.6 %
      - 2026-12-23-partition-routing
+   * - part-route-4
+     - GDS, views, from synthesis
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 54.1 %
+     - 2026-12-23-partition-routing
+   * - part-signoff-4
+     - sign-off of part-route-4
+     - +88.7
+     - 0
+     - -0.1
+     - -
+     - 0
+     - 54.1 %
+     - 2026-12-23-partition-routing
+   * - top-route-1
+     - global routing on part-route-3 views; detailed routing stopped
+     - -94 (global-route parasitics)
+     - -
+     - -213 (same)
+     - 0
+     - not reached
+     - 500.2 x 312.6 um die
+     - 2026-12-23-top-routing
+   * - top-route-2
+     - global routing; detailed routing unfinished
+     - -17.5 (after the tree, placement parasitics)
+     - -131.4
+     - +10.0 (same)
+     - 0
+     - not reached
+     - 500.2 x 312.6 um die
+     - 2026-12-23-top-routing

@@ -10,12 +10,17 @@ each, 5 SRAMs each) and a top (`muntjac_sic`, 2 SRAMs) with sample
 distribution, pass sequencer, output merge, register ring, IEEE 1149.1 TAP and
 MBIST controller.
 
-![Routed partition sic_part](runs/img/sic_part_routed.png)
+![Routed partition sic_part, pass 4](runs/img/sic_part_routed.png)
 
-The design is **not signed off**. Both levels run from RTL to a routed
-database through `make signoff`, and sign-off fails at both. The open items
-stand in `signoff/pending`. The RTL is not frozen, because the runs below
-call for RTL changes (section "RTL freeze").
+The design is **not signed off**. The partition runs from RTL to GDS and
+views through `make signoff`, and its sign-off ends OPEN: every check passes
+but hold (one scan path 0.1 ps short at the fast corner), slew (a tie net of
+64 loads) and IR drop (0.404 % against 0.4 %), which stand in
+`signoff/pending`. The top ran from synthesis through the clock tree and
+global routing on the routed partition's views; its detailed routing had not
+converged when this pass ended, so the top's sign-off and the checks that
+need both routed levels have not run (run record of the top). The RTL is not
+frozen (section "RTL freeze").
 
 ## Targets and results
 
@@ -23,24 +28,24 @@ Each figure names the run that produced it (run records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | bench-1, `+test=workload` |
-| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | bench-1 |
-| MBIST from the TAP pins, all 22 memories | 40,000 core cycles | 18,450 | bench-1, `+test=mbist` |
-| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | bench-2 |
-| Mutants, all modules | 85 % | top 90 % (27 of 30), partition 100 % | bench-2, part-signoff-3 |
-| Mutants, control logic | 70 % | top 80 % (16 of 20), partition 95 % | bench-2, part-signoff-3 |
-| Partition cells | about 25,000 | 53,345 synthesized, 58,293 routed | part-signoff-3 |
-| Partition outline | 54 % routed | 103.356 x 274.320 um, 53.6 % routed | part-route-3 |
-| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-1 |
-| Partition setup WNS, SS | 0 | +78.7 ps, all modes | part-signoff-3 |
-| Partition hold WNS, FF | 0 | -3.4 ps, 8 endpoints, in `signoff/pending` | part-signoff-3 |
-| Partition insertion, mean and latest | 350 ps | 286 ps and 317 ps (slow) | part-route-3 |
-| Partition clock skew | 100 ps | 54.8 ps | part-signoff-3 |
-| Partition IR drop | 0.4 % | 0.403 %, in `signoff/pending` | part-signoff-3 |
-| Partition power, workload | | 56.5 mW | part-signoff-3 |
-| SLVT share | at most 32 % | 0.6 % partition | part-route-3 |
-| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops, shift simulation passes on the routed netlist | part-route-3 |
-| Top results | | see `runs/2026-12-23-top-routing.rst` | top-route-1 |
+| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-4, `+test=workload` |
+| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-4 |
+| MBIST from the TAP pins, all 22 memories | 40,000 core cycles | 18,450 | part-signoff-4, `+test=mbist` |
+| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | bench-2, part-signoff-4 |
+| Mutants, all modules | 85 % | top 90 % (27 of 30), partition 100 % | bench-2, part-signoff-4 |
+| Mutants, control logic | 70 % | top 80 % (16 of 20), partition 95 % | bench-2, part-signoff-4 |
+| Gate-level runs of the partition | every run | 24 of 24 (synthesized and final netlists) | part-signoff-4 |
+| Partition cells | about 25,000 | 53,345 synthesized, 60,091 routed | part-signoff-4, part-route-4 |
+| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.1 % routed (check: at most 54 %, a listed miss) | part-route-4 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-2 |
+| Partition setup WNS, SS / TT / FF | 0 | +88.7 / +288.4 / +336.0 ps in `func`, `capture`, `mbist`; +3.95 ns in `shift` | part-signoff-4 |
+| Partition hold WNS, SS / TT / FF | 0 | +18.3 / +10.3 / -0.1 ps, one endpoint at FF, in `signoff/pending` | part-signoff-4 |
+| Partition mean insertion, slow / fast | 350 ps | 284.6 / 180.8 ps (views) | part-route-4 |
+| Partition IR drop | 0.4 % | 0.404 %, in `signoff/pending` | part-signoff-4 |
+| Partition power, workload | | 56.6 mW | part-signoff-4 |
+| SLVT share | at most 32 % | 0.5 % partition | part-route-4 |
+| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-4 |
+| Top | | through global routing, see the run record of the top | top-route-2 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
@@ -48,28 +53,33 @@ the lane count nearest to 25,000 cells.
 
 ## RTL freeze
 
-The RTL is not frozen. The sign-off runs call for these RTL changes first:
+The RTL is not frozen. Of the RTL changes that the sign-off runs called for,
+one has landed and one is still open:
 
-- The assertion `copy_or_write` in `sic_staging` fires at the first clock
-  edge of a simulation that starts from random state, before the
-  synchronized reset has acted, so every gate-level run of the partition
-  fails (`signoff/pending`, `sic_part:gatesim`).
-- The top's long paths from the partitions to the west column, such as the
-  one into `u_staging/coef_ready`, need a register stage near the
-  partitions (run record of the top).
+- Landed: the assertion `copy_or_write` in `sic_staging` waits for the first
+  reset, and the bench holds the design's assertions off until its power-up
+  reset, so that gate-level runs from random and all-ones starts no longer
+  stop at the first clock edge (all 24 gate-level runs of the partition pass,
+  part-signoff-4).
+- Open: the top's timing on routed parasitics. Before routing the top missed
+  setup by 17.5 ps after repair (`u_dist/ld_addr`, at the clock tree,
+  top-route-2), and the earlier global-route estimate missed by 94 ps into
+  `u_staging/coef_ready` (top-route-1). Whether a register stage near the
+  partitions is needed is decided on the routed top.
 
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`); the bit-exact
 reference model (`model/`); the full RTL (`rtl/`); the bench with twelve runs
-at both levels, with coverage and mutants above their bars at the top; the
-partition from RTL to GDS with its views; the top through routing; the
-project checks of what `signoff` does not measure (`scripts/`): scan shift
-through every chain, four-state reset simulation, flat timing, flat clock
-insertion and skew, utilization, Vt mix and chain balance.
+at both levels, with coverage and mutants above their bars; the partition
+from RTL to GDS with its views and its sign-off; the project checks of what
+`signoff` does not measure (`scripts/`): scan shift through every chain,
+four-state reset simulation, flat timing, flat clock insertion and skew,
+utilization, Vt mix and chain balance.
 
-Open: sign-off at both levels (`signoff/pending`), the top's clock skew and
-hold, and the RTL freeze.
+Open: the partition's three sign-off misses and its utilization of 54.1 %;
+the top's detailed routing, sign-off and the checks across both levels; the
+RTL freeze.
 
 ## Tools and test command
 
@@ -84,7 +94,8 @@ It runs the bench, coverage and (at the top) mutants at both levels through
 `signoff`, the lane elaboration check, the four-state reset simulation, the
 partition flow through global placement with its constraint and floorplan
 checks, and `signoff run --early` on each level. A rehearsal from a fresh
-clone with an empty HOME passed in 27 minutes at 4 threads.
+clone with an empty HOME passed in 40 minutes at 4 threads (commit efa3e3a,
+beside a partition routing run at 8 threads).
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
@@ -101,6 +112,10 @@ project's scripts do not measure it again; they cover what it leaves out.
 | `scan-shift-part`, `scan-shift-top` | `scripts/scan_shift.sh` | A pattern through every chain of the final netlist |
 | `reset-xsim` | `scripts/reset_xsim.sh` | Four-state reset simulation |
 | `mbist-power` | `scripts/mbist_power.sh` | MBIST run power against the workload's |
+
+`make pictures` draws the layout pictures of `runs/img/` from the routed
+partition and the top's global-routed and routed databases
+(`scripts/layout_picture.tcl`).
 
 `make handoff` collects the GDS, netlists, parasitics, constraints, chain
 descriptions and the LEF and Liberty views of both levels in
