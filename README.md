@@ -13,7 +13,8 @@ MBIST controller.
 ![Routed partition sic_part, pass 4](runs/img/sic_part_routed.png)
 
 The design is **not signed off**. The partition runs from RTL to GDS and
-views through `make signoff`, and its sign-off ends OPEN: every check passes
+views through the targets that `make signoff` uses (`make part-views`, then
+`make step-signoff-part`), and its sign-off ends OPEN: every check passes
 but hold (one scan path 0.1 ps short at the fast corner), slew (a tie net of
 64 loads) and IR drop (0.404 % against 0.4 %), which stand in
 `signoff/pending`. The top ran from synthesis through the clock tree and
@@ -94,8 +95,8 @@ It runs the bench, coverage and (at the top) mutants at both levels through
 `signoff`, the lane elaboration check, the four-state reset simulation, the
 partition flow through global placement with its constraint and floorplan
 checks, and `signoff run --early` on each level. A rehearsal from a fresh
-clone with an empty HOME passed in 40 minutes at 4 threads (commit efa3e3a,
-beside a partition routing run at 8 threads).
+clone with an empty HOME passed in 46 minutes at 4 threads (commit 4b82901,
+beside the top's detailed routing at 8 threads).
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
