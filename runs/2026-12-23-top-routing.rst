@@ -12,7 +12,8 @@ Top Clock Tree and Routing
 The top ``muntjac_sic`` ran twice from synthesis on the views of the routed
 partition, in a die of 500.192 x 312.620 um: top-route-1 on the views of
 partition pass 3, and top-route-2 on those of partition pass 4, from an
-empty build folder. Neither finished detailed routing (section 4). Its clock
+empty build folder. top-route-1 was stopped in detailed routing;
+top-route-2 reached GDS (section 4). Its clock
 tree was first tried on earlier placements (trials below), then built by the
 committed flow. Runs were at 4 to 8 threads.
 
@@ -90,7 +91,12 @@ Repair after the tree                 setup -17.5 ps (34 endpoints, TNS
 Global routing                        no overflow after extra iterations;
                                       10.4 % of M2 to M7, M7 almost unused
 Detailed routing, iteration 0         43.5 minutes, 8,575 violations
-Detailed routing, iteration 1         13,235 at its start, 9,245 at 40 %
+Detailed routing, iteration 1         13,235 at its start, 1,830 at its end
+                                      (67 minutes)
+Detailed routing, whole               0 violations after 3 h 32 min at 8
+                                      threads (peak 14.7 GB)
+Final report, fill, GDS               done; bump map rebuilt (60 VDD and 60
+                                      VSS feed points)
 ====================================  =====================================
 
 The violations after iteration 0 lie on M2 and M3: 2,787 end-of-line
@@ -99,9 +105,9 @@ spacing violations on M3. The picture of the global-routed top
 (``runs/img/muntjac_sic_grt.png``) shows the top's cells packed in the south
 strip and the west column, where every partition pin (all on the partitions'
 south edges), the output merge and most of the 8,558 hold buffers meet.
-Iteration 1 had reached 40 % after 22 minutes and then stood there for more
-than ten, so the run could not reach GDS within this pass. Its figures stop
-at global routing.
+Iterations 0 and 1 took 43 and 67 minutes; the router then converged to
+no violation, and the top reached GDS 6 hours 17 minutes after the partition
+started from synthesis.
 
 .. image:: img/muntjac_sic_grt.png
    :width: 600
@@ -109,9 +115,12 @@ at global routing.
 5 Open
 ======
 
-The top's detailed routing did not converge in the time of this pass. What
-the records support as causes: the density of pins and hold buffers in the
-24.3 um south strip, and the hold repair at the fast corner, which the tree's
-corner-dependent skew makes large (section 2). Sign-off of the top, flat
-timing, the flat clock report, the top's scan shift simulation and the MBIST
-power comparison have not run on this pass, since they need the routed top.
+Detailed routing of the top took 3.5 hours. What the records support as
+causes: the density of pins and hold buffers in the 24.3 um south strip,
+and the hold repair at the fast corner, which the tree's corner-dependent
+skew makes large (section 2). Sign-off of the top, flat timing, the flat
+clock report, the top's scan shift simulation and the MBIST power
+comparison were started on the routed top when this record was written and
+had not finished; their figures are not in this record. The first items of
+the top's sign-off show one failure so far: ``structure``, a constant
+output (``out_data[74]``) not listed under ``[[allow]]``.

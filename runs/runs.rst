@@ -141,11 +141,11 @@ the figure, and "not run" that the stage was not reached.
      - 500.2 x 312.6 um die
      - 2026-12-23-top-routing
    * - top-route-2
-     - global routing; detailed routing unfinished
+     - GDS; sign-off not finished
      - -17.5 (after the tree, placement parasitics)
      - -131.4
      - +10.0 (same)
      - 0
-     - not reached
+     - 0 router
      - 500.2 x 312.6 um die
      - 2026-12-23-top-routing

@@ -17,10 +17,11 @@ views through the targets that `make signoff` uses (`make part-views`, then
 `make step-signoff-part`), and its sign-off ends OPEN: every check passes
 but hold (one scan path 0.1 ps short at the fast corner), slew (a tie net of
 64 loads) and IR drop (0.404 % against 0.4 %), which stand in
-`signoff/pending`. The top ran from synthesis through the clock tree and
-global routing on the routed partition's views; its detailed routing had not
-converged when this pass ended, so the top's sign-off and the checks that
-need both routed levels have not run (run record of the top). The RTL is not
+`signoff/pending`. The top ran from synthesis to GDS on the routed
+partition's views (detailed routing 0 violations after 3.5 hours); its
+sign-off and the checks that need both routed levels were started but had
+not finished when this pass landed, so the top has no sign-off figures here
+(run record of the top). The RTL is not
 frozen (section "RTL freeze").
 
 ## Targets and results
@@ -46,7 +47,7 @@ Each figure names the run that produced it (run records in `runs/`).
 | Partition power, workload | | 56.6 mW | part-signoff-4 |
 | SLVT share | at most 32 % | 0.5 % partition | part-route-4 |
 | Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-4 |
-| Top | | through global routing, see the run record of the top | top-route-2 |
+| Top | | routed to GDS, 0 router violations; sign-off not finished, see the run record of the top | top-route-2 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
@@ -62,7 +63,7 @@ one has landed and one is still open:
   reset, so that gate-level runs from random and all-ones starts no longer
   stop at the first clock edge (all 24 gate-level runs of the partition pass,
   part-signoff-4).
-- Open: the top's timing on routed parasitics. Before routing the top missed
+- Open: the top's timing on routed parasitics, not yet read from sign-off. Before routing the top missed
   setup by 17.5 ps after repair (`u_dist/ld_addr`, at the clock tree,
   top-route-2), and the earlier global-route estimate missed by 94 ps into
   `u_staging/coef_ready` (top-route-1). Whether a register stage near the
@@ -79,8 +80,7 @@ four-state reset simulation, flat timing, flat clock insertion and skew,
 utilization, Vt mix and chain balance.
 
 Open: the partition's three sign-off misses and its utilization of 54.1 %;
-the top's detailed routing, sign-off and the checks across both levels; the
-RTL freeze.
+the top's sign-off and the checks across both levels; the RTL freeze.
 
 ## Tools and test command
 
