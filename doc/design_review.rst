@@ -149,7 +149,7 @@ it (see the run records).
      - Sign-off ``drop`` and ``ir`` on the routed top and partition. An early
        top run on the floorplan with the synthesized power and the bump map.
      - Miss: partition 0.404 % against 0.4 %, part-signoff-4 (listed in
-       ``signoff/pending``); top not yet read, its sign-off unfinished
+       ``signoff/pending``); top VDD 3.64 % and VSS 7.62 % against 2 %, top-route-2
    * - R8
      - Medium
      - Partition outline of 86 x 230 um sized for 54 % with the synthesized

@@ -112,15 +112,61 @@ started from synthesis.
 .. image:: img/muntjac_sic_grt.png
    :width: 600
 
-5 Open
+5 Sign-off and project checks (top-route-2)
+===========================================
+
+``make step-signoff-top`` (signoff 1.6d, 8 threads) and the project checks
+ran on the routed top. The sign-off's drc and mutants had not finished when
+this record was written; the other checks had.
+
+======================  ===================================================
+Check                   Result
+======================  ===================================================
+slack                   53 of 84 items: setup -155.7 ps at SS in func (84
+                        endpoints, ``smp_valid`` into ``u_dist``), -36.7 ps
+                        at TT; hold -84.4 / -97.5 / -121.8 ps at SS / TT /
+                        FF in func (581 endpoints at FF), -465.6 ps in
+                        shift at SS (``u_ring`` held into ``cfg_data``)
+electrical              12 of 25: 154 slew misses at SS, worst 954 ps
+clocks                  31 of 44: port skew 135 to 151 ps against 50 ps,
+                        clock slew 89 ps against 60 ps on 3 TAP pins (TT)
+ir                      0 of 2: VDD 3.64 %, VSS 7.62 % against 2 %
+crossings               4 of 8: 456 to 1,481 crossings without an entry
+structure               6 of 7: constant output ``out_data[74]``
+gatesim                 24 of 24 runs pass
+bench, coverage         pass
+lvs, routing, grid,     pass
+power, sdc, macros
+flat timing (project)   setup -175.5 ps (func, slow), hold -128.4 ps
+                        (func, fast), -465.6 ps (shift, slow)
+clock report (project)  insertion 666.8 ps slow (limit 595), skew 502.4 ps
+                        slow and 391.0 ps fast (limit 100)
+phys report (project)   die 1.600:1; top SLVT 1.2 % by count; partition
+                        utilization 54.1 % (a miss)
+chains (project)        16 chains of 2,576 to 2,577 flops, 16 of 16
+                        crossings with a lockup: pass
+scan shift (project)    16 chains shifted on the final netlists: pass
+                        (1,174 s)
+======================  ===================================================
+
+The top's registers average 528.5 ps at the slow corner on routed
+parasitics, against 494 ps estimated at the tree and the partitions'
+475.9 ps, and the west column reaches 667 ps. The lockup latches on the
+trunk leaves are the earliest sinks (164 ps), which the clock report counts
+in its skew. Skipping repair after global routing left the routed slews and
+the hold misses unmended. The bump map feeds the south-west corner, where
+the staging SRAMs sit, from too few points for the VSS share.
+
+.. image:: img/muntjac_sic_routed.png
+   :width: 600
+
+6 Open
 ======
 
-Detailed routing of the top took 3.5 hours. What the records support as
-causes: the density of pins and hold buffers in the 24.3 um south strip,
-and the hold repair at the fast corner, which the tree's corner-dependent
-skew makes large (section 2). Sign-off of the top, flat timing, the flat
-clock report, the top's scan shift simulation and the MBIST power
-comparison were started on the routed top when this record was written and
-had not finished; their figures are not in this record. The first items of
-the top's sign-off show one failure so far: ``structure``, a constant
-output (``out_data[74]``) not listed under ``[[allow]]``.
+Everything of section 5 that fails stands in the pending list with its
+figure. What follows from it: repair after global routing (or an
+engineering change on the routed database) for slew and hold; register
+balance at routed parasitics, with the trunk and the west column; the
+crossing entries and the constant output; more feed points or straps for
+VSS in the south-west corner. Drc and mutants of the top's sign-off are not
+read in this record.

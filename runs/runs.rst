@@ -141,10 +141,10 @@ the figure, and "not run" that the stage was not reached.
      - 500.2 x 312.6 um die
      - 2026-12-23-top-routing
    * - top-route-2
-     - GDS; sign-off not finished
-     - -17.5 (after the tree, placement parasitics)
-     - -131.4
-     - +10.0 (same)
+     - GDS and sign-off (drc and mutants unread)
+     - -155.7 (sign-off, routed)
+     - -
+     - -121.8 (FF, func)
      - 0
      - 0 router
      - 500.2 x 312.6 um die

@@ -12,16 +12,18 @@ MBIST controller.
 
 ![Routed partition sic_part, pass 4](runs/img/sic_part_routed.png)
 
+![Routed top muntjac_sic, top-route-2](runs/img/muntjac_sic_routed.png)
+
 The design is **not signed off**. The partition runs from RTL to GDS and
 views through the targets that `make signoff` uses (`make part-views`, then
 `make step-signoff-part`), and its sign-off ends OPEN: every check passes
 but hold (one scan path 0.1 ps short at the fast corner), slew (a tie net of
 64 loads) and IR drop (0.404 % against 0.4 %), which stand in
 `signoff/pending`. The top ran from synthesis to GDS on the routed
-partition's views (detailed routing 0 violations after 3.5 hours); its
-sign-off and the checks that need both routed levels were started but had
-not finished when this pass landed, so the top has no sign-off figures here
-(run record of the top). The RTL is not
+partition's views (detailed routing 0 violations after 3.5 hours). Its
+sign-off fails in slack, electrical, clocks, ir, crossings and structure, and
+the flat timing and clock checks across both levels fail too; each stands in
+`signoff/pending` with its figure (run record of the top, section 5). The RTL is not
 frozen (section "RTL freeze").
 
 ## Targets and results
@@ -47,7 +49,11 @@ Each figure names the run that produced it (run records in `runs/`).
 | Partition power, workload | | 56.6 mW | part-signoff-4 |
 | SLVT share | at most 32 % | 0.5 % partition | part-route-4 |
 | Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-4 |
-| Top | | routed to GDS, 0 router violations; sign-off not finished, see the run record of the top | top-route-2 |
+| Top setup / hold WNS, func | 0 | -155.7 ps SS / -121.8 ps FF, in `signoff/pending` | top-route-2 |
+| Flat timing, both levels | 0 | setup -175.5 ps (func, slow), hold -465.6 ps (shift, slow) | top-route-2 |
+| Insertion, clk to every sink | 595 ps | 666.8 ps slow; skew 502.4 ps slow (limit 100) | top-route-2 |
+| Top IR drop | 2.0 % | VDD 3.64 %, VSS 7.62 % | top-route-2 |
+| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops; shift simulation passes on the final netlists | top-route-2 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
@@ -63,11 +69,13 @@ one has landed and one is still open:
   reset, so that gate-level runs from random and all-ones starts no longer
   stop at the first clock edge (all 24 gate-level runs of the partition pass,
   part-signoff-4).
-- Open: the top's timing on routed parasitics, not yet read from sign-off. Before routing the top missed
+- Open: the top's timing on routed parasitics. Before routing the top missed
   setup by 17.5 ps after repair (`u_dist/ld_addr`, at the clock tree,
   top-route-2), and the earlier global-route estimate missed by 94 ps into
-  `u_staging/coef_ready` (top-route-1). Whether a register stage near the
-  partitions is needed is decided on the routed top.
+  `u_staging/coef_ready` (top-route-1). On the routed top, sign-off misses
+  setup by 155.7 ps from `smp_valid` into `u_dist` and flat timing by 175.5
+  ps (top-route-2); these are port and clock-balance paths, and whether a
+  register stage is also needed is not yet decided.
 
 ## Closed and open
 
@@ -80,7 +88,8 @@ four-state reset simulation, flat timing, flat clock insertion and skew,
 utilization, Vt mix and chain balance.
 
 Open: the partition's three sign-off misses and its utilization of 54.1 %;
-the top's sign-off and the checks across both levels; the RTL freeze.
+the top's sign-off misses and the flat timing and clock checks; the RTL
+freeze.
 
 ## Tools and test command
 
