@@ -116,8 +116,9 @@ started from synthesis.
 ===========================================
 
 ``make step-signoff-top`` (signoff 1.6d, 8 threads) and the project checks
-ran on the routed top. The sign-off's drc and mutants had not finished when
-this record was written; the other checks had.
+ran on the routed top. Sign-off ended FAIL (22 checks passed; failed: rtl,
+structure, crossings, ir, slack, clocks, electrical; open: levels); drc
+passed after 82 minutes and mutants passed.
 
 ======================  ===================================================
 Check                   Result
@@ -133,6 +134,9 @@ clocks                  31 of 44: port skew 135 to 151 ps against 50 ps,
 ir                      0 of 2: VDD 3.64 %, VSS 7.62 % against 2 %
 crossings               4 of 8: 456 to 1,481 crossings without an entry
 structure               6 of 7: constant output ``out_data[74]``
+rtl                     3 of 6: 10 outputs, 5,071 register next states
+                        and 8 partition inputs (``seq_qam``) differ from
+                        the RTL; cause not yet read
 gatesim                 24 of 24 runs pass
 bench, coverage         pass
 lvs, routing, grid,     pass
@@ -168,5 +172,5 @@ figure. What follows from it: repair after global routing (or an
 engineering change on the routed database) for slew and hold; register
 balance at routed parasitics, with the trunk and the west column; the
 crossing entries and the constant output; more feed points or straps for
-VSS in the south-west corner. Drc and mutants of the top's sign-off are not
-read in this record.
+VSS in the south-west corner; and, first, the cause of the top netlist's
+differences from the RTL.

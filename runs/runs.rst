@@ -141,7 +141,7 @@ the figure, and "not run" that the stage was not reached.
      - 500.2 x 312.6 um die
      - 2026-12-23-top-routing
    * - top-route-2
-     - GDS and sign-off (drc and mutants unread)
+     - GDS and sign-off, FAIL
      - -155.7 (sign-off, routed)
      - -
      - -121.8 (FF, func)

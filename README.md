@@ -21,7 +21,7 @@ but hold (one scan path 0.1 ps short at the fast corner), slew (a tie net of
 64 loads) and IR drop (0.404 % against 0.4 %), which stand in
 `signoff/pending`. The top ran from synthesis to GDS on the routed
 partition's views (detailed routing 0 violations after 3.5 hours). Its
-sign-off fails in slack, electrical, clocks, ir, crossings and structure, and
+sign-off fails in rtl, slack, electrical, clocks, ir, crossings and structure, and
 the flat timing and clock checks across both levels fail too; each stands in
 `signoff/pending` with its figure (run record of the top, section 5). The RTL is not
 frozen (section "RTL freeze").
