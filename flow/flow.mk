@@ -3,7 +3,11 @@
 # ============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_CORES   ?= 8
+# Threads are pinned per level, since routing repeats exactly only at a
+# fixed count: the partition at 8 (its passes 3 and 4), the top at 12, which
+# leaves three cores for the partition's sign-off beside the top's routing.
+FLOW_CORES_sic_part    ?= 8
+FLOW_CORES_muntjac_sic ?= 12
 FLOW_ROOT    := $(CURDIR)
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the
@@ -19,7 +23,7 @@ FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_ROOT)/build/$(1) \
-	NUM_CORES=$(FLOW_CORES) \
+	NUM_CORES=$(FLOW_CORES_$(1)) \
 	DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
 
 results = $(FLOW_ROOT)/build/$(1)/results/asap7/$(1)/base
@@ -60,6 +64,12 @@ CTS_SCRIPTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 
 SCAN_SCRIPTS := flow/scripts/post_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/clock_gates.tcl \
                 flow/scripts/scan_clock.tcl flow/scripts/scan_stitch.tcl
+
+# ORFS merges the GDS again at every call of its final target (its merge
+# step has a phony prerequisite), with a new date stamp inside, so that the
+# partition's sign-off record no longer matched its GDS. The final targets
+# call it only when the routed database is newer than the GDS; the content
+# stamps drop both whenever an input changes.
 
 # ============================================================================
 # Partition sic_part
@@ -107,7 +117,10 @@ part-route: part-grt
 	$(call orfs,sic_part) $(call after_synth,sic_part) $(call results,sic_part)/5_2_route.odb
 
 part-final: part-route
-	$(call orfs,sic_part) $(call after_synth,sic_part) finish
+	if [ ! -f $(call results,sic_part)/6_final.gds ] || \
+	   [ $(call results,sic_part)/5_2_route.odb -nt $(call results,sic_part)/6_final.gds ]; then \
+	  $(call orfs,sic_part) $(call after_synth,sic_part) finish; \
+	fi
 	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
 	  cp -p $(call results,sic_part)/$$file build/sic_part/$$file || exit 1; \
 	done
@@ -167,7 +180,7 @@ top-stamps: part-views
 	  $$($(call orfs,muntjac_sic) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'),$(STAGES_FROM_SYNTH),$(FLOW_SYNTH_DONT_USE))
 	$(call stamp,muntjac_sic,floorplan,Floorplan,$(TOP_FLOORPLAN_SCRIPTS),$(STAGES_FROM_FLOORPLAN),$(FLOW_DONT_USE))
 	$(call stamp,muntjac_sic,place,Placement,$(SCAN_SCRIPTS) flow/scripts/scan_stitch_top.tcl build/sic_part/sic_part.chains,$(STAGES_FROM_PLACE))
-	$(call stamp,muntjac_sic,cts,Clock tree and routing,$(CTS_SCRIPTS) flow/scripts/cts_top.tcl flow/scripts/repair_limit.tcl flow/scripts/final_top.tcl $(PART_VIEWS)/sic_part_latency_slow.tcl,$(STAGES_FROM_CTS))
+	$(call stamp,muntjac_sic,cts,Clock tree and routing,$(CTS_SCRIPTS) flow/scripts/cts_top.tcl flow/scripts/cts_pre_top.tcl flow/scripts/dpl_reach.tcl flow/scripts/repair_limit.tcl flow/scripts/grt_pre_top.tcl flow/scripts/grt_post_top.tcl flow/scripts/final_top.tcl $(PART_VIEWS)/sic_part_latency_slow.tcl,$(STAGES_FROM_CTS))
 
 top-synth: top-stamps
 	$(call orfs,muntjac_sic,$(FLOW_SYNTH_DONT_USE)) synth
@@ -198,7 +211,10 @@ top-route: top-grt
 	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) $(call results,muntjac_sic)/5_2_route.odb
 
 top-final: top-route
-	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) finish
+	if [ ! -f $(call results,muntjac_sic)/6_final.gds ] || \
+	   [ $(call results,muntjac_sic)/5_2_route.odb -nt $(call results,muntjac_sic)/6_final.gds ]; then \
+	  $(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) finish; \
+	fi
 	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
 	  cp -p $(call results,muntjac_sic)/$$file build/muntjac_sic/$$file || exit 1; \
 	done

@@ -84,6 +84,11 @@ export SCAN_EXCLUDE_CLOCKS = tap_tck
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
+# The channels between the partitions hold no cells, so a buffer that repair
+# drops over a partition is legalized into a strip, up to 137 um away
+# (dpl_reach.tcl does the same for the tree and global routing)
+export TOP_DPL_MAX_DISPLACEMENT = 160
+export DETAIL_PLACEMENT_ARGS = -max_displacement $(TOP_DPL_MAX_DISPLACEMENT)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch_top.tcl
 export SCAN_BLOCK_MASTER     = sic_part
 export SCAN_BLOCK_CHAINS     = 4
@@ -98,7 +103,7 @@ export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/muntjac_sic.chains
 # partitions get an H-tree of their own in the south strip, and the register
 # tree is delayed to the partitions' mean register arrival (cts_pre.tcl,
 # cts_post.tcl). Clock wires are estimated on M5, and BUFx12 drives it.
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre_top.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_DETACH_MASTERS     = fakeram_256x64
 export CTS_TRUNK_MASTERS      = sic_part
@@ -122,10 +127,14 @@ export REPAIR_MAX_BUFFER_PERCENT = 60
 
 # Hold repair after global routing ran for over 30 minutes in the south
 # strip without converging, while incremental routing dropped the clock
-# nets' non-default rules one by one. The top is repaired after the tree
+# nets' non-default rules one by one. Hold is repaired after the tree
 # only, and what is left is sign-off's to report.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/repair_limit.tcl
+# Slew, capacitance and setup are repaired on global-route parasitics by the
+# project's hook, and M2 and M3 are kept freer for pin access
+# (grt_pre_top.tcl, grt_post_top.tcl).
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_pre_top.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post_top.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_top.tcl
 
 export HOLD_SLACK_MARGIN      = 10

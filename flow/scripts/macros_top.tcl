@@ -37,6 +37,35 @@ foreach name [lsort -dictionary $partitions] {
 }
 
 # ----------------------------------------------------------------------------
+# Channels between the partitions
+# ----------------------------------------------------------------------------
+
+# The partitions take M1 to M6 and the top's M7 runs north-south only, so a
+# wire from a channel between two partitions to any other channel, to the
+# west column or to the east edge must run down to the south strip (or up to
+# the north strip) and back. Placement, the tree builder and repair count
+# the straight distance instead. On the views of a placed partition the tree
+# builder put the root of the register tree in the channel between
+# partitions 1 and 2 and drove two of its four branches across partition 1
+# (884 ps of slew at their inputs), and a distributor gate in the channel
+# between partitions 0 and 1 drove a wire to the west edge (1,074 ps of
+# slew). The channels between the partitions therefore hold no cells: every
+# top cell stands in the south strip, the north strip, the west column or
+# the east channel, where the straight distance is the wire's.
+set placed [lsort -dictionary $partitions]
+for {set index 0} {$index < 3} {incr index} {
+  set west_box [[$block findInst [lindex $placed $index]] getBBox]
+  set east_box [[$block findInst [lindex $placed [expr {$index + 1}]]] getBBox]
+  set x0 [$west_box xMax]
+  set x1 [$east_box xMin]
+  set y0 [expr {min([$west_box yMin], [$east_box yMin])}]
+  set y1 [expr {max([$west_box yMax], [$east_box yMax])}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  utl::info FLW 932 [format "macros_top: channel %d, (%.3f %.3f) to (%.3f %.3f), holds no cells" $index \
+    [expr {double($x0) / $units}] [expr {double($y0) / $units}] [expr {double($x1) / $units}] [expr {double($y1) / $units}]]
+}
+
+# ----------------------------------------------------------------------------
 # Staging memories
 # ----------------------------------------------------------------------------
 
