@@ -507,6 +507,13 @@ and 218 on M6, so the buses take a little over half of the horizontal tracks
 beside the supply straps. The top can route only on M7 over a partition
 (section 7.4), so every west-to-east connection runs in a strip.
 
+The channels between the partitions carry supply straps and hold no cells:
+their rows are removed in the floorplan. A cell in a channel would reach
+any other channel, the west column or the east column only through a
+strip, while placement, the tree builder and repair count the straight
+distance. The top's cells therefore stand in the strips and the two
+columns, where the straight distance is the wire's.
+
 7.2 Partition outline
 ---------------------
 

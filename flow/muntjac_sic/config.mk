@@ -131,8 +131,7 @@ export REPAIR_MAX_BUFFER_PERCENT = 60
 # only, and what is left is sign-off's to report.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Slew, capacitance and setup are repaired on global-route parasitics by the
-# project's hook, and M2 and M3 are kept freer for pin access
-# (grt_pre_top.tcl, grt_post_top.tcl).
+# project's hook (grt_pre_top.tcl, grt_post_top.tcl).
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post_top.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_top.tcl

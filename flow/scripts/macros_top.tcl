@@ -51,8 +51,12 @@ foreach name [lsort -dictionary $partitions] {
 # between partitions 0 and 1 drove a wire to the west edge (1,074 ps of
 # slew). The channels between the partitions therefore hold no cells: every
 # top cell stands in the south strip, the north strip, the west column or
-# the east channel, where the straight distance is the wire's.
+# the east channel, where the straight distance is the wire's. Their row
+# pieces are removed before the taps are placed, so that they get no taps or
+# end caps either (a placement blockage over them left 6,096 end caps
+# outside every row for the legalizer's check, DPL-0033).
 set placed [lsort -dictionary $partitions]
+set channels {}
 for {set index 0} {$index < 3} {incr index} {
   set west_box [[$block findInst [lindex $placed $index]] getBBox]
   set east_box [[$block findInst [lindex $placed [expr {$index + 1}]]] getBBox]
@@ -60,10 +64,54 @@ for {set index 0} {$index < 3} {incr index} {
   set x1 [$east_box xMin]
   set y0 [expr {min([$west_box yMin], [$east_box yMin])}]
   set y1 [expr {max([$west_box yMax], [$east_box yMax])}]
-  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  lappend channels [list $x0 $y0 $x1 $y1]
   utl::info FLW 932 [format "macros_top: channel %d, (%.3f %.3f) to (%.3f %.3f), holds no cells" $index \
     [expr {double($x0) / $units}] [expr {double($y0) / $units}] [expr {double($x1) / $units}] [expr {double($y1) / $units}]]
 }
+
+# Each row that runs through a channel is rebuilt as the pieces beside it,
+# on the same site grid
+set split 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set cuts {}
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0} continue
+    if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} continue
+    lappend cuts [list $x0 $x1]
+  }
+  if {![llength $cuts]} continue
+  set site    [$row getSite]
+  set pitch   [$row getSpacing]
+  set orient  [$row getOrient]
+  set dir     [$row getDirection]
+  set name    [$row getName]
+  set start   [$box xMin]
+  set y       [$box yMin]
+  set end     [$box xMax]
+  set pieces  {}
+  set from    $start
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut x0 x1
+    lappend pieces [list $from $x0]
+    set from $x1
+  }
+  lappend pieces [list $from $end]
+  odb::dbRow_destroy $row
+  set piece_index 0
+  foreach piece $pieces {
+    lassign $piece p0 p1
+    # The piece starts on the row's own site grid
+    set origin [expr {$start + (($p0 - $start + $pitch - 1) / $pitch) * $pitch}]
+    set sites  [expr {($p1 - $origin) / $pitch}]
+    if {$sites <= 0} continue
+    odb::dbRow_create $block ${name}_$piece_index $site $origin $y $orient $dir $sites $pitch
+    incr piece_index
+  }
+  incr split
+}
+utl::info FLW 933 "macros_top: $split rows cut at the channels"
 
 # ----------------------------------------------------------------------------
 # Staging memories
