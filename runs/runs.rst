@@ -212,3 +212,48 @@ the figure, and "not run" that the stage was not reached.
      - 0
      - 500.2 x 312.6 um die
      - 2026-12-23-top-routing
+   * - part-route-6
+     - rebuild of pass 4 from an empty folder, GDS, 8 threads, 47 min
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 54.1 %
+     - 2026-12-24-top-rebuild
+   * - part-signoff-5
+     - sign-off of part-route-6, OPEN (ir, slack, electrical)
+     - +88.7
+     - 0
+     - -0.1
+     - -
+     - 0
+     - 54.1 %
+     - 2026-12-24-top-rebuild
+   * - top-dev-b to top-dev-e
+     - trials to global routing on partition views after the tree
+     - -
+     - -
+     - -
+     - 0, 195 (see record)
+     - not run
+     - -
+     - 2026-12-24-top-rebuild
+   * - top-route-4
+     - no cells in the channels, repair after global routing, GDS, 12 threads
+     - -119.8 (global route)
+     - -
+     - -53.8 (global route)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die, 36,338 cells
+     - 2026-12-24-top-rebuild
+   * - top-signoff-4
+     - sign-off of top-route-4
+     - -84.6 (sign-off, routed)
+     - -
+     - -14.1 (SS, func)
+     - 0
+     - see record
+     - 500.2 x 312.6 um die
+     - 2026-12-24-top-rebuild

@@ -119,9 +119,3 @@ scheme = "other"
 from   = ["tap_trst_n"]
 to     = ["u_tap.control", "u_tap.ir", "u_tap.state", "u_tap.tdo"]
 reason = "TRST* clears the TAP asynchronously and works with tap_tck stopped (IEEE 1149.1). Its release needs no synchronizer, because with TMS high the TAP stays in Test-Logic-Reset whatever the first edge samples"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_ring.ring", "u_ring.shadow"]
-to     = ["scan_out"]
-reason = "the two chains that end in the ring domain reach scan_out through their lockup latch; the port carries scan data in shift only and is unused in the mission modes"

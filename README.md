@@ -12,27 +12,24 @@ MBIST controller.
 
 ![Routed partition sic_part, pass 4](runs/img/sic_part_routed.png)
 
-![Routed top muntjac_sic, top-route-3](runs/img/muntjac_sic_routed.png)
+![Placed top muntjac_sic, top-route-4 (flow report picture)](runs/img/muntjac_sic_route4_placement.png)
 
-The design is **not signed off**. The partition runs from RTL to GDS and
-views through the targets that `make signoff` uses (`make part-views`, then
-`make step-signoff-part`), and its sign-off ends OPEN: every check passes
+The design is **not signed off**. Both levels were rebuilt from an empty
+build folder in one session (run record of the rebuild of both levels). The
+partition runs from RTL to GDS and views through the targets that `make
+signoff` uses (`make part-views`, then `make step-signoff-part`), repeats
+pass 4 exactly at 8 threads, and its sign-off ends OPEN: every check passes
 but hold (one scan path 0.1 ps short at the fast corner), slew (a tie net of
 64 loads) and IR drop (0.404 % against 0.4 %), which stand in
-`signoff/pending`. The top ran from synthesis to GDS on the routed
-partition's views (detailed routing 0 violations after 3.5 hours). Its
-sign-off (top-route-2) failed in rtl, slack, electrical, clocks, ir,
-crossings and structure, and the flat timing and clock checks across both
-levels failed too; each stands in `signoff/pending` with its figure. The
-RTL comparison and the crossings have since been mended. The top was
-rebuilt on the frozen RTL (top-route-3, routed with 0 violations), and its
-routed netlist passes every item of the RTL comparison. Its sign-off ends
-FAIL in slew, port buffers and one synchronizer next to a chain boundary,
-and stays open in slack, clocks and IR drop (run record of the top's routing,
-section 7). The next
-top build takes a denser M8 and M9 mesh, which brought the drop of the
-top-route-2 routing to VDD 1.61 % and VSS 1.73 % (run record of the top's
-supply mesh).
+`signoff/pending`. The top (top-route-4) now keeps its cells out of the
+channels between the partitions, repairs slew and setup on global-route
+parasitics, ends every scan chain in the core clock's domain and routes in
+1 h 57 min at 12 threads with 0 violations. Its sign-off (top-signoff-4)
+passes IR drop (VDD 1.61 %, VSS 1.73 %), crossings of the chains and the
+port buffers, and misses setup by 84.6 ps at SS, hold by up to 14.1 ps,
+slew at 92 pins, port skew and the shift mode's bound on the crossings;
+each miss stands in `signoff/pending` with its figure (run record of the
+rebuild, section 5).
 
 ## Targets and results
 
@@ -49,21 +46,21 @@ Each figure names the run that produced it (run records in `runs/`).
 | Gate-level runs of the partition | every run | 24 of 24 (synthesized and final netlists) | part-signoff-4 |
 | Partition cells | about 25,000 | 53,345 synthesized, 60,091 routed | part-signoff-4, part-route-4 |
 | Partition outline | 54 % routed | 103.356 x 274.320 um, 54.1 % routed (check: at most 54 %, a listed miss) | part-route-4 |
-| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-3 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-4 |
 | Partition setup WNS, SS / TT / FF | 0 | +88.7 / +288.4 / +336.0 ps in `func`, `capture`, `mbist`; +3.95 ns in `shift` | part-signoff-4 |
 | Partition hold WNS, SS / TT / FF | 0 | +18.3 / +10.3 / -0.1 ps, one endpoint at FF, in `signoff/pending` | part-signoff-4 |
 | Partition mean insertion, slow / fast | 350 ps | 284.6 / 180.8 ps (views) | part-route-4 |
 | Partition IR drop | 0.4 % | 0.404 %, in `signoff/pending` | part-signoff-4 |
 | Partition power, workload | | 56.6 mW | part-signoff-4 |
-| SLVT share | at most 32 % | 0.5 % partition | part-route-4 |
+| SLVT share | at most 32 % | 0.5 % partition, 1.9 % top, 0.7 % whole block (by count) | part-route-6, top-route-4 |
 | Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-4 |
-| Top setup / hold WNS, func | 0 | -235.5 ps SS / -96.2 ps FF, in `signoff/pending` | top-signoff-3 |
-| Flat timing, both levels | 0 | setup -217.7 ps (func, slow), hold -96.2 ps (func, fast), -447.6 ps (shift, slow) | top-route-3 |
-| Insertion, clk to every sink | 595 ps | 634.0 ps slow; skew 449.3 ps slow, 348.3 ps fast (limit 100) | top-route-3 |
-| Top IR drop | 2.0 % | VDD 3.64 %, VSS 7.63 %; VDD 1.61 %, VSS 1.73 % with the next build's mesh on the routing of top-route-2 | top-signoff-3, top-mesh-1 |
-| Top netlist against the RTL | every item | every item of the placed and the routed netlist | top-route-3, top-signoff-3 |
+| Top setup / hold WNS, func | 0 | -84.6 ps SS / -14.1 ps SS, -12.0 ps FF, in `signoff/pending` | top-signoff-4 |
+| Flat timing, both levels | 0 | setup -93.5 ps (func, slow), -147.3 ps (capture, slow); hold -14.1 ps (func, slow), -13.9 ps (func, fast), -12.0 ps (shift, fast) | top-route-4 |
+| Insertion, clk to every sink | 595 ps | 613.7 ps slow; skew 416.4 ps slow, 344.9 ps fast (limit 100) | top-route-4 |
+| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-4 |
+| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-4 |
 | Power, MBIST run against workload | workload the higher | 243.18 against 245.52 mW (0.990) | top-route-2, `mbist-power` |
-| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops; shift simulation passes on the final netlists | top-route-3 |
+| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-4 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
@@ -83,7 +80,10 @@ section. The sign-off runs called for three changes, all of them landed:
 The top's setup misses on routed parasitics need no register stage. The
 worst path (`smp_valid` into `u_dist`, -155.7 ps at SS, top-route-2) has four
 gates, of which one NAND2 takes 476 ps behind an unbuffered wire; the flow
-then skipped repair after global routing. The partition's slew miss comes
+then skipped repair after global routing. With repair on global-route
+parasitics and no cells in the channels (top-route-4), the worst setup
+path (-84.6 ps at SS) lies inside the output merge, and no path from
+`smp_valid` is among those of sign-off's slow-corner setup report. The partition's slew miss comes
 from constants at kept module boundaries (2,640 tie cells, one with 64 loads),
 which synthesis settings can fold without an RTL change.
 
@@ -100,13 +100,15 @@ utilization, Vt mix and chain balance; the RTL freeze.
 Open: the partition's three sign-off misses and its utilization of 54.1 %
 (constant folding in synthesis reaches 50.2 % but breaks the RTL
 comparison, run record of partition routing, section 5); the top's sign-off
-misses and the flat timing and clock checks, chiefly the clock balance
-between the top's registers, the partitions and the ring domain; an
-engineering-change stage for the routed top (tried on a copy of
+misses (top-signoff-4: setup -84.6 ps at SS, hold within 14.1 ps, slew at
+92 pins behind long-wire buffers that the legalizer moves into the strips,
+port skew of 135.9 to 157.0 ps, and the shift mode's false path that also
+removes the crossings' bound) and the flat timing and clock checks, chiefly
+the spread of the top's register tree (203 to 614 ps at the slow corner);
+an engineering-change stage for the routed top (tried on a copy of
 top-route-2: repair took setup from -151.9 to -55.7 ps and hold from -121.8
-to -70.2 ps by the repair tool's own estimate, but its detailed routing did not finish,
-so it is not part of the flow); a
-lockup latch at the end of the two chains that end in the ring domain.
+to -70.2 ps by the repair tool's own estimate, but its detailed routing did
+not finish, so it is not part of the flow).
 
 ## Tools and test command
 
