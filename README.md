@@ -59,7 +59,7 @@ Each figure names the run that produced it (run records in `runs/`).
 | Insertion, clk to every sink | 595 ps | 613.7 ps slow; skew 416.4 ps slow, 344.9 ps fast (limit 100) | top-route-4 |
 | Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-4 |
 | Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-4 |
-| Power, MBIST run against workload | workload the higher | 243.18 against 245.52 mW (0.990) | top-route-2, `mbist-power` |
+| Power, MBIST run against workload | workload the higher | 243.38 against 245.92 mW (0.990) | top-signoff-4, `mbist-power` |
 | Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-4 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
