@@ -63,7 +63,7 @@ STAGES_FROM_SYNTH     := 1_* $(STAGES_FROM_FLOORPLAN)
 CTS_SCRIPTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 
 SCAN_SCRIPTS := flow/scripts/post_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/clock_gates.tcl \
-                flow/scripts/scan_clock.tcl flow/scripts/scan_stitch.tcl
+                flow/scripts/scan_clock.tcl flow/scripts/scan_stitch.tcl flow/scripts/tie_fanout.tcl
 
 # ORFS merges the GDS again at every call of its final target (its merge
 # step has a phony prerequisite), with a new date stamp inside, so that the

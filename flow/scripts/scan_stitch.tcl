@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/scan_clock.tcl
+source $::env(FLOW_SCRIPTS)/tie_fanout.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

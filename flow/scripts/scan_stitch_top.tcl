@@ -8,6 +8,7 @@
 # ends on a synchronizer's first stage, and each scan_in port drives a buffer.
 
 source $::env(FLOW_SCRIPTS)/scan_clock.tcl
+source $::env(FLOW_SCRIPTS)/tie_fanout.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -101,8 +101,10 @@ export SKIP_REPORT_METRICS    = 1
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block
 # alone. At 15 ps the scan shift paths took 9,500 hold buffers; at 8 ps the
 # routed partition missed hold by 3.4 ps at the fast corner, into the
-# coefficient SRAM's write data (partition pass 3), so the block keeps 12.
-export HOLD_SLACK_MARGIN      = 12
+# coefficient SRAM's write data (partition pass 3); at 12 it missed by
+# 0.1 ps at one scan shift endpoint (partition pass 4, 8,340 hold buffers).
+# With the delay cells for hold repair (cts_post.tcl) the block keeps 14.
+export HOLD_SLACK_MARGIN      = 14
 export SETUP_SLACK_MARGIN     = 10
 
 # ============================================================================
