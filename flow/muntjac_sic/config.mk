@@ -140,8 +140,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post_top.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_top.tcl
 
+# Setup at sign-off read 21 ps below the global-route estimate: top-route-5
+# met its 10 ps margin there and missed by 11.3 ps at the slow corner
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 10
+export SETUP_SLACK_MARGIN     = 30
 # Hold is repaired on global-route parasitics where at most this many
 # endpoints miss it (grt_post_top.tcl)
 export GRT_HOLD_ENDPOINTS     = 1000

@@ -15,16 +15,28 @@
 # the north strip arrived from 374 ps (east half) to 630 ps (west half),
 # those of the west column from 609 to 644 ps.
 #
-# Here the core clock's registers and clock gates are split into regions
-# (four segments of the south strip, the west column, the north strip),
-# each with a root buffer at its sinks' centre. A trunk of the project's
-# own, placed in the strips, joins the regions to the clock pin: one buffer
-# at the pin, one for each half of the south strip, a feeder for the west
-# column, and a feeder that drives the north strip's root straight up the
-# middle channel, above the pin. The tree builder then builds only the
-# region trees, the trees behind the clock gates and the ring and TAP
-# clocks (-clk_nets); cts_top.tcl delays the early regions to the latest
-# after the tree is built.
+# Here the core clock's registers and clock gates are split into regions,
+# each with a root buffer at its sinks' centre: four segments of the south
+# strip (S0 to S3), the lower half of the west column (W), and four quarters
+# of the north strip (N0 to N3), of which the west quarter takes the west
+# column's upper half too. With the north strip as one region the tree
+# builder's leaves there spread over up to 207 um of the 14 um tall strip
+# (top-route-5, clock-pin slew 159.5 ps at the typical corner); in quarters
+# the widest leaf spans 128 um in a trial on the placed top. With the whole
+# west column as one region, whose sinks lie in two clusters 180 um apart,
+# the tree builder cloned a root for the upper cluster (clone_1_clkregion_W,
+# 126 registers) without a tree of its own, and those registers arrived 60
+# to 100 ps before the rest: the worst port skew of top-route-5.
+#
+# A trunk of the project's own, placed in the strips, joins the regions to
+# the clock pin: one buffer at the pin, one for each half of the south
+# strip, a feeder for the west column, and a north feeder beside the pin
+# that drives a hub straight up the middle channel, above the pin, and from
+# there a buffer for each half of the north strip. The tree builder then
+# builds only the region trees, the trees behind the clock gates and the
+# ring and TAP clocks (-clk_nets); cts_top.tcl delays the early regions to
+# the latest after the tree is built, and grt_post_top.tcl again on the
+# global-route parasitics.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -66,11 +78,13 @@ set width [expr {double($cx1 - $cx0)}]
 
 proc region_of {x y} {
   upvar px0 px0 py0 py0 py1 py1 cx0 cx0 width width
+  set quarter [expr {max(0, min(3, int(4.0 * ($x - $cx0) / $width)))}]
   if {$y < $py0} {
-    return S[expr {min(3, int(4.0 * ($x - $cx0) / $width))}]
+    return S$quarter
   }
-  if {$y > $py1} {
-    return N
+  # The west column's upper half joins the north strip's west quarter
+  if {$y > $py1 || ($x < $px0 && $y > ($py0 + $py1) / 2)} {
+    return N$quarter
   }
   if {$x < $px0} {
     return W
@@ -120,12 +134,6 @@ foreach region [lsort [dict keys $region_sinks]] {
   }
   set x [expr {$sx / [llength $sinks]}]
   set y [expr {$sy / [llength $sinks]}]
-  if {$region eq "N"} {
-    # Straight above the clock pin, at the north strip's foot
-    set pin_box [[$block findBTerm clk] getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {$py1 + int(2.0 * $units)}]
-  }
   set root [region_new_buffer clkregion_$region $region_master $x $y]
   set net [region_new_net clkregion_${region}_net]
   [$root findITerm Y] connect $net
@@ -199,10 +207,36 @@ foreach {half south far} {west {S0 S1} {W} east {S2 S3} {}} {
   }
   puts [format "cts_regions: trunk %s at %.1f um, south %s, feeders %s" $half [expr {$x / $units}] $south $far]
 }
-if {[dict exists $::cts_regions N]} {
-  # Beside the pin at the south strip's top, below the middle channel
-  region_feed N $region_master $pin_x [expr {$py0 - 2 * $step}] $trunk_net N
-  puts "cts_regions: north feeder at the clock pin"
+set north [region_present {N0 N1 N2 N3}]
+if {[llength $north]} {
+  # The north feeder stands beside the pin at the south strip's top, below
+  # the middle channel, and drives a hub straight above the pin at the north
+  # strip's foot; the hub drives a buffer for each half of the north strip,
+  # and each half its regions' roots, as in the south strip
+  set feeder [region_new_buffer clkregion_trunk_north $region_master $pin_x [expr {$py0 - 2 * $step}]]
+  [$feeder findITerm A] connect $trunk_net
+  set feeder_net [region_new_net clkregion_trunk_north_net]
+  [$feeder findITerm Y] connect $feeder_net
+  set hub_y [expr {$py1 + $step}]
+  set hub [region_new_buffer clkregion_trunk_north_hub $region_master $pin_x $hub_y]
+  [$hub findITerm A] connect $feeder_net
+  set hub_net [region_new_net clkregion_trunk_north_hub_net]
+  [$hub findITerm Y] connect $hub_net
+  foreach {half regions} {north_west {N0 N1} north_east {N2 N3}} {
+    set regions [region_present $regions]
+    if {![llength $regions]} continue
+    set xs [lmap region $regions { lindex [region_root_location $region] 0 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set half_inst [region_new_buffer clkregion_trunk_$half $region_master $x $hub_y]
+    [$half_inst findITerm A] connect $hub_net
+    set half_net [region_new_net clkregion_trunk_${half}_net]
+    [$half_inst findITerm Y] connect $half_net
+    foreach region $regions {
+      [[$block findInst [dict get $::cts_regions $region root]] findITerm A] connect $half_net
+    }
+    puts [format "cts_regions: trunk %s at %.1f um, north %s" $half [expr {$x / $units}] $regions]
+  }
+  puts "cts_regions: north feeder at the clock pin, hub above it"
 }
 
 # ----------------------------------------------------------------------------
