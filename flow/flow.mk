@@ -55,6 +55,7 @@ define stamp
 	fi
 endef
 
+STAGES_FROM_FILL      := 5_3_* 5_route* 6_*
 STAGES_FROM_CTS       := 4_* 5_* 6_*
 STAGES_FROM_PLACE     := 3_* $(STAGES_FROM_CTS)
 STAGES_FROM_FLOORPLAN := 2_* $(STAGES_FROM_PLACE)
@@ -181,6 +182,7 @@ top-stamps: part-views
 	$(call stamp,muntjac_sic,floorplan,Floorplan,$(TOP_FLOORPLAN_SCRIPTS),$(STAGES_FROM_FLOORPLAN),$(FLOW_DONT_USE))
 	$(call stamp,muntjac_sic,place,Placement,$(SCAN_SCRIPTS) flow/scripts/scan_stitch_top.tcl build/sic_part/sic_part.chains,$(STAGES_FROM_PLACE))
 	$(call stamp,muntjac_sic,cts,Clock tree and routing,$(CTS_SCRIPTS) flow/scripts/cts_top.tcl flow/scripts/cts_pre_top.tcl flow/scripts/cts_regions.tcl flow/scripts/dpl_reach.tcl flow/scripts/repair_limit.tcl flow/scripts/grt_pre_top.tcl flow/scripts/grt_post_top.tcl flow/scripts/final_top.tcl $(PART_VIEWS)/sic_part_latency_slow.tcl,$(STAGES_FROM_CTS))
+	$(call stamp,muntjac_sic,eco,Route ECO,flow/scripts/eco_route.tcl,$(STAGES_FROM_FILL),$(TOP_ECO))
 
 top-synth: top-stamps
 	$(call orfs,muntjac_sic,$(FLOW_SYNTH_DONT_USE)) synth
@@ -210,10 +212,21 @@ top-grt: top-cts
 top-route: top-grt
 	$(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) $(call results,muntjac_sic)/5_2_route.odb
 
+# Setup misses left on the routed parasitics are repaired before fill by
+# threshold-voltage swaps alone, which keep the routing legal
+# (eco_route.tcl): swaps on paths within ECO_SETUP_MARGIN ps of a miss, at
+# most ECO_ROUNDS rounds. The extraction there read the slack that sign-off
+# reads (-11.3 ps on top-route-5's database), so the margin is small: on
+# that database 10 ps took the worst setup slack to +0.4 ps in 15 swaps,
+# where the last path had no faster twin left, and 30 ps swapped 73 cells
+# for the same figure. The settings are given here rather than in
+# config.mk, under a stamp of their own that redoes fill and finish only.
+TOP_ECO := PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/scripts/eco_route.tcl ECO_SETUP_MARGIN=10 ECO_ROUNDS=20
+
 top-final: top-route
 	if [ ! -f $(call results,muntjac_sic)/6_final.gds ] || \
 	   [ $(call results,muntjac_sic)/5_2_route.odb -nt $(call results,muntjac_sic)/6_final.gds ]; then \
-	  $(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) finish; \
+	  $(call orfs,muntjac_sic) $(call after_synth,muntjac_sic) $(TOP_ECO) finish; \
 	fi
 	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
 	  cp -p $(call results,muntjac_sic)/$$file build/muntjac_sic/$$file || exit 1; \

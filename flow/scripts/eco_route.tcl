@@ -1,0 +1,105 @@
+# ============================================================================
+# eco_route.tcl  Setup ECO on the detailed-routed top by threshold swap
+# ============================================================================
+
+# Sourced before fill (PRE_FILLCELL_TCL, given by flow.mk) on the
+# detailed-routed top. The layout is extracted (OpenRCX, the platform's
+# rules) and the setup misses that the routed parasitics leave are repaired
+# by threshold-voltage swaps only: an ASAP7 cell and its LVT, RVT and SLVT
+# twins share one outline and one pin layout, so a swap leaves placement
+# and routing legal and needs no detailed routing again. The resizer's own
+# repair (repair_timing -sequence vt_swap) stopped with a segmentation
+# fault on the routed top (a trial on top-route-5's database), so the swaps
+# are chosen here: in each round, on the worst path to each endpoint within
+# the margin, the stage of the largest delay that has a faster twin. Hold
+# is read before and after, and if the swaps break it, all are undone.
+#
+# The flow's constraints are those of mode merged (func with test_mode and
+# scan_en free), which times the paths of func, capture and mbist at the
+# functional clock; shift, at its own clock, is sign-off's alone. On
+# top-route-5's database with the views of partition pass 5, the extraction
+# read setup -11.3 ps (TNS -32.7 ps), as sign-off had, and five swaps took
+# it to +0.2 ps, hold unchanged at +1.7 ps.
+
+proc eco_slack {stage} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set tns [sta::total_negative_slack_cmd max]
+  puts [format "eco_route: %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps" $stage \
+    [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
+  return [list $setup $hold]
+}
+
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
+write_spef $eco_spef
+read_spef $eco_spef
+
+lassign [eco_slack "routed, before the ECO"] setup_before hold_before
+
+# The faster twin of a cell: RVT to LVT, LVT to SLVT
+proc eco_faster {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+    set twin $stem[expr {$vt eq "R" ? "L" : "SL"}]
+    if {[llength [get_lib_cells -quiet */$twin]]} { return $twin }
+  }
+  return ""
+}
+
+# Greedy rounds: on the worst path to each endpoint within the margin, the
+# stage of the largest delay that has a faster twin is swapped
+# find_timing_paths and path points speak the libraries' unit, ps
+set margin $::env(ECO_SETUP_MARGIN)
+set block [ord::get_db_block]
+set swaps {}
+for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+               -slack_max $margin -sort_by_slack]
+  if {![llength $paths]} break
+  set chosen [dict create]
+  foreach path $paths {
+    set best ""
+    set best_delay -1
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      # Output pins of cells only: a path may end on an output port
+      if {$previous ne "" && [get_property $pin direction] eq "output"
+          && ![llength [get_ports -quiet [get_full_name $pin]]]} {
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        set twin [eco_faster [get_property $inst ref_name]]
+        if {$twin ne "" && ![dict exists $chosen $name] && $arrival - $previous > $best_delay} {
+          set best $name
+          set best_twin $twin
+          set best_delay [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+    if {$best ne ""} { dict set chosen $best $best_twin }
+  }
+  if {![dict size $chosen]} {
+    puts "eco_route: no faster twin left on the paths to [llength $paths] endpoints within the margin"
+    break
+  }
+  dict for {name twin} $chosen {
+    set inst [get_cells $name]
+    lappend swaps [list $name [get_property $inst ref_name] $twin]
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+  }
+  eco_slack "round $round, [dict size $chosen] swaps ([llength $swaps] in all), [llength $paths] endpoints within $margin ps"
+}
+lassign [eco_slack "after [llength $swaps] threshold swaps"] setup_after hold_after
+foreach swap $swaps { puts "eco_route: swap [join $swap { }]" }
+if {[llength $swaps] && $hold_after < min(0.0, $hold_before)} {
+  puts "eco_route: the swaps broke hold, undone"
+  foreach swap $swaps {
+    lassign $swap name before
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+  }
+  eco_slack "after the undo"
+}
