@@ -148,10 +148,12 @@ it (see the run records).
        every M9 strap of its rail under its pad (section 9.2).
      - Sign-off ``drop`` and ``ir`` on the routed top and partition. An early
        top run on the floorplan with the synthesized power and the bump map.
-     - Miss: partition 0.404 % against 0.4 %, part-signoff-4 and
-       part-signoff-5 (listed in ``signoff/pending``). The top passes with
-       the denser M8 and M9 mesh: VDD 1.61 % and VSS 1.73 % against 2 %,
-       top-signoff-4 and top-signoff-5
+     - Passing: partition VDD 0.395 % and VSS 0.364 % against 0.4 %,
+       part-signoff-6, once the hold repair used the delay cells (0.404 %
+       in part-signoff-4 and part-signoff-5, at a block of BUFx2 hold
+       buffers beside a bank 0 SRAM). The top passes with the denser M8 and
+       M9 mesh: VDD 1.61 % and VSS 1.73 % against 2 %, top-signoff-4 and
+       top-signoff-5
    * - R8
      - Medium
      - Partition outline of 86 x 230 um sized for 54 % with the synthesized
@@ -164,11 +166,13 @@ it (see the run records).
        recomputed after the first placed run and fixed at RTL freeze.
      - Utilization of the routed ``sic_part``, at most 54 %.
        ``scripts/check_floorplan.tcl`` on the placed partition.
-     - Miss: routed 54.1 % at 103.356 x 274.320 um, part-route-4 and its
-       repeat part-route-6, after the
-       hold margin rose from 8 to 12 ps (53.6 % in part-route-3). Constants
-       folded in synthesis gave 50.2 % (part-route-5), but that netlist
-       fails the comparison with the RTL, so it is not adopted
+     - Passing: routed 54.0 % at 103.356 x 274.320 um, part-route-7
+       (``phys-report``), with hold repaired by the delay cells (3,149 hold
+       buffers after the tree against 8,144) at a hold margin of 14 ps.
+       part-route-4 and its repeat part-route-6 had 54.1 %, and
+       part-route-3 53.6 % at an 8 ps margin. Constants folded in synthesis
+       gave 50.2 % (part-route-5), but that netlist fails the comparison
+       with the RTL, so it is not adopted
    * - R9
      - High
      - A set completed just after a slot start is copied into the bank that

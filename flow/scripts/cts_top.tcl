@@ -123,6 +123,22 @@ proc cts_region_mean {region} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
+# Mean arrival of the registers outside the north strip's regions, or of
+# every core-clock register when there are no regions
+proc cts_south_mean {} {
+  if {![info exists ::cts_regions]} { return [cts_mean_arrival clk slow] }
+  set sum 0.0
+  set count 0
+  dict for {region entry} $::cts_regions {
+    if {[string match N* $region]} continue
+    foreach inst [dict get $entry registers] {
+      set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : [cts_mean_arrival clk slow]}]
+}
+
 proc cts_region_delay {region name master} {
   set block [ord::get_db_block]
   set root [$block findInst [dict get $::cts_regions $region root]]
@@ -150,7 +166,28 @@ if {[info exists ::cts_regions]} {
     # A first guess of the gain a buffer, in ps
     dict set gains $region 20.0
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  # The north strip's regions are left out of the target: their trunk runs
+  # up the middle channel and along the strip on M7, which the placement
+  # estimate prices on M5. In top-route-6's global routing they read 30 to
+  # 43 ps before their estimate here and the south strip's 13 to 29 ps
+  # after it, and the regions balanced to the north strip's estimate (554.6
+  # ps) came out at 575 to 599 ps once balanced again there, over the
+  # specification's 595 ps. The target is the latest of the other regions
+  # and of the blocks' mean register arrival, and grt_post_top.tcl balances
+  # every region and the blocks on global-route parasitics.
+  set basis [dict filter $means script {region mean} {expr {![string match N* $region]}}]
+  if {![dict size $basis]} { set basis $means }
+  set target [tcl::mathfunc::max {*}[dict values $basis]]
+  if {[llength $trunk_loads]} {
+    source $::env(CTS_BLOCK_LATENCY)
+    set block_arrivals {}
+    foreach iterm $trunk_loads {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend block_arrivals [get_property $pin arrival_max_rise]
+    }
+    set block_target [expr {[tcl::mathop::+ {*}$block_arrivals] / [llength $block_arrivals] + $block_latency(slow)}]
+    set target [expr {max($target, $block_target)}]
+  }
   for {set round 0} {$round < 12} {incr round} {
     puts [format "cts_post: region means, round %d, target %.1f ps: %s" $round $target \
       [lmap {region mean} $means {format %s=%.1f $region $mean}]]
@@ -187,7 +224,8 @@ if {[info exists ::cts_regions]} {
 
 # Over the strips and columns the tree builder leaves some leaves well ahead
 # of the rest. Each leaf whose registers arrive more than 10 ps before the
-# registers' mean plus 15 ps gets delay buffers ahead of its driver, one a
+# mean of the registers outside the north strip plus 15 ps gets delay
+# buffers ahead of its driver, one a
 # round, at the slow corner, so that the late side sets the spread alone and
 # the earliest registers stay above the partitions' earliest. CTS_TRIM_LEAVES
 # turns this on.
@@ -236,7 +274,9 @@ if {[info exists ::env(CTS_TRIM_LEAVES)] && $::env(CTS_TRIM_LEAVES)} {
     if {[$root getBTermCount] > 0 && [[lindex [$root getBTerms] 0] getName] ne "clk"} continue
     lappend trim_leaves $inst
   }
-  set target [expr {[cts_mean_arrival clk slow] + 15.0}]
+  # Against the registers outside the north strip, which the balance above
+  # leaves later than the rest
+  set target [expr {[cts_south_mean] + 15.0}]
   set trimmed 0
   for {set round 0} {$round < 8} {incr round} {
     set added 0
@@ -260,8 +300,8 @@ if {[info exists ::env(CTS_TRIM_LEAVES)] && $::env(CTS_TRIM_LEAVES)} {
     incr trimmed $added
     estimate_parasitics -placement
   }
-  puts [format "cts_post: %d trim buffers on early leaves, target %.1f ps, register mean now %.1f ps" \
-    $trimmed $target [cts_mean_arrival clk slow]]
+  puts [format "cts_post: %d trim buffers on early leaves, target %.1f ps, register mean now %.1f ps (%.1f outside the north strip)" \
+    $trimmed $target [cts_mean_arrival clk slow] [cts_south_mean]]
   detailed_placement
   estimate_parasitics -placement
 }
@@ -297,8 +337,8 @@ if {[llength $trunk_loads]} {
   # the root when the blocks are late, the trunk behind one when they are
   # early
   set root_net [$block findNet [lindex $trunk_pins 0 2]]
-  set mean [cts_mean_arrival clk $corner]
-  puts [format "cts_post: register mean %.1f ps before the chain" $mean]
+  set mean [cts_south_mean]
+  puts [format "cts_post: register mean %.1f ps outside the north strip before the chain" $mean]
   set delayed {}
   if {$mean < $target} {
     foreach iterm [$root_net getITerms] {
@@ -333,7 +373,7 @@ if {[llength $trunk_loads]} {
     foreach iterm $trunk_loads { lappend block_arrivals [cts_pin_arrival $iterm] }
     set block_mean [expr {[tcl::mathop::+ {*}$block_arrivals] / [llength $block_arrivals]}]
     set target [expr {$block_mean + $block_latency($corner)}]
-    set mean [cts_mean_arrival clk $corner]
+    set mean [cts_south_mean]
     set error [expr {$target - $mean}]
     # Stop once the next buffer would overshoot by more than it gains
     if {($previous > 0) != ($error > 0)} break

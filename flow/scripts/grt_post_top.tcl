@@ -31,7 +31,10 @@ grt_post_report "before repair"
 # register arrival is read again on the global-route parasitics at the slow
 # corner, and each region more than half a delay buffer before the latest
 # gets delay buffers ahead of its root, at most four a round and two
-# rounds, the new nets routed incrementally.
+# rounds, the new nets routed incrementally. The blocks take part as one
+# region (B), their mean register arrival read as in cts_top.tcl, and the
+# north strip's regions, which the tree step leaves out of its target, are
+# balanced to the rest only here.
 proc grt_region_registers {root} {
   set registers {}
   set nets [list [[$root findITerm Y] getNet]]
@@ -64,6 +67,16 @@ proc grt_region_mean {registers} {
   return [expr {$sum / [llength $registers]}]
 }
 
+# The blocks' mean register arrival: the mean arrival at their clock pins
+# plus their own mean insertion, written with their views
+proc grt_block_mean {pins latency} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins] + $latency}]
+}
+
 set grt_block [ord::get_db_block]
 set grt_units [$grt_block getDbUnitsPerMicron]
 set grt_regions [dict create]
@@ -74,10 +87,39 @@ foreach inst [$grt_block getInsts] {
     dict set grt_regions $region [dict create root $inst registers $registers]
   }
 }
+# The blocks join the balance as region B, with delay buffers ahead of
+# their trunk's root (cts_top.tcl)
+# (The flow sources this hook inside a procedure, so the procedures below
+# take everything as arguments.)
+set grt_block_pins {}
+set grt_latency 0.0
+set grt_trunk_root [$grt_block findInst clktrunk_root]
+if {$grt_trunk_root ne "NULL" && [dict size $grt_regions]} {
+  source $::env(CTS_BLOCK_LATENCY)
+  set grt_latency $block_latency(slow)
+  # The block clock pins hang on the trunk's leaves
+  foreach net [$grt_block getNets] {
+    if {![string match clktrunk_leaf_*_net [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $::env(CTS_TRUNK_MASTERS)} {
+        lappend grt_block_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $grt_block_pins] != 4} {
+    error "grt_post_top: expected four block clock pins, found [llength $grt_block_pins]"
+  }
+  dict set grt_regions B [dict create root $grt_trunk_root registers {}]
+}
+proc grt_mean {region regions pins latency} {
+  if {$region eq "B"} { return [grt_block_mean $pins $latency] }
+  return [grt_region_mean [dict get $regions $region registers]]
+}
+
 if {[dict size $grt_regions]} {
   set means [dict create]
   dict for {region entry} $grt_regions {
-    dict set means $region [grt_region_mean [dict get $entry registers]]
+    dict set means $region [grt_mean $region $grt_regions $grt_block_pins $grt_latency]
   }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   # A BUFx4 ahead of a region root added 24 to 26 ps at the slow corner in
@@ -121,7 +163,7 @@ if {[dict size $grt_regions]} {
     estimate_parasitics -global_routing
     set gains {}
     dict for {region count} $counts {
-      set mean [grt_region_mean [dict get $grt_regions $region registers]]
+      set mean [grt_mean $region $grt_regions $grt_block_pins $grt_latency]
       lappend gains [expr {($mean - [dict get $means $region]) / $count}]
       dict set means $region $mean
     }
