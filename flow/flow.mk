@@ -219,9 +219,13 @@ top-route: top-grt
 # reads (-11.3 ps on top-route-5's database), so the margin is small: on
 # that database 10 ps took the worst setup slack to +0.4 ps in 15 swaps,
 # where the last path had no faster twin left, and 30 ps swapped 73 cells
-# for the same figure. The settings are given here rather than in
-# config.mk, under a stamp of their own that redoes fill and finish only.
-TOP_ECO := PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/scripts/eco_route.tcl ECO_SETUP_MARGIN=10 ECO_ROUNDS=20
+# for the same figure. Hold misses left there are repaired by swaps to the
+# slower twin where setup has ECO_HOLD_SETUP_GUARD ps of room (top-route-7:
+# 3 endpoints, all direct scan connections in the staging collar, -9.4 ->
+# +0.3 ps in 3 swaps of the launching flop, setup unchanged at +10.0 ps).
+# The settings are given here rather than in config.mk, under a stamp of
+# their own that redoes fill and finish only.
+TOP_ECO := PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/scripts/eco_route.tcl ECO_SETUP_MARGIN=10 ECO_ROUNDS=20 ECO_HOLD_SETUP_GUARD=40
 
 top-final: top-route
 	if [ ! -f $(call results,muntjac_sic)/6_final.gds ] || \

@@ -31,13 +31,29 @@ proc eco_slack {stage} {
 }
 
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The extraction runs in a process of its own on the routed database. Run
+# in this one, extract_parasitics dropped the detailed router's patches
+# from the database that fill then wrote: sign-off of that layout
+# (top-route-7 before the hold swaps) read 21,703 minimum-area misses on M2
+# and thousands of corner-spacing misses, and 9 wires of the database
+# missing from the GDS.
 set eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
-write_spef $eco_spef
+set eco_script $::env(RESULTS_DIR)/5_2_eco_extract.tcl
+set file [open $eco_script w]
+puts $file "read_db $::env(RESULTS_DIR)/5_2_route.odb"
+puts $file "define_process_corner -ext_model_index 0 X"
+puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $file "write_spef $eco_spef"
+close $file
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $eco_script >@ stdout 2>@ stderr
 read_spef $eco_spef
 
 lassign [eco_slack "routed, before the ECO"] setup_before hold_before
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
 
 # The faster twin of a cell: RVT to LVT, LVT to SLVT
 proc eco_faster {master} {
@@ -98,6 +114,99 @@ foreach swap $swaps { puts "eco_route: swap [join $swap { }]" }
 if {[llength $swaps] && $hold_after < min(0.0, $hold_before)} {
   puts "eco_route: the swaps broke hold, undone"
   foreach swap $swaps {
+    lassign $swap name before
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+  }
+  eco_slack "after the undo"
+}
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Hold misses on the routed parasitics are repaired the other way: on the
+# shortest path to each endpoint that misses hold, the data stage with the
+# most setup slack that has a slower twin (SLVT to LVT, LVT to RVT) is
+# swapped, if its setup slack exceeds ECO_HOLD_SETUP_GUARD ps. Clock-tree
+# cells are left alone. If the swaps take setup below the lower of zero
+# and its figure before them, all are undone.
+proc eco_slower {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+    set twin $stem[expr {$vt eq "SL" ? "L" : "R"}]
+    if {[llength [get_lib_cells -quiet */$twin]]} { return $twin }
+  }
+  return ""
+}
+
+proc eco_drives_clock {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+lassign [eco_slack "before the hold swaps"] setup_before hold_before
+set guard $::env(ECO_HOLD_SETUP_GUARD)
+set hold_swaps {}
+if {$hold_before < 0} {
+  for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                 -slack_max 0 -sort_by_slack]
+    if {![llength $paths]} break
+    # The candidates of every path are read first and their setup slack
+    # after: reading a pin's slack while walking the paths brought a
+    # segmentation fault in a trial
+    set candidates {}
+    foreach path $paths {
+      set stages {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        # The path's first point is the launching register's output (or an
+        # input port): the register is a stage too
+        if {[get_property $pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $pin]]]} continue
+        set inst [get_cells -of_objects $pin]
+        if {[eco_drives_clock $inst]} continue
+        set twin [eco_slower [get_property $inst ref_name]]
+        if {$twin eq ""} continue
+        lappend stages [list [get_full_name $inst] [get_full_name $pin] $twin]
+      }
+      lappend candidates $stages
+    }
+    set chosen [dict create]
+    foreach stages $candidates {
+      set best ""
+      set best_slack $guard
+      foreach stage $stages {
+        lassign $stage name pin_name twin
+        if {[dict exists $chosen $name]} continue
+        set slack [get_property [get_pins $pin_name] slack_max]
+        if {$slack > $best_slack} {
+          set best $name
+          set best_twin $twin
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} { dict set chosen $best $best_twin }
+    }
+    if {![dict size $chosen]} {
+      puts "eco_route: no slower twin with setup room left on the paths to [llength $paths] endpoints that miss hold"
+      break
+    }
+    dict for {name twin} $chosen {
+      set inst [get_cells $name]
+      lappend hold_swaps [list $name [get_property $inst ref_name] $twin]
+      replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    }
+    eco_slack "hold round $round, [dict size $chosen] swaps ([llength $hold_swaps] in all), [llength $paths] endpoints missed hold"
+  }
+}
+lassign [eco_slack "after [llength $hold_swaps] hold swaps"] setup_after hold_after
+foreach swap $hold_swaps { puts "eco_route: hold swap [join $swap { }]" }
+if {[llength $hold_swaps] && $setup_after < min(0.0, $setup_before)} {
+  puts "eco_route: the hold swaps broke setup, undone"
+  foreach swap $hold_swaps {
     lassign $swap name before
     replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
   }
