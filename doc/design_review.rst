@@ -152,8 +152,8 @@ it (see the run records).
        part-signoff-6, once the hold repair used the delay cells (0.404 %
        in part-signoff-4 and part-signoff-5, at a block of BUFx2 hold
        buffers beside a bank 0 SRAM). The top passes with the denser M8 and
-       M9 mesh: VDD 1.61 % and VSS 1.73 % against 2 %, top-signoff-4 and
-       top-signoff-5
+       M9 mesh: VDD 1.61 % and VSS 1.73 % against 2 %, top-signoff-4,
+       top-signoff-5 and top-signoff-7
    * - R8
      - Medium
      - Partition outline of 86 x 230 um sized for 54 % with the synthesized

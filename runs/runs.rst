@@ -275,3 +275,66 @@ the figure, and "not run" that the stage was not reached.
      - 0
      - 500.2 x 312.6 um die
      - 2026-12-24-top-regions
+   * - part-route-7
+     - tie nets split after global placement, hold repaired with delay cells at a 14 ps margin, GDS and views, 8 threads
+     - +12.8 within the 10 ps margin (global route)
+     - -
+     - 3,149 hold buffers after the tree
+     - 0
+     - 0
+     - 54.0 % routed, 57,593 placed cells (sign-off figure)
+     - 2026-12-24-closure
+   * - part-signoff-6
+     - sign-off of part-route-7: SIGNOFF PASS
+     - +19.1 (sign-off, routed)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um
+     - 2026-12-24-closure
+   * - top-dev-o to top-dev-r
+     - north strip in quarters; regions balanced on global-route parasitics (trials)
+     - met within the 30 ps margin (global route, top-dev-r)
+     - -
+     - +10.0 (global route, top-dev-r)
+     - 0
+     - not run
+     - -
+     - 2026-12-24-closure
+   * - eco-1 to eco-4
+     - threshold-swap setup ECO on a copy of top-route-5's routed database (trials)
+     - +0.4 (extraction, after 15 swaps)
+     - 0
+     - +1.7
+     - -
+     - -
+     - -
+     - 2026-12-24-closure
+   * - top-route-6
+     - top on partition pass 5, stopped at detailed routing (regions 575-599 ps on global-route parasitics)
+     - +5.1 within the 30 ps margin (global route)
+     - -
+     - +10.0 (global route)
+     - 0
+     - not run
+     - -
+     - 2026-12-24-closure
+   * - top-route-7
+     - north strip balanced on global routing, blocks in the balance, route ECO, GDS, 12 threads
+     - +10.0 (extraction, before fill)
+     - 0
+     - +0.3 (extraction, after 3 hold swaps)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die, 28,319 placed cells (sign-off figure)
+     - 2026-12-24-closure
+   * - top-signoff-7
+     - sign-off of top-route-7: OPEN (clocks, electrical)
+     - +10.0 (sign-off, routed)
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-24-closure

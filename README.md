@@ -10,29 +10,29 @@ each, 5 SRAMs each) and a top (`muntjac_sic`, 2 SRAMs) with sample
 distribution, pass sequencer, output merge, register ring, IEEE 1149.1 TAP and
 MBIST controller.
 
-![Routed partition sic_part, pass 4](runs/img/sic_part_routed.png)
+![Routed partition sic_part, pass 5 (part-route-7)](runs/img/sic_part_routed.png)
 
-![Placed top muntjac_sic, top-route-5 (flow report picture)](runs/img/muntjac_sic_route5_placement.png)
+![Placed top muntjac_sic, top-route-7 (flow report picture)](runs/img/muntjac_sic_route7_placement.png)
 
-![Clock nets of the top, top-route-5: region trees and the north feeder up the middle channel (flow report picture)](runs/img/muntjac_sic_route5_clocks.png)
+![Clock nets of the top, top-route-7: region trees in the strips and the west column, block trunk below the partitions (flow report picture)](runs/img/muntjac_sic_route7_clocks.png)
 
-The design is **not signed off**. Both levels were rebuilt from an empty
-build folder in one session (run record of the rebuild of both levels). The
-partition runs from RTL to GDS and views through the targets that `make
-signoff` uses (`make part-views`, then `make step-signoff-part`), repeats
-pass 4 exactly at 8 threads, and its sign-off ends OPEN: every check passes
-but hold (one scan path 0.1 ps short at the fast corner), slew (a tie net of
-64 loads) and IR drop (0.404 % against 0.4 %), which stand in
-`signoff/pending`. The top (top-route-5) builds its register tree region
-by region behind a trunk of its own, routes the wires between the south and
-north strips on M7, repairs slew, setup and hold on global-route parasitics
-and routes in 2 h 20 min at 12 threads with 0 violations. Its sign-off
-(top-signoff-5) ends FAIL on clocks: hold, IR drop, crossings and every
-constraint check pass; setup misses by 11.3 ps at SS (4 endpoints), slew at
-37 pins, port skew (133.5 ps at SS against 50) and, new in this run, the
-clock-pin slew of the north strip's leaves (159.5 ps at TT against 60). Each
-miss stands in `signoff/pending` with its figure (run record of the top's
-register tree by region, section 5).
+The design is **not signed off**: the partition is (SIGNOFF PASS), the top
+is not. The partition (pass 5, part-route-7) runs from RTL to GDS and views
+through the targets that `make signoff` uses (`make part-views`, then `make
+step-signoff-part`); with tie nets split after placement and hold repaired
+with the platform's delay cells it routes at 54.0 % and its sign-off
+(part-signoff-6) ends **SIGNOFF PASS sic_part**. The top (top-route-7)
+builds its register tree region by region, balances the north strip's
+regions and the blocks on global-route parasitics, routes in 1 h 56 min at
+12 threads with 0 violations and repairs what the routed parasitics leave
+by threshold swaps before fill. Its sign-off (top-signoff-7) ends OPEN:
+setup, hold, port skew, IR drop, crossings, routing, LVS, DRC and every
+constraint check pass; slew at 3 long-wire pins (417.8 ps against 320) and
+the clock-pin slew at 8 pins (61.6 ps at TT against 60) stand in
+`signoff/pending`, as do the project's flat timing (setup -17.9 ps on the
+port `out_ready`, hold -2.0 ps to `scan_out[11]`) and flat clock skew
+(164.1 ps against 100). Run record of partition pass 5, the top's balance on
+global routing and the route ECO.
 
 ## Targets and results
 
@@ -40,30 +40,33 @@ Each figure names the run that produced it (run records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-4, `+test=workload` |
-| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-4 |
-| MBIST from the TAP pins, all 22 memories | 40,000 core cycles | 18,450 | part-signoff-4, `+test=mbist` |
+| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-6, `+test=workload` |
+| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-6 |
+| MBIST from the TAP pins, all 22 memories | 40,000 core cycles | 18,450 | part-signoff-6, `+test=mbist` |
 | Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | CI rehearsal of 08edd07, part-signoff-4b |
 | Mutants, all modules | 85 % | top 90 % (27 of 30), partition 100 % | CI rehearsal of 08edd07, part-signoff-4b |
 | Mutants, control logic | 70 % | top 80 % (16 of 20), partition 95 % | CI rehearsal of 08edd07, part-signoff-4b |
-| Gate-level runs of the partition | every run | 24 of 24 (synthesized and final netlists) | part-signoff-4 |
-| Partition cells | about 25,000 | 53,345 synthesized, 60,091 routed | part-signoff-4, part-route-4 |
-| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.1 % routed (check: at most 54 %, a listed miss) | part-route-4 |
-| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-5 |
-| Partition setup WNS, SS / TT / FF | 0 | +88.7 / +288.4 / +336.0 ps in `func`, `capture`, `mbist`; +3.95 ns in `shift` | part-signoff-4 |
-| Partition hold WNS, SS / TT / FF | 0 | +18.3 / +10.3 / -0.1 ps, one endpoint at FF, in `signoff/pending` | part-signoff-4 |
-| Partition mean insertion, slow / fast | 350 ps | 284.6 / 180.8 ps (views) | part-route-4 |
-| Partition IR drop | 0.4 % | 0.404 %, in `signoff/pending` | part-signoff-4 |
-| Partition power, workload | | 56.6 mW | part-signoff-4 |
-| SLVT share | at most 32 % | 0.5 % partition, 1.0 % top, 0.6 % whole block (by count) | part-route-6, top-route-5 |
-| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-4 |
-| Top setup / hold WNS, func | 0 | -11.3 ps SS (4 endpoints), in `signoff/pending` / +3.1 ps FF, met at every corner | top-signoff-5 |
-| Flat timing, both levels | 0 | setup -11.3 ps (func, slow), -8.1 ps (capture, slow); hold met (+0.1 ps at worst, func fast) | top-route-5 |
-| Insertion, clk to every flop and macro | 595 ps | 502.3 ps slow; skew 182.9 ps slow, 108.0 ps fast (limit 100); lockup latches apart | top-route-5 |
-| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-5 |
-| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-5 |
-| Power, MBIST run against workload | workload the higher | 243.26 against 245.56 mW (0.991) | top-signoff-5, `mbist-power` |
-| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-5 |
+| Gate-level runs of the partition | every run | 24 of 24 (synthesized and final netlists) | part-signoff-6 |
+| Partition cells | about 25,000 | 53,345 synthesized, 57,593 placed after routing | part-signoff-6 |
+| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.0 % routed (`phys-report`: at most 54 %, passes) | part-route-7 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-7 |
+| Partition setup WNS, SS / TT / FF | 0 | +19.1 / +255.7 / +316.4 ps in `func`, `capture`, `mbist`; +3.84 ns in `shift`; TNS 0 | part-signoff-6 |
+| Partition hold WNS, SS / TT / FF | 0 | +20.2 / +13.2 / +5.1 ps in every mode; TNS 0 | part-signoff-6 |
+| Partition mean insertion, slow / fast | 350 ps | 285.9 / 181.7 ps (views); skew 56.2 ps, port skew 16.2 ps at SS | part-route-7, part-signoff-6 |
+| Partition IR drop | 0.4 % | VDD 0.395 %, VSS 0.364 % | part-signoff-6 |
+| Partition power, workload | | 56.52 mW | part-signoff-6 |
+| SLVT share | at most 32 % | 0.6 % partition, 2.7 % top, 0.8 % whole block (by count) | part-route-7, top-route-7 (`phys-report`) |
+| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-7 |
+| Top setup WNS, SS / TT / FF | 0 | +10.0 / +125.1 / +176.3 ps in `func`, `capture`, `mbist`; +12.9 ps SS in `shift`; TNS 0 | top-signoff-7 |
+| Top hold WNS, SS / TT / FF | 0 | +23.5 / +11.3 / +0.5 ps in every mode; TNS 0 | top-signoff-7 |
+| Flat timing, both levels | 0 | setup -17.9 ps (TNS -116.3 ps) slow in `func`, `capture`, `mbist` (port `out_ready`); hold -2.0 ps fast (to port `scan_out[11]`); `shift` met; in `signoff/pending` | top-route-7 |
+| Insertion, clk to every flop and macro | 595 ps | 555.6 ps slow, 347.6 ps fast; skew 164.1 ps slow, 106.5 ps fast (limit 100, in `signoff/pending`); lockup latches apart | top-route-7 |
+| Top port skew, SS / TT / FF | 50 ps | 45.2 / 31.9 / 28.6 ps | top-signoff-7 |
+| Top clock-pin slew, TT | 60 ps | 61.6 ps at 8 of 7,506 pins, in `signoff/pending` | top-signoff-7 |
+| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-7 |
+| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-7 |
+| Power, MBIST run against workload | workload the higher | 243.19 against 245.38 mW (0.991) | top-signoff-7, `mbist-power` |
+| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-7 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
@@ -80,39 +83,35 @@ section. The sign-off runs called for three changes, all of them landed:
 | The assertion `copy_or_write` in `sic_staging` waits for the first reset, and the bench holds the design's assertions off until its power-up reset | Gate-level runs from random and all-ones starts stopped at the first clock edge (24 of 24 pass since, part-signoff-4) | bf1b521, a610f55 |
 | `flush_req` is the MBIST controller's `busy` flag; `admit_valid` and the bank of the loading symbol come from the distributor's input register; the output and skid registers hold the beat index and words once, and the port adds the two constant index bits; the credit return holds one bit a partition | Synthesis had merged these equal registers and folded the constant bits, and sign-off's comparison of the routed top with its RTL failed in 5,071 next states (top-route-2). On the placed netlist of the new RTL it passes 6 of 6 items (top-route-3) | 2f5daa0 |
 
-The top's setup misses on routed parasitics need no register stage. The
-worst path (`smp_valid` into `u_dist`, -155.7 ps at SS, top-route-2) has four
-gates, of which one NAND2 takes 476 ps behind an unbuffered wire; the flow
-then skipped repair after global routing. With repair on global-route
-parasitics and no cells in the channels (top-route-4), the worst setup
-path (-84.6 ps at SS) lies inside the output merge, and no path from
-`smp_valid` is among those of sign-off's slow-corner setup report. With the
-register tree by region (top-route-5) setup misses by 11.3 ps at 4
-endpoints. The partition's slew miss comes
-from constants at kept module boundaries (2,640 tie cells, one with 64 loads),
-which synthesis settings can fold without an RTL change.
+The top's setup misses on routed parasitics needed no register stage. The
+worst path (`smp_valid` into `u_dist`, -155.7 ps at SS, top-route-2) had
+four gates, of which one NAND2 took 476 ps behind an unbuffered wire; the
+flow then skipped repair after global routing. With repair on global-route
+parasitics, the register tree by region and the route ECO (top-route-7),
+setup is met at every corner (+10.0 ps at SS). The partition's slew miss
+came from constants at kept module boundaries, whose tie nets global
+placement had joined again (one with 64 loads); the flow now splits them
+after placement, with no RTL change.
 
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`); the bit-exact
 reference model (`model/`); the full RTL (`rtl/`); the bench with twelve runs
 at both levels, with coverage and mutants above their bars; the partition
-from RTL to GDS with its views and its sign-off; the project checks of what
+from RTL to GDS with its views and its sign-off (SIGNOFF PASS); the project checks of what
 `signoff` does not measure (`scripts/`): scan shift through every chain,
 four-state reset simulation, flat timing, flat clock insertion and skew,
 utilization, Vt mix and chain balance; the RTL freeze.
 
-Open: the partition's three sign-off misses and its utilization of 54.1 %
-(constant folding in synthesis reaches 50.2 % but breaks the RTL
-comparison, run record of partition routing, section 5); the top's sign-off
-misses (top-signoff-5: setup -11.3 ps at SS, slew at 37 pins, port skew of
-64.0 to 133.5 ps, and the clock-pin slew of the north strip's leaves) and
-the flat setup and clock skew checks, chiefly the regions balanced on the
-placement estimate, which leaves the north strip about 60 ps early after
-routing; an engineering-change stage for the routed top (tried on copies of
-top-route-2 and top-route-4: the detailed router's first pass reported
-144,466 violations at 20 % even with guides on the new cells' nets only, so
-it is not part of the flow).
+Open: the top's sign-off misses (top-signoff-7: slew at 3 long-wire pins,
+clock-pin slew at 8 pins) and the project's flat timing and flat clock
+skew. After routing the top's region trees arrive about 50 ps before their
+global-route estimate while the blocks arrive at theirs, so the blocks'
+registers stand about 60 ps after the top's; the route ECO swaps
+thresholds only, and buffering on the routed top (hold buffers with
+detailed routing again, tried on copies of top-route-2 and top-route-4) is
+not part of the flow. The utilization of the partition passes at 54.0 %
+with little room (53.97 %).
 
 ## Tools and test command
 
