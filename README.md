@@ -125,9 +125,10 @@ Python 3. The test command, which `.ci/run` calls, is:
 It runs the bench, coverage and (at the top) mutants at both levels through
 `signoff`, the lane elaboration check, the four-state reset simulation, the
 partition flow through global placement with its constraint and floorplan
-checks, and `signoff run --early` on each level. A rehearsal from a fresh
-clone with an empty HOME passed in 41 minutes at 4 threads (commit c34df6d,
-beside other runs of 8 to 11 threads).
+checks, and `signoff run --early` on each level. A rehearsal of `.ci/run` from a fresh
+clone of a7a8b4c with an empty HOME exited 0 in 25 minutes at the default
+8 threads, with no other run beside it (41 minutes at 4 threads for
+c34df6d).
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
