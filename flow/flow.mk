@@ -168,9 +168,11 @@ part-report:
 
 # Views for the top, one session a corner, from the routed partition and
 # its extracted parasitics. CI takes them from the placed partition instead,
-# for the top's early run.
+# for the top's early run. Data inputs carry the cells' transition limit of
+# 320 ps (abstract.tcl).
 PART_VIEW_SOURCE ?= build/sic_part/6_final.odb
 PART_VIEWS := build/sic_part/views
+VIEW_INPUT_MAX_TRANSITION := 320
 
 part-views: $(if $(findstring 3_place,$(PART_VIEW_SOURCE)),part-place,part-final)
 	$(MAKE) --no-print-directory $(PART_VIEWS)/sic_part.lef
@@ -178,7 +180,7 @@ part-views: $(if $(findstring 3_place,$(PART_VIEW_SOURCE)),part-place,part-final
 $(PART_VIEWS)/sic_part.lef: $(PART_VIEW_SOURCE) flow/scripts/abstract.tcl constraints/sic_part.sdc
 	for corner in slow fast typical; do \
 	  $(call orfs,sic_part) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
-	    ODB_FILE=$(abspath $(PART_VIEW_SOURCE)) CORNERS=$$corner SDC_MODE=merged \
+	    ODB_FILE=$(abspath $(PART_VIEW_SOURCE)) CORNERS=$$corner SDC_MODE=merged VIEW_INPUT_MAX_TRANSITION=$(VIEW_INPUT_MAX_TRANSITION) \
 	    VIEWS_DIR=$(FLOW_ROOT)/$(PART_VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
@@ -235,10 +237,14 @@ top-route: top-grt
 # threshold-voltage swaps alone, which keep the routing legal
 # (eco_route.tcl): swaps on paths within ECO_SETUP_MARGIN ps of a miss, at
 # most ECO_ROUNDS rounds. Hold misses are repaired by swaps to the slower
-# twin where setup has ECO_HOLD_SETUP_GUARD ps of room. The settings are
-# given here rather than in config.mk, under a stamp of their own that
-# redoes fill and finish only.
-TOP_ECO := PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/scripts/eco_route.tcl ECO_SETUP_MARGIN=10 ECO_ROUNDS=20 ECO_HOLD_SETUP_GUARD=40
+# twin where setup has ECO_HOLD_SETUP_GUARD ps of room. Paths into a
+# partition are repaired to ECO_PART_SETUP_MARGIN ps, the distance measured
+# between their slack through the views and flat. Before those, the drivers
+# of nets over ECO_SLEW_TARGET ps of slew take their faster twin, 20 ps
+# inside the 320 ps limit. The settings are given here rather than in
+# config.mk, under a stamp of their own that redoes fill and finish only.
+TOP_ECO := PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/scripts/eco_route.tcl ECO_SETUP_MARGIN=10 ECO_ROUNDS=20 ECO_HOLD_SETUP_GUARD=40 \
+	ECO_PART_SETUP_MARGIN=70 ECO_SLEW_TARGET=300
 
 top-final: top-route
 	if [ ! -f $(call results,muntjac_sic)/6_final.gds ] || \

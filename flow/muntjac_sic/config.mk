@@ -141,7 +141,7 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post_top.tcl
 # Routed minus estimated mean register arrival of each clock region, from
 # scripts/clock_correlation.sh on a routed top (grt_post_top.tcl)
 export CLOCK_ROUTE_OFFSETS    = $(PROJECT_ROOT)/flow/muntjac_sic/clock_route_offsets.tcl
-# Signal nets spanning more than this from south to north take the
+# Signal nets whose pins span more than this in x and y together take the
 # long-wire rule (grt_post_top.tcl)
 export LONG_NET_SPAN          = 200
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_top.tcl

@@ -39,8 +39,50 @@ set latency [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_latency_$corner.tcl w]
 puts $latency "# Mean register insertion delay of $::env(DESIGN_NAME) at $corner, written with its views"
 puts $latency [format "set block_latency(%s) %.1f" $corner [mean_clock_arrival clk]]
 close $latency
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
+
+# The arcs are scalars, computed with the inputs driven ideally, and
+# write_timing_model gives the pins no transition limit, so the level above
+# may drive a pin with any slew and sees no change in the arc. Flat, the
+# input's hold buffers slow down with that slew: on top-route-9, 206 of the
+# partitions' 1,356 input pins were driven at over 320 ps (up to 718 ps),
+# and the path into cw_data_q[57] of partition 3 read +182.8 ps through the
+# views and -38.7 ps flat, where the hold buffer behind the pin took 300 ps
+# at a 619 ps slew. Every data input gets the cells' own limit
+# (VIEW_INPUT_MAX_TRANSITION ps), which the level above then repairs and
+# sign-off checks. Clock pins keep the limit of the clock tree.
+set clock_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_pins [get_full_name $source]
+  }
+}
+set file [open $view]
+set lines [split [read $file] \n]
+close $file
+set limited {}
+set pin ""
+set limits 0
+foreach line $lines {
+  lappend limited $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    if {$pin ni $clock_pins} {
+      lappend limited "${indent}max_transition : $::env(VIEW_INPUT_MAX_TRANSITION);"
+      incr limits
+    }
+    set pin ""
+  }
+}
+if {!$limits} {
+  error "abstract.tcl: no input pin found in $view"
+}
+set file [open $view w]
+puts -nonewline $file [join $limited \n]
+close $file
+puts "abstract.tcl: $limits input pins of $view limited to $::env(VIEW_INPUT_MAX_TRANSITION) ps of transition"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 

@@ -12,6 +12,8 @@
 # swaps are chosen here: in each round, on the worst path to each endpoint
 # within the margin, the stage of the largest delay that has a faster twin.
 # Hold is read before and after, and if the swaps break it, all are undone.
+# Ahead of the setup swaps, the driver of each net whose slew exceeds
+# ECO_SLEW_TARGET ps at one of its pins is swapped to its faster twin.
 #
 # The flow's constraints are those of mode merged (func with test_mode and
 # scan_en free), which times the paths of func, capture and mbist at the
@@ -48,7 +50,7 @@ read_spef $eco_spef
 lassign [eco_slack "routed, before the ECO"] setup_before hold_before
 
 # ----------------------------------------------------------------------------
-# Setup
+# Faster twins
 # ----------------------------------------------------------------------------
 
 # The faster twin of a cell: RVT to LVT, LVT to SLVT
@@ -60,15 +62,90 @@ proc eco_faster {master} {
   return ""
 }
 
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# repair_design aimed 35 % under the limit on the global-route estimate
+# (grt_post_top.tcl), and a few routed nets still end above it: on
+# top-route-9, 357.1 ps at wire6382/A (a 96 x 124 um net) and 321.1 ps at
+# place4617/Y, against 320 ps; this extraction read the same figures as
+# sign-off's. Each net whose slew exceeds ECO_SLEW_TARGET ps at one of its
+# pins gets the faster twin of its driver, which drives the same wire
+# harder, in rounds until no net is over the target or none has a twin left.
+# Clock nets are the tree's and are left alone.
+proc eco_slew_drivers {target} {
+  set drivers [dict create]
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+    set pins [get_pins -quiet -of_objects $net]
+    set worst 0.0
+    set driver ""
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+      if {[get_property $pin direction] eq "output"} { set driver $pin }
+    }
+    if {$worst > $target && $driver ne ""} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $worst
+    }
+  }
+  return $drivers
+}
+
+set slew_swaps {}
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [eco_slew_drivers $::env(ECO_SLEW_TARGET)]
+  set chosen 0
+  dict for {name slew} $drivers {
+    set inst [get_cells $name]
+    set twin [eco_faster [get_property $inst ref_name]]
+    if {$twin eq ""} {
+      puts [format "eco_route: slew %.1f ps on the net of %s, no faster twin" $slew $name]
+      continue
+    }
+    lappend slew_swaps [list $name [get_property $inst ref_name] $twin]
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    puts [format "eco_route: slew %.1f ps on the net of %s, swapped to %s" $slew $name $twin]
+    incr chosen
+  }
+  if {!$chosen} break
+}
+set over [eco_slew_drivers $::env(ECO_SLEW_TARGET)]
+puts "eco_route: [llength $slew_swaps] slew swaps, [dict size $over] nets over $::env(ECO_SLEW_TARGET) ps left"
+eco_slack "after the slew swaps"
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
 # Greedy rounds: on the worst path to each endpoint within the margin, the
-# stage of the largest delay that has a faster twin is swapped
+# stage of the largest delay that has a faster twin is swapped.
+# An endpoint on a partition's pin is timed here through the partition's
+# view, whose arc holds the partition's own clock and input path without the
+# derate that flat timing applies to them, and at an ideal input slew. On
+# top-route-9 the path into ld_bank of partition 0 read +45.2 ps here and
+# -15.9 ps flat (61 ps apart at a 142 ps slew), so such endpoints are
+# repaired to ECO_PART_SETUP_MARGIN ps.
 # find_timing_paths and path points speak the libraries' unit, ps
 set margin $::env(ECO_SETUP_MARGIN)
+set part_margin $::env(ECO_PART_SETUP_MARGIN)
 set block [ord::get_db_block]
 set swaps {}
+proc eco_on_partition {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  return [expr {$cell ne "" && [get_property $cell ref_name] eq "sic_part"}]
+}
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-               -slack_max $margin -sort_by_slack]
+  set found [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max [expr {max($margin, $part_margin)}] -sort_by_slack]
+  set paths {}
+  foreach path $found {
+    set end [get_property $path endpoint]
+    set limit [expr {[eco_on_partition $end] ? $part_margin : $margin}]
+    if {[get_property $path slack] < $limit} { lappend paths $path }
+  }
   if {![llength $paths]} break
   set chosen [dict create]
   foreach path $paths {
@@ -103,7 +180,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     lappend swaps [list $name [get_property $inst ref_name] $twin]
     replace_cell $inst [lindex [get_lib_cells */$twin] 0]
   }
-  eco_slack "round $round, [dict size $chosen] swaps ([llength $swaps] in all), [llength $paths] endpoints within $margin ps"
+  eco_slack "round $round, [dict size $chosen] swaps ([llength $swaps] in all), [llength $paths] endpoints within $margin ps (partition pins $part_margin ps)"
 }
 lassign [eco_slack "after [llength $swaps] threshold swaps"] setup_after hold_after
 foreach swap $swaps { puts "eco_route: swap [join $swap { }]" }

@@ -156,8 +156,12 @@ if {$hold_endpoints > 0 && $hold_endpoints <= $::env(GRT_HOLD_ENDPOINTS)} {
 # of about 275 um, since the channels hold no cells. On M7 at the default
 # rule the extraction read 61 % of such a net's capacitance as coupling to
 # its neighbours, and the far end's slew came out at 418 ps against the
-# 320 ps limit, while the estimate here read it well inside. Every signal net
-# whose pins span more than LONG_NET_SPAN um from south to north gets a rule
+# 320 ps limit, while the estimate here read it well inside. With the rule on
+# the nets spanning over 200 um from south to north (top-route-9), a net of
+# 96 x 124 um between the west column and the south strip still ended at
+# 357 ps, where its driver's faster twin gained only 10 ps. Every signal net
+# whose pins span more than LONG_NET_SPAN um in x and y together (134 nets on
+# top-route-9's global route, against 13) gets a rule
 # of double spacing on M4 to M7, which the detailed router follows. The
 # layers allow only the widths of their width tables (five times the
 # minimum next), and a rule of double width left 111 violations that the
@@ -168,7 +172,7 @@ set long_nets 0
 foreach net [$grt_block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
   set box [$net getTermBBox]
-  set span [expr {double([$box dy]) / $grt_units}]
+  set span [expr {double([$box dx] + [$box dy]) / $grt_units}]
   if {$span <= $::env(LONG_NET_SPAN)} continue
   $net setNonDefaultRule $long_rule
   incr long_nets
