@@ -52,11 +52,18 @@ signoff:
 signoff-part-branch:
 	$(MAKE) --no-print-directory -j 2 $(addprefix step-,$(PART_STEPS)) JOBS=$(PART_JOBS)
 
+# The bump map is read from the floorplan once the top is built: the two
+# must not run side by side, since the floorplan's copy has no rule of its
+# own and an empty build has none yet
 signoff-top-branch:
-	$(MAKE) --no-print-directory top-final build/muntjac_sic/muntjac_sic.bumps.toml
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory bump-sources
 	$(MAKE) --no-print-directory -j 3 $(addprefix step-,$(TOP_STEPS))
 
-signoff-build: part-views top-final build/muntjac_sic/muntjac_sic.bumps.toml
+signoff-build:
+	$(MAKE) --no-print-directory part-views
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory bump-sources
 
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
 
