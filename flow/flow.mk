@@ -19,8 +19,12 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # in ten. Repair may still pick SLVT on critical paths, within the 32 % cap.
 FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
+# ORFS runs serially (-j1), also under a parallel make of this project: its
+# stages read side outputs that its rules do not name (2_floorplan.sdc from
+# 2_1_floorplan.sdc), and a clean build under -j 2 stopped at the floorplan
+# with no rule for them.
 # $(1) level, $(2) dont-use list if not the default
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_ROOT)/build/$(1) \
 	NUM_CORES=$(FLOW_CORES_$(1)) \
