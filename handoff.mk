@@ -13,8 +13,8 @@ HANDOFF_CORNERS := slow typical fast
 
 # Run names of the layouts handed over, as in the run table, and the
 # sign-off records that the manifest looks for their GDS in
-HANDOFF_RUN_muntjac_sic ?= top-route-7
-HANDOFF_RUN_sic_part    ?= part-route-7
+HANDOFF_RUN_muntjac_sic ?= top-route-10
+HANDOFF_RUN_sic_part    ?= part-route-8
 HANDOFF_RECORDS         ?= build/signoff/muntjac_sic/report.json build/signoff/sic_part/report.json
 
 # $(1) level: one OpenROAD session through ORFS's run target, its logs kept
@@ -75,13 +75,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 # ----------------------------------------------------------------------------
 
 # One session a corner. The slow session also writes the LEF and the port
-# stub.
+# stub. Data inputs carry the cells' transition limit, as in the partition's
+# views for the top (abstract.tcl).
 define handoff_views
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_SOURCE)/$(1)/6_final.odb $(HANDOFF_SOURCE)/$(1)/6_final.spef \
 	  flow/scripts/abstract.tcl constraints/$(1).sdc
 	@mkdir -p $$(@D)
 	$$(call handoff_run,$(1)) $$(handoff_typical_$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
-	  CORNERS=$$* SDC_MODE=func VIEWS_DIR=$$(abspath $$(@D)) RUN_LOG_NAME_STEM=views_$$*
+	  CORNERS=$$* SDC_MODE=func VIEW_INPUT_MAX_TRANSITION=$(VIEW_INPUT_MAX_TRANSITION) \
+	  VIEWS_DIR=$$(abspath $$(@D)) RUN_LOG_NAME_STEM=views_$$*
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(level))))
