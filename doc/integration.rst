@@ -18,27 +18,28 @@ two in all. The block is built in ASAP7 for a core clock of 1.0 GHz at SS
 Muntjac-SIC Interface Specification, and its behaviour and physical plan in
 the Muntjac-SIC Specification.
 
-The figures of these notes come from the layouts top-route-7 (top) and
-part-route-7 (partition) and from their sign-off runs, top-signoff-7 and
-part-signoff-6. The partition is signed off (SIGNOFF PASS). The top is not,
-because its sign-off ends OPEN on slew at 3 long-wire pins and clock-pin slew
-at 8 pins. Figures that rest on the abstract SRAM models, whose timing is
-characterized at TT only and which carry no power data, are marked as
-estimates.
+The figures of these notes come from the layouts top-route-10 (top) and
+part-route-8 (partition), both built by one ``make signoff`` from a clean
+checkout, and from their sign-off runs, top-signoff-10 and part-signoff-8.
+The partition is signed off (SIGNOFF PASS). The top is not, because its
+sign-off fails on clock-pin slew at 7 pins of one TAP clock leaf (80.6 ps at
+TT against 60 ps); every other check of the top passes. Figures that rest on
+the abstract SRAM models, whose timing is characterized at TT only and which
+carry no power data, are marked as estimates.
 
 The block outline and its physical rules are given below.
 
 =========================  ==================================================  ==============
 Item                       Value                                               Run
 =========================  ==================================================  ==============
-Outline                    500.192 x 312.620 um, 1.600:1                       top-route-7
-Partition outline          103.356 x 274.320 um, four copies unrotated (R0)    part-route-7
+Outline                    500.192 x 312.620 um, 1.600:1                       top-route-10
+Partition outline          103.356 x 274.320 um, four copies unrotated (R0)    part-route-8
 Signal routing             M1 to M7, SoC signals must not cross the block
 Supply                     One domain, M8 and M9 mesh under the bumps
 Pins                       Samples and coefficients west, output east,
                            clocks, resets, ring, TAP and scan south
-Cells                      28,319 placed at the top, 57,593 in each partition  top-signoff-7,
-                                                                               part-signoff-6
+Cells                      28,543 placed at the top, 57,593 in each partition  top-signoff-10,
+                                                                               part-signoff-8
 =========================  ==================================================  ==============
 
 2 Hand-off Views
@@ -72,6 +73,14 @@ they include the block's own clock insertion. They are written in mode
 ``func``, so the scan ports carry no arcs, and scan timing is checked on
 the netlist with the ``shift`` and ``capture`` constraints.
 
+The arcs are scalars, computed with the inputs driven by an ideal edge.
+Every data input of a view carries a ``max_transition`` of 320 ps, the
+cells' own limit, and the level above must drive each input within it. The
+top is built so on its partitions' views: driven at up to 718 ps, partition
+inputs had read up to 221 ps better through the views than flat
+(top-route-9; run record "Partition Input Slew and the Clean make signoff",
+section 2).
+
 The platform's extraction rules hold one process corner, so each level has
 one SPEF, and the slow, typical and fast analyses all read that same file.
 The MANIFEST says so too, and its generator stops if the rules ever hold more
@@ -100,43 +109,44 @@ Pin             Frequency    Source                Notes
 ==============  ===========  ====================  ==================================================
 
 The insertion delay of ``clk`` from the block pin is given below, at nominal
-delays from the flat clock report of top-route-7 (``make signoff``, step
+delays from the flat clock report of top-route-10 (``make signoff``, step
 ``clock-report``). The limits are those of the specification.
 
 ==================================  ============================  ============================  ==========
 Segment                             Slow min / mean / max (ps)    Fast min / mean / max (ps)    Limit (ps)
 ==================================  ============================  ============================  ==========
-Pin to a partition's ``clk`` pin    232.5 / 236.1 / 239.7         144.5 / 148.0 / 151.5
-Partition ``clk`` to its sinks      260.4 / 288.8 / 315.9         157.3 / 178.2 / 196.2         350
-Pin to the top's flops              399.4 / 464.8 / 503.5         245.3 / 281.1 / 321.6
-Pin to the 22 memory clock pins     399.4 / 523.5 / 551.1         245.3 / 325.0 / 346.2
-Pin to every flop and memory        399.4 / 514.4 / 555.6         245.3 / 318.3 / 347.6         595
-Skew over flops and memories        164.1                         106.5                         100
-Pin to the 16 lockup latches        220.6 / 224.6 / 228.6         133.2 / 137.0 / 141.0
+Pin to a partition's ``clk`` pin    235.0 / 239.1 / 243.8         145.7 / 148.9 / 152.6
+Partition ``clk`` to its sinks      260.3 / 288.8 / 315.8         157.2 / 178.1 / 196.1         350
+Pin to the top's flops              480.1 / 501.3 / 519.3         284.9 / 304.9 / 344.5
+Pin to the 22 memory clock pins     483.9 / 534.0 / 555.2         294.0 / 330.3 / 347.3
+Pin to every flop and memory        480.1 / 523.2 / 559.7         284.9 / 323.2 / 348.7         595
+Skew over flops and memories        94.5                          71.9                          100
+Pin to the 16 lockup latches        223.8 / 227.7 / 232.2         135.1 / 138.1 / 141.6
 ==================================  ============================  ============================  ==========
 
-The skew over the whole block misses its limit, because the partitions'
-flops arrive about 60 ps after the top's. The skew at the port registers,
-which the neighbours see, is 45.2 ps at SS (top-signoff-7).
+The skew over the whole block meets its limit; the partitions' sinks
+arrive 26.6 ps after the top's on average at the slow corner (527.9 against
+501.3 ps). The skew at the port registers of ``clk``, which the neighbours
+see, is 16.8 ps at SS, 28.9 ps at TT and 40.3 ps at FF (top-signoff-10).
 
 The samples from the first-stage canceller and the output to the demapper
 cross without synchronizers, so the trees of those blocks must be built to
 the same numbers. Their launching and capturing flops must arrive at the
 mean arrival of the block's own registers, which is the reference of every
 port budget, within the skew of 100 ps. That mean arrival is given below
-(top-signoff-7, mode ``func``, midway between early and late arrival).
+(top-signoff-10, mode ``func``, midway between early and late arrival).
 
 ==============  ==========  ==========  ==========
 Clock           SS (ps)     TT (ps)     FF (ps)
 ==============  ==========  ==========  ==========
-``clk``         457.2       342.9       277.4
-``ring_clk``    109.3       78.6        61.8
-``tap_tck``     234.1       188.3       162.8
+``clk``         493.4       371.2       300.9
+``ring_clk``    117.5       84.0        66.4
+``tap_tck``     230.3       184.1       158.7
 ==============  ==========  ==========  ==========
 
 The latency files of the hand-off give the same mean for ``clk`` from the
-flow's own extraction, which reads up to 14 ps lower (443.0, 334.0 and
-271.3 ps for top-route-7).
+flow's own extraction, which reads up to 17 ps lower (476.7, 361.0 and
+293.9 ps at SS, TT and FF for top-route-10).
 
 4 Resets
 ========
@@ -205,7 +215,7 @@ beat of a symbol. The block accepts the first beat of a symbol only when the
 symbol's bank is free and the symbol in flight is near its end
 (specification, section 4.2), and then every beat of the symbol in
 consecutive cycles. In the sustained workload it takes 960 beats once every
-2,880 cycles (top-signoff-7, bench run ``test=workload``), so the canceller
+2,880 cycles (top-signoff-10, bench run ``test=workload``), so the canceller
 must hold a symbol while ``smp_ready`` is low. Gaps within a symbol are
 allowed but can lengthen the symbol period.
 
@@ -221,7 +231,7 @@ The demapper receives two subcarriers a beat in ascending order with
 time, and ``smp_ready`` then falls once the block's buffers are full. The
 latency limit of 2,900 cycles from the last sample to the last output beat
 holds only while the demapper takes every beat that is offered. The longest
-latency of the bench runs is 2,571 cycles (top-signoff-7).
+latency of the bench runs is 2,571 cycles (top-signoff-10).
 
 7 Programming
 =============
@@ -282,8 +292,11 @@ Clearing ``START`` during a run, or asserting ``tap_trst_n``, aborts it. A
 run leaves test patterns in every memory and sets ``BIST_DIRTY``, so the
 block must be programmed again from step 2 of section 7 before it delivers
 output. A whole run from the TAP pins, the status readout included, takes
-18,450 core cycles against a limit of 40,000 (top-signoff-7, bench run
-``test=mbist`` on the RTL).
+18,450 core cycles against a limit of 40,000 (top-signoff-10, bench run
+``test=mbist`` on the RTL). On the whole final netlist of top-route-10 with
+four copies of part-route-8's, driven from the TAP pins only, the 22
+memories pass in 9,840 ``clk`` cycles from start to done (``make signoff``,
+step ``mbist-netlist``).
 
 9 Scan
 ======
@@ -295,8 +308,8 @@ segment of top flops. The chains are listed below.
 =================  ======  ====================  ==============  ==============
 Level              Chains  Length (flops)        Lockup latches  Run
 =================  ======  ====================  ==============  ==============
-``muntjac_sic``    16      2,576 to 2,577        18              top-route-7
-``sic_part``       4       2,120 to 2,121        0               part-route-7
+``muntjac_sic``    16      2,576 to 2,577        18              top-route-10
+``sic_part``       4       2,120 to 2,121        0               part-route-8
 =================  ======  ====================  ==============  ==============
 
 A shift is made as follows.
@@ -341,12 +354,12 @@ because the memories count 3.5 mW for a ``fakeram_256x128`` and 2.0 mW for a
 ===============================================  ==========================  ===============
 Figure                                           Value                       Run
 ===============================================  ==========================  ===============
-Block, sustained workload                        245.4 mW                    top-signoff-7
-Each partition, sustained workload               56.52 mW                    part-signoff-6
-Block, MBIST run of all 22 memories              243.19 mW (0.991 of the     top-signoff-7
+Block, sustained workload                        245.3 mW                    top-signoff-10
+Each partition, sustained workload               56.52 mW                    part-signoff-8
+Block, MBIST run of all 22 memories              243.21 mW (0.991 of the     top-signoff-10
                                                  workload)
-Static drop at the top, VDD and VSS              1.61 % and 1.73 %           top-signoff-7
-Static drop in a partition, VDD and VSS          0.395 % and 0.364 %         part-signoff-6
+Static drop at the top, VDD and VSS              1.61 % and 1.73 %           top-signoff-10
+Static drop in a partition, VDD and VSS          0.395 % and 0.364 %         part-signoff-8
 ===============================================  ==========================  ===============
 
 The limit of the specification is 3 % per rail at 1.25 times the higher of

@@ -392,3 +392,57 @@ the figure, and "not run" that the stage was not reached.
      - -
      - -
      - 2026-12-25-mbist-netlist
+   * - eco-probe-9
+     - route ECO with the slew and partition-pin passes on a copy of top-route-9's routed database, then flat timing in func: 163 slew swaps, 1 setup swap; flat setup -38.7 -> -4.8 ps slow, hold +0.6 ps fast
+     - +0.8 (extraction)
+     - 0
+     - +0.1 (extraction)
+     - -
+     - -
+     - -
+     - 2026-12-25-release-run
+   * - part-route-8
+     - partition from RTL to GDS and views in one clean ``make signoff`` (fresh clone, empty build, 8 threads); netlist and DEF identical to part-route-7; views with the 320 ps input limit
+     - +19.1 (sign-off)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-25-release-run
+   * - part-signoff-8
+     - sign-off of part-route-8 in the clean ``make signoff`` (start 3) at 3 threads: SIGNOFF PASS (27 passed), figures equal to runs/signoff.csv
+     - +19.1 (sign-off, routed)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-25-release-run
+   * - top-route-10
+     - top from synthesis to GDS in the clean ``make signoff`` (start 3, 2e8aa65) on the views with the input limit, 12 threads, detailed routing 1 h 40 min
+     - +4.7 (extraction, after 6 ECO swaps; -12.7 before)
+     - 0
+     - +4.8 (extraction)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die, 28,543 placed cells (phys-report)
+     - 2026-12-25-release-run
+   * - top-signoff-10
+     - sign-off of top-route-10: FAIL (clocks: clock-pin slew 80.6 ps at TT, 7 pins, a TAP leaf; electrical only on the stale pending slew row); all 11 project steps but signoff-top pass, flat setup +10.9 ps, flat skew 94.5 ps
+     - +4.7 (sign-off, routed)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-25-release-run
+   * - release-part-1
+     - ``signoff run signoff/sic_part.toml --release`` on part-route-8: SIGNOFF PASS (28 passed, record compared)
+     - +19.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-25-release-run

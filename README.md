@@ -10,20 +10,32 @@ each, 5 SRAMs each) and a top (`muntjac_sic`, 2 SRAMs) with sample
 distribution, pass sequencer, output merge, register ring, IEEE 1149.1 TAP and
 MBIST controller.
 
-![Routed top muntjac_sic with its four partitions, top-route-9 (power mesh on M8 and M9 in front)](runs/img/muntjac_sic_routed.png)
+![Routed top muntjac_sic with its four partitions, top-route-10 (power mesh on M8 and M9 in front)](runs/img/muntjac_sic_routed.png)
 
-The design is **not yet signed off at the top**. The partition (part-route-7)
-runs from RTL to GDS and views through the targets of `make signoff`, and
-its sign-off (part-signoff-7) ends **SIGNOFF PASS sic_part**. The top
-(top-route-9) builds its register tree region by region and balances the
-regions and the blocks on global-route parasitics, each region corrected by
-its measured offset from that estimate to the routed extraction; it routes
-in 1 h 55 min at 12 threads with 0 violations. Its sign-off (top-signoff-9) ends
-**OPEN** on slew at 2 pins (357.1 ps at SS against 320), with 29 checks passed. The project's flat clock report passes (skew 97.4 ps slow,
-76.2 ps fast, insertion 534.5 ps); flat timing misses setup by 38.7 ps on
-staging-to-partition paths. What is open stands in `signoff/pending` and
-below. These figures come from incremental runs; a `make signoff` from a
-clean checkout has not been run on this commit.
+The design is **not yet signed off at the top**. One `make signoff` in a
+fresh clone with an empty build folder rebuilt both levels and ran every
+sign-off step (runs part-route-8, top-route-10, part-signoff-8,
+top-signoff-10; record `runs/2026-12-25-release-run.rst`). The partition
+ends **SIGNOFF PASS sic_part**, and its release run
+(`signoff run signoff/sic_part.toml --release`) passes too. The top routes in
+1 h 40 min at 12 threads with 0 violations and meets setup and hold at every
+corner and mode, slew, IR drop and port skew; its sign-off ends **SIGNOFF
+FAIL** on one item class only: clock-pin slew of 80.6 ps at TT (limit 60) at
+7 of 7,506 pins, on a leaf of the TAP clock, now listed in `signoff/pending`
+(the run also failed `electrical` on that file's old slew row, since the slew
+it listed no longer fails; the row is removed). Every project step passes,
+flat timing across both levels (setup +10.9 ps, hold +5.2 ps) and the flat
+clock report (skew 94.5 ps slow, 71.9 ps fast) included. Release 1.0 is not
+made, because the top is not signed off.
+
+The clean run was started three times in the same clone. The first start
+(commit 8651c51) built the partition and its views from the empty folder and
+then stopped, as did the second (670128e), on two faults of the Makefile's
+schedule that an empty build shows and an incremental one does not; both were
+fixed (670128e, 2e8aa65). The third start (2e8aa65) found the partition up to
+date and rebuilt the top from synthesis, then ran every step. The flow and
+its inputs did not change between the three starts; only the Makefile and
+the ORFS call of `flow/flow.mk` did.
 
 ## Targets and results
 
@@ -33,31 +45,31 @@ Each figure names the run that produced it (run records in `runs/`).
 |---|---|---|---|
 | Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-6, `+test=workload` |
 | Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-6 |
-| MBIST from the TAP pins, all 22 memories | 40,000 core cycles | 18,450 (RTL bench); 9,840 start to done on the whole final netlist, 3 stuck bits named with their addresses | part-signoff-7, `+test=mbist`; top-route-9 (`mbist-netlist`) |
+| MBIST from the TAP pins, all 22 memories | 40,000 core cycles | 18,450 (RTL bench); 9,840 start to done on the whole final netlist, 3 stuck bits named with their addresses | part-signoff-8, `+test=mbist`; top-route-10 (`mbist-netlist`) |
 | Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | CI rehearsal of 08edd07, part-signoff-4b |
 | Mutants, all modules | 85 % | top 90 % (27 of 30), partition 100 % | CI rehearsal of 08edd07, part-signoff-4b |
 | Mutants, control logic | 70 % | top 80 % (16 of 20), partition 95 % | CI rehearsal of 08edd07, part-signoff-4b |
 | Gate-level runs of the partition | every run | 24 of 24 (synthesized and final netlists) | part-signoff-6 |
 | Partition cells | about 25,000 | 53,345 synthesized, 57,593 placed after routing | part-signoff-6 |
-| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.0 % routed (`phys-report`: at most 54 %, passes) | part-route-7 |
-| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-9 |
-| Partition setup WNS, SS / TT / FF | 0 | +19.1 / +255.7 / +316.4 ps in `func`, `capture`, `mbist`; +3.84 ns in `shift`; TNS 0 | part-signoff-7 |
-| Partition hold WNS, SS / TT / FF | 0 | +20.2 / +13.2 / +5.1 ps in every mode; TNS 0 | part-signoff-7 |
-| Partition mean insertion, slow / fast | 350 ps | 285.9 / 181.7 ps (views); skew 56.2 ps, port skew 16.2 ps at SS | part-route-7, part-signoff-6 |
-| Partition IR drop | 0.4 % | VDD 0.395 %, VSS 0.364 % | part-signoff-6 |
-| Partition power, workload | | 56.52 mW | part-signoff-6 |
-| SLVT share | at most 32 % | 0.6 % partition, 2.6 % top, 0.8 % whole block (by count) | part-route-7, top-route-9 (`phys-report`) |
-| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-7 |
-| Top setup WNS, SS / TT / FF | 0 | +0.8 / +120.7 / +163.3 ps in `func`, `capture`, `mbist`; +16.3 ps SS in `shift`; TNS 0 | top-signoff-9 |
-| Top hold WNS, SS / TT / FF | 0 | +25.4 / +11.2 / +0.6 ps in every mode; TNS 0 | top-signoff-9 |
-| Flat timing, both levels | 0 | setup -38.7 ps (TNS -97.1 ps) slow in `func`, `capture`, `mbist` (staging registers into partition 3); hold +0.6 ps fast; `shift` met; in `signoff/pending` | top-route-9 |
-| Insertion, clk to every flop and macro | 595 ps | 534.5 ps slow, 337.0 ps fast; skew 97.4 ps slow, 76.2 ps fast (limit 100); lockup latches apart | top-route-9 (`clock-report`) |
-| Top port skew, SS / TT / FF | 50 ps | 24.3 / 21.7 / 24.8 ps | top-signoff-9 |
-| Top clock-pin slew, TT | 60 ps | 59.3 ps, 0 of 7,506 pins over | top-signoff-9 |
-| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-9 |
-| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-9 |
-| Power, MBIST run against workload | workload the higher | 243.22 against 245.41 mW (0.991) | top-signoff-9, `mbist-power` |
-| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-9 |
+| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.0 % routed (`phys-report`: at most 54 %, passes) | part-route-8 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-10 |
+| Partition setup WNS, SS / TT / FF | 0 | +19.1 / +255.7 / +316.4 ps in `func`, `capture`, `mbist`; +3.84 ns in `shift`; TNS 0 | part-signoff-8 |
+| Partition hold WNS, SS / TT / FF | 0 | +20.2 / +13.2 / +5.1 ps in every mode; TNS 0 | part-signoff-8 |
+| Partition mean insertion, slow / fast | 350 ps | 285.9 / 181.7 ps (views); port skew 16.2 ps at SS | part-route-8, part-signoff-8 |
+| Partition IR drop | 0.4 % | VDD 0.395 %, VSS 0.364 % | part-signoff-8 |
+| Partition power, workload | | 56.52 mW | part-signoff-8 |
+| SLVT share | at most 32 % | 0.6 % partition, 1.4 % top, 0.7 % whole block (by count) | part-route-8, top-route-10 (`phys-report`) |
+| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-8 |
+| Top setup WNS, SS / TT / FF | 0 | +4.7 / +122.9 / +190.5 ps in `func`, `capture`, `mbist`; +20.3 ps SS in `shift`; TNS 0 | top-signoff-10 |
+| Top hold WNS, SS / TT / FF | 0 | +21.9 / +13.4 / +6.4 ps in `func`, `capture`, `mbist` (+7.0 ps FF in `shift`); TNS 0 | top-signoff-10 |
+| Flat timing, both levels | 0 | setup +10.9 ps slow, hold +5.2 ps fast in `func`, `capture`, `mbist`; `shift` +362.1 / +7.5 ps; TNS 0 | top-route-10 (`flat-timing`) |
+| Insertion, clk to every flop and macro | 595 ps | 559.7 ps slow, 348.7 ps fast; skew 94.5 ps slow, 71.9 ps fast (limit 100); lockup latches apart | top-route-10 (`clock-report`) |
+| Top port skew, SS / TT / FF | 50 ps | 16.8 / 28.9 / 40.3 ps | top-signoff-10 |
+| Top clock-pin slew, TT | 60 ps | **80.6 ps, 7 of 7,506 pins over** (a TAP clock leaf; in `signoff/pending`) | top-signoff-10 |
+| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-10 |
+| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-10 |
+| Power, MBIST run against workload | workload the higher | 243.21 against 245.33 mW (0.991) | top-signoff-10, `mbist-power` |
+| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-10 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
@@ -78,8 +90,8 @@ The top's setup misses on routed parasitics needed no register stage. The
 worst path (`smp_valid` into `u_dist`, -155.7 ps at SS, top-route-2) had
 four gates, of which one NAND2 took 476 ps behind an unbuffered wire; the
 flow then skipped repair after global routing. With repair on global-route
-parasitics, the register tree by region and the route ECO (top-route-9),
-setup is met at every corner (+0.8 ps at SS). The partition's slew miss
+parasitics, the register tree by region and the route ECO (top-route-10),
+setup is met at every corner (+4.7 ps at SS). The partition's slew miss
 came from constants at kept module boundaries, whose tie nets global
 placement had joined again (one with 64 loads); the flow now splits them
 after placement, with no RTL change.
@@ -94,17 +106,18 @@ from RTL to GDS with its views and its sign-off (SIGNOFF PASS); the project chec
 four-state reset simulation, flat timing, flat clock insertion and skew,
 utilization, Vt mix and chain balance; the RTL freeze.
 
-Open: the top's sign-off miss (top-signoff-9: slew at 2 pins, worst 357.1
-ps at SS on a net between the west column and the south strip) and the
-project's flat timing (setup -38.7 ps at the slow corner on staging
-registers into partition 3). The regions are balanced on global routing
-with offsets measured from the routed extraction of top-route-7, since the
-estimate prices the tree's double-spaced nets and its leaves too high; the
-clock report passes (97.4 ps), close to its limit. The route ECO swaps
-thresholds only, and buffering on the routed top is not part of the flow.
-The utilization of the partition passes at 54.0 % with little room
-(53.97 %). `make signoff` from a clean checkout has not been run on this
-commit, and release 1.0 is not made.
+Open: the top's sign-off (top-signoff-10) on clock-pin slew at one TAP
+clock leaf (80.6 ps at TT against 60, 7 pins); a split of the TAP clock's
+leaves from 60 um of span is on trial on the branch `tap-leaf-split` and is
+not part of the clean run. The regions are balanced on global routing with
+offsets measured from the routed extraction of top-route-7; the clock report
+passes at 94.5 ps, close to its limit of 100 and above the aim of 85. The
+route ECO swaps thresholds only, and buffering on the routed top is not part
+of the flow. The utilization of the partition passes at 54.0 % with little
+room (53.97 %). A checkout whose files were dated after an existing copy of
+the build was seen to resynthesize the partition, although its stamps
+matched; the cause is not traced (a copy with the files dated back before
+the build did not). Release 1.0 is not made.
 
 ## Tools and test command
 
