@@ -163,7 +163,10 @@ partition and the top's global-routed and routed databases
 
 `make handoff` collects the GDS, netlists, parasitics, constraints, chain
 descriptions and the LEF and Liberty views of both levels in
-`build/handoff/`.
+`build/handoff/`, with a MANIFEST of sizes, SHA-1 and runs. It was built
+from the clean run's layouts (top-route-10, part-route-8): 32 files, the
+MANIFEST copied in `runs/2026-12-25-handoff-manifest.txt`. The top's files
+come from a layout that is not signed off, as the MANIFEST states.
 
 ## Layout of the repository
 
