@@ -135,10 +135,10 @@ checks, and `signoff run --early` on each level. The steps run side by side
 where the flow allows, and each writes its own log in `build/ci/`. A failing
 step prints the end of its log and fails the run, which ends with a table of
 the steps and their times. The signoff runs share the `JOBS` threads (8 by
-default), most of them for the top's mutants. A rehearsal of `.ci/run` from a
-fresh clone of fb9d80e with an empty HOME exited 0 in 15 min 51 s at the
-default 8 threads, on 9 cores that it shared with other flow and simulation
-jobs.
+default), most of them for the top's mutants. A rehearsal of `.ci/run` from a fresh clone of 2e8aa65 (the clean run's
+commit; later commits change documents and the hand-off only) with an empty
+HOME exited 0 in 12 min 29 s at the default 8 threads, beside the top's
+routing at 12 threads.
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
