@@ -173,6 +173,12 @@ The top's sign-off (top-signoff-10) passed 27 checks and failed two:
   top-signoff-9, under which nothing failed any more. The row is removed
   and the clock-pin slew row added.
 
+With the new pending list, ``signoff run signoff/muntjac_sic.toml --only
+electrical,clocks --out build/signoff/recheck-top`` on the same build
+(top-recheck-10) read ``electrical`` PASS (25 of 25) and ``clocks`` OPEN
+(40 of 44, the four TT slew items under the pending row); a run with
+``--only`` is no sign-off and ends PARTIAL.
+
 The partition's release run (``signoff run signoff/sic_part.toml --release
 --out build/signoff/release-sic_part``, 3 threads, on the same build) ended
 SIGNOFF PASS with 28 checks passed, the record compared. The top's release

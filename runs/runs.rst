@@ -446,3 +446,12 @@ the figure, and "not run" that the stage was not reached.
      - 0
      - 103.4 x 274.3 um, 54.0 %
      - 2026-12-25-release-run
+   * - top-recheck-10
+     - ``signoff run --only electrical,clocks`` on top-route-10 with the new pending list: electrical PASS (25 of 25), clocks OPEN (the 4 TT clock-pin slew items), PARTIAL as any ``--only`` run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-25-release-run
