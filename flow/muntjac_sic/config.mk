@@ -114,8 +114,10 @@ export CTS_TRUNK_MASTERS      = sic_part
 export CTS_BLOCK_LATENCY      = $(PART_VIEWS)/sic_part_latency_slow.tcl
 export CTS_LEVEL_TCL          = $(FLOW_SCRIPTS)/cts_top.tcl
 export CTS_TRIM_LEAVES        = 1
-# Leaves whose registers span more than this are split (cts_top.tcl)
+# Leaves whose registers span more than this are split (cts_top.tcl), those
+# of the TAP clock from the second figure
 export CTS_SPLIT_SPAN         = 90
+export CTS_SPLIT_SPAN_TAP     = 60
 
 # The registers lie in strips and columns around the partitions, which
 # take larger clusters and buffer spacing than the defaults

@@ -109,7 +109,12 @@ if {[llength $trunk_pins]} {
 # clock-pin slew limit at the typical corner. A leaf whose registers span
 # more than CTS_SPLIT_SPAN um is split at the median along its longer side:
 # a second driver of the same cell on the same input takes the far half,
-# and each driver stands at the centre of its half.
+# and each driver stands at the centre of its half. The TAP clock's leaves
+# are split from CTS_SPLIT_SPAN_TAP um: one of 84.2 um, whose driver stood
+# at the end of its cluster and one register 64 um beyond the other end,
+# reached 80.6 ps at that register at TT (top-route-10). The core clock's
+# leaves keep the wider span, since a split moves their arrival and with it
+# the balance of the regions.
 # The loads of a leaf, which drives mostly registers (the TAP clock's
 # leaves also drive the inverters of its falling-edge flops), or none
 proc cts_leaf_loads {net} {
@@ -147,7 +152,9 @@ foreach inst [$block getInsts] {
   set ys [lmap entry $loads { lindex $entry 1 }]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {double($dx + $dy) / $units <= $::env(CTS_SPLIT_SPAN)} continue
+  set span_limit $::env(CTS_SPLIT_SPAN)
+  if {[string match *tap_tck* [$output getName]]} { set span_limit $::env(CTS_SPLIT_SPAN_TAP) }
+  if {double($dx + $dy) / $units <= $span_limit} continue
   set loads [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $loads]
   set half [expr {[llength $loads] / 2}]
   set near [lrange $loads 0 [expr {$half - 1}]]
