@@ -218,15 +218,49 @@ their memories and addresses through ``MBIST_STATUS`` and
 at 0; memory 9 (partition 1, coefficient memory) at 37, stuck at 1; memory
 21 (staging macro 1) at 250, stuck at 1.
 
-6 Still open
+6 The TAP clock's leaves (top-route-11)
+======================================
+
+Fix
+  ``flow/scripts/cts_top.tcl`` splits the TAP clock's leaves from 60 um of
+  span (``CTS_SPLIT_SPAN_TAP``); the core clock's leaves keep 90 um, since a
+  split moves their arrival and with it the regions' balance.
+
+Run
+  top-route-11 rebuilt the top from its tree step on a copy of the clean
+  run's build (the same partition, synthesis and placement), at commit
+  fdd31e3 (the same change as 776a4b7 on the main line), 12 threads. The
+  tree step split 12 leaves, 9 of the TAP clock and the 3 core-clock leaves
+  of top-route-10. Detailed routing took 1 h 55 min and ended with 0
+  violations; the route ECO read setup +3.4 ps and hold +3.4 ps and made one
+  swap. The sign-off steps were run one by one on that build, not as one
+  ``make signoff`` from a clean checkout.
+
+Results (``make`` steps on top-route-11)
+  - The top's sign-off (top-signoff-11) ended SIGNOFF FAIL with 28 checks
+    passed, ``clocks`` (44 of 44, the TT clock-pin slew included),
+    ``electrical`` (25 of 25) and ``drc`` among them. It failed ``levels``
+    alone: the copied build had no sign-off record of the partition
+    (``build/signoff/sic_part`` was left out of the copy), so sign-off found
+    no run that had judged the partition's GDS, and for the same reason its
+    power figure (19.26 mW) leaves the partitions out. Its
+    ``runs/signoff.csv`` was not kept.
+  - flat-timing: setup +5.2 ps slow, hold +5.2 ps fast in ``func``,
+    ``capture`` and ``mbist``; ``shift`` +368.3 / +7.7 ps.
+  - clock-report: skew 97.8 ps slow and 72.4 ps fast, insertion 565.4 and
+    354.5 ps; the slow skew is 2.2 ps inside its limit.
+  - phys-report, chain-check, scan-shift-top (987 s), mbist-netlist (1,789
+    s) and reset-xsim pass; 28,540 placed top cells, SLVT 1.4 % of the
+    top's cells.
+
+7 Still open
 ============
 
-- Clock-pin slew on the TAP clock leaf above. ``cts_top.tcl`` on the
-  branch ``tap-leaf-split`` splits the TAP clock's leaves from 60 um of span
-  (the core clock's keep 90 um, since a split moves their arrival); its
-  tree step split 9 TAP leaves and 3 core-clock leaves. That run
-  (top-route-11, from the tree step on top-route-10's partition and
-  synthesis) was not finished when this record was written.
+- top-route-11 is not the product of a clean ``make signoff``, its sign-off
+  lacked the partition's record (``levels``), and the top has no release
+  run. The pending row for the clock-pin slew describes top-route-10 and
+  goes once a clean run at the current commit passes ``clocks``.
+- The slow flat skew of top-route-11 is 97.8 ps against 100 ps.
 - The clean run has no top release run and no release 1.0.
 - The clock skew passes at 94.5 ps, above the aim of 85 ps.
 - A checkout whose files were dated after a copied build resynthesized the

@@ -455,3 +455,21 @@ the figure, and "not run" that the stage was not reached.
      - -
      - -
      - 2026-12-25-release-run
+   * - top-route-11
+     - top from the tree step on a copy of the clean run's build, TAP clock leaves split from 60 um (fdd31e3), 12 threads, detailed routing 1 h 55 min
+     - +3.4 (extraction, 1 ECO swap)
+     - 0
+     - +3.4 (extraction)
+     - 0
+     - 0
+     - 28,540 placed cells (phys-report)
+     - 2026-12-25-release-run
+   * - top-signoff-11
+     - sign-off of top-route-11: FAIL on levels only (no partition record in the copied build); clocks 44 of 44 and electrical 25 of 25 pass; flat setup +5.2 ps, hold +5.2 ps, flat skew 97.8 / 72.4 ps; scan-shift-top, mbist-netlist, chain-check, phys-report, reset-xsim pass
+     - +5.2 (flat, slow)
+     - 0
+     - +5.2 (flat, fast)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-25-release-run

@@ -28,6 +28,14 @@ flat timing across both levels (setup +10.9 ps, hold +5.2 ps) and the flat
 clock report (skew 94.5 ps slow, 71.9 ps fast) included. Release 1.0 is not
 made, because the top is not signed off.
 
+After the clean run, the TAP clock's leaves are split from 60 um of span
+(commit 776a4b7). That top (top-route-11, rebuilt from its tree step on a
+copy of the clean build, not by a clean `make signoff`) passes `clocks` (44
+of 44) and `electrical` with every other design check, flat timing (+5.2 ps
+setup, +5.2 ps hold) and the clock report (97.8 ps); its sign-off failed
+only `levels`, because the copy lacked the partition's sign-off record. A
+clean `make signoff` at the current commit and the release runs remain.
+
 The clean run was started three times in the same clone. The first start
 (commit 8651c51) built the partition and its views from the empty folder and
 then stopped, as did the second (670128e), on two faults of the Makefile's
