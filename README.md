@@ -115,9 +115,9 @@ four-state reset simulation, flat timing, flat clock insertion and skew,
 utilization, Vt mix and chain balance; the RTL freeze.
 
 Open: the top's sign-off (top-signoff-10) on clock-pin slew at one TAP
-clock leaf (80.6 ps at TT against 60, 7 pins); a split of the TAP clock's
-leaves from 60 um of span is on trial on the branch `tap-leaf-split` and is
-not part of the clean run. The regions are balanced on global routing with
+clock leaf (80.6 ps at TT against 60, 7 pins); the split of the TAP clock's
+leaves from 60 um of span (776a4b7) clears it in top-route-11, which is not
+a clean run. The regions are balanced on global routing with
 offsets measured from the routed extraction of top-route-7; the clock report
 passes at 94.5 ps, close to its limit of 100 and above the aim of 85. The
 route ECO swaps thresholds only, and buffering on the routed top is not part
@@ -144,7 +144,8 @@ where the flow allows, and each writes its own log in `build/ci/`. A failing
 step prints the end of its log and fails the run, which ends with a table of
 the steps and their times. The signoff runs share the `JOBS` threads (8 by
 default), most of them for the top's mutants. A rehearsal of `.ci/run` from a fresh clone of 2e8aa65 (the clean run's
-commit; later commits change documents and the hand-off only) with an empty
+commit; later commits change documents, the hand-off and the top's tree
+step, which CI does not reach) with an empty
 HOME exited 0 in 12 min 29 s at the default 8 threads, beside the top's
 routing at 12 threads.
 
