@@ -60,18 +60,8 @@ for tool in yosys iverilog vvp timeout; do
     command -v "$tool" >/dev/null || fail "$tool not found"
 done
 
-lib_dir="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM"
-libraries=()
-for vt in LVT RVT SLVT; do
-    for group in AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
-                 OA_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib \
-                 SIMPLE_${vt}_TT_nldm_211120.lib.gz; do
-        libraries+=("$lib_dir/asap7sc7p5t_$group")
-    done
-done
-for file in "${libraries[@]}"; do
-    [ -f "$file" ] || fail "cell library $file not found"
-done
+source scripts/cell_models.sh
+cell_libraries
 
 rm -rf "$work"
 mkdir -p "$work/netlists" "$work/runs"
@@ -86,24 +76,8 @@ md5sum "$top_netlist" "$part_netlist"
 # Cell models
 # ----------------------------------------------------------------------------
 
-# Cells are modelled from the functions in the kit's liberty, without timing,
-# as in the scan shift simulation. Clock gates take the hand-written model.
-read_commands=""
-for file in "${libraries[@]}"; do
-    read_commands+="read_liberty -ignore_miss_func $file; "
-done
-yosys -q -p "$read_commands opt_clean; write_verilog -noattr $work/cells.v" >"$work/cells.log" 2>&1 \
-    || fail "cell models not written (log $work/cells.log)"
-
-for gate in $(grep -ohE '^\s*ICG\w+' "$work"/netlists/*.v | sort -u); do
-    sed "s/\bICGx1_ASAP7_75t_R\b/$gate/" tb/scan/ICGx1_ASAP7_75t_R.sv >"$work/$gate.sv"
-done
-
-models=("$work/cells.v")
-for file in "$work"/ICG*.sv; do
-    [ -f "$file" ] && models+=("$file")
-done
-models+=(tb/sic_fault_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv)
+# As in the scan shift simulation (cell_models.sh)
+cell_models "$work" "$work"/netlists/*.v
 
 # ----------------------------------------------------------------------------
 # Build

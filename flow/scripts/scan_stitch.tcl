@@ -2,6 +2,12 @@
 # scan_stitch.tcl  Placement-ordered scan chains with lockup latches
 # ============================================================================
 
+# Serves both levels. The top sets stitch_top to 1 before sourcing this
+# file (scan_stitch_top.tcl), which changes three things: the core clock's
+# run ends each chain, each run of a clock (not only the chain) ends off a
+# synchronizer's first stage, and each scan_in port drives a buffer ahead
+# of the block chain.
+
 source $::env(FLOW_SCRIPTS)/scan_clock.tcl
 source $::env(FLOW_SCRIPTS)/tie_fanout.tcl
 
@@ -11,6 +17,9 @@ set chain_count $::env(SCAN_CHAINS)
 set vt [string map {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
 set latch_master  [$db findMaster DLLx1_ASAP7_75t_$vt]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt]
+if {![info exists stitch_top]} {
+  set stitch_top 0
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops and their clock ports
@@ -163,6 +172,19 @@ proc walk {members column_width gap} {
   return $order
 }
 
+# A run moved so that its last flop is not a synchronizer's first stage,
+# since a run's last flop feeds a lockup latch or the scan_out port, and a
+# first stage must drive its second stage alone
+proc end_off_first_stage {run first_stages} {
+  for {set last [expr {[llength $run] - 1}]} {$last > 0} {incr last -1} {
+    if {![dict exists $first_stages [[lindex $run $last 0] getName]]} {
+      break
+    }
+  }
+  return [concat [lrange $run 0 [expr {$last - 1}]] [lrange $run [expr {$last + 1}] end] [list [lindex $run $last]]]
+}
+
+set core_port clk
 set column_width [expr {4 * [$block getDbUnitsPerMicron]}]
 set strip_gap    [expr {20 * [$block getDbUnitsPerMicron]}]
 set flops [lsort -integer -index 1 $flops]
@@ -172,20 +194,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set stripe [lrange $flops $start [expr {$start + [lindex $lengths $chain] - 1}]]
   incr start [lindex $lengths $chain]
 
-  # One run per clock port keeps the lockup latches to one per crossing
+  # One run per clock port keeps the lockup latches to one per crossing.
+  # At the top the core clock's run comes last, so that every chain ends in
+  # the domain that the scan_out budget refers to; a chain ending on a ring
+  # register misses output hold in shift.
   set ports [lsort -unique [lmap member $stripe {lindex $member 3}]]
+  if {$stitch_top && [set core_index [lsearch -exact $ports $core_port]] >= 0} {
+    set ports [concat [lreplace $ports $core_index $core_index] [list $core_port]]
+  }
   set order {}
   foreach port $ports {
-    lappend order {*}[walk [lsearch -all -inline -exact -index 3 $stripe $port] $column_width $strip_gap]
-  }
-
-  # End on any flop that is not a synchronizer's first stage
-  for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
-    if {![dict exists $first_stages [[lindex $order $last 0] getName]]} {
-      break
+    set run [walk [lsearch -all -inline -exact -index 3 $stripe $port] $column_width $strip_gap]
+    if {$stitch_top} {
+      set run [end_off_first_stage $run $first_stages]
     }
+    lappend order {*}$run
   }
-  set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] [list [lindex $order $last]]]
+  if {!$stitch_top} {
+    set order [end_off_first_stage $order $first_stages]
+  }
   lappend chains $order
 }
 
@@ -228,6 +255,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $heads $chain] part part_chain head_length
     set part_in  [$part findITerm scan_in\[$part_chain\]]
     set part_out [$part findITerm scan_out\[$part_chain\]]
+    if {$stitch_top} {
+      # The port drives a buffer beside it, and the buffer the block's scan
+      # input, since the flow buffered the ports before the chains existed
+      set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+      set port_box [$scan_in getBBox]
+      set core_box [$block getCoreArea]
+      set bx [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$buffer_master getWidth])}]
+      set by [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$buffer_master getHeight])}]
+      $in_buffer setLocation $bx $by
+      $in_buffer setPlacementStatus PLACED
+      [$in_buffer findITerm A] connect $previous_net
+      set previous_net [new_net $block scan_in_buffered_$chain]
+      [$in_buffer findITerm Y] connect $previous_net
+    }
     $part_in disconnect
     $part_in connect $previous_net
     set part_net [$part_out getNet]
