@@ -153,9 +153,9 @@ it (see the run records).
        in part-signoff-4 and part-signoff-5, at a block of BUFx2 hold
        buffers beside a bank 0 SRAM). The top passes with the denser M8 and
        M9 mesh: VDD 1.61 % and VSS 1.73 % against 2 %, top-signoff-4,
-       top-signoff-5, top-signoff-7 and top-signoff-10 (clean
-       ``make signoff``); the partition again 0.395 % and 0.364 % in
-       part-signoff-8
+       top-signoff-5, top-signoff-7, top-signoff-10 and top-signoff-12
+       (clean ``make signoff`` of release 1.0); the partition again 0.395 %
+       and 0.364 % in part-signoff-8 and part-signoff-9
    * - R8
      - Medium
      - Partition outline of 86 x 230 um sized for 54 % with the synthesized
@@ -169,7 +169,7 @@ it (see the run records).
      - Utilization of the routed ``sic_part``, at most 54 %.
        ``scripts/check_floorplan.tcl`` on the placed partition.
      - Passing: routed 54.0 % at 103.356 x 274.320 um, part-route-7 and
-       its clean rebuild part-route-8
+       its clean rebuilds part-route-8 and part-route-9
        (``phys-report``), with hold repaired by the delay cells (3,149 hold
        buffers after the tree against 8,144) at a hold margin of 14 ps.
        part-route-4 and its repeat part-route-6 had 54.1 %, and

@@ -18,12 +18,11 @@ two in all. The block is built in ASAP7 for a core clock of 1.0 GHz at SS
 Muntjac-SIC Interface Specification, and its behaviour and physical plan in
 the Muntjac-SIC Specification.
 
-The figures of these notes come from the layouts top-route-10 (top) and
-part-route-8 (partition), both built by one ``make signoff`` from a clean
-checkout, and from their sign-off runs, top-signoff-10 and part-signoff-8.
-The partition is signed off (SIGNOFF PASS). The top is not, because its
-sign-off fails on clock-pin slew at 7 pins of one TAP clock leaf (80.6 ps at
-TT against 60 ps); every other check of the top passes. Figures that rest on
+The figures of these notes come from the layouts of release 1.0,
+top-route-12 (top) and part-route-9 (partition), both built by one ``make
+signoff`` from a clean checkout, and from their sign-off runs,
+top-signoff-12 and part-signoff-9. Both levels are signed off (SIGNOFF
+PASS), and so are their release runs. Figures that rest on
 the abstract SRAM models, whose timing is characterized at TT only and which
 carry no power data, are marked as estimates.
 
@@ -32,14 +31,14 @@ The block outline and its physical rules are given below.
 =========================  ==================================================  ==============
 Item                       Value                                               Run
 =========================  ==================================================  ==============
-Outline                    500.192 x 312.620 um, 1.600:1                       top-route-10
-Partition outline          103.356 x 274.320 um, four copies unrotated (R0)    part-route-8
+Outline                    500.192 x 312.620 um, 1.600:1                       top-route-12
+Partition outline          103.356 x 274.320 um, four copies unrotated (R0)    part-route-9
 Signal routing             M1 to M7, SoC signals must not cross the block
 Supply                     One domain, M8 and M9 mesh under the bumps
 Pins                       Samples and coefficients west, output east,
                            clocks, resets, ring, TAP and scan south
-Cells                      28,543 placed at the top, 57,593 in each partition  top-signoff-10,
-                                                                               part-signoff-8
+Cells                      28,540 placed at the top, 57,593 in each partition  top-signoff-12,
+                                                                               part-signoff-9
 =========================  ==================================================  ==============
 
 2 Hand-off Views
@@ -109,44 +108,45 @@ Pin             Frequency    Source                Notes
 ==============  ===========  ====================  ==================================================
 
 The insertion delay of ``clk`` from the block pin is given below, at nominal
-delays from the flat clock report of top-route-10 (``make signoff``, step
+delays from the flat clock report of top-route-12 (``make signoff``, step
 ``clock-report``). The limits are those of the specification.
 
 ==================================  ============================  ============================  ==========
 Segment                             Slow min / mean / max (ps)    Fast min / mean / max (ps)    Limit (ps)
 ==================================  ============================  ============================  ==========
-Pin to a partition's ``clk`` pin    235.0 / 239.1 / 243.8         145.7 / 148.9 / 152.6
+Pin to a partition's ``clk`` pin    236.5 / 242.7 / 249.8         147.3 / 152.6 / 158.5
 Partition ``clk`` to its sinks      260.3 / 288.8 / 315.8         157.2 / 178.1 / 196.1         350
-Pin to the top's flops              480.1 / 501.3 / 519.3         284.9 / 304.9 / 344.5
-Pin to the 22 memory clock pins     483.9 / 534.0 / 555.2         294.0 / 330.3 / 347.3
-Pin to every flop and memory        480.1 / 523.2 / 559.7         284.9 / 323.2 / 348.7         595
-Skew over flops and memories        94.5                          71.9                          100
-Pin to the 16 lockup latches        223.8 / 227.7 / 232.2         135.1 / 138.1 / 141.6
+Pin to the top's flops              477.0 / 504.8 / 520.9         290.3 / 307.4 / 343.8
+Pin to the 22 memory clock pins     486.9 / 537.5 / 560.9         296.3 / 333.9 / 353.1
+Pin to every flop and memory        477.0 / 526.8 / 565.4         290.3 / 326.7 / 354.5         595
+Skew over flops and memories        97.8                          72.4                          100
+Pin to the 16 lockup latches        224.7 / 231.2 / 238.5         136.2 / 141.8 / 147.9
 ==================================  ============================  ============================  ==========
 
-The skew over the whole block meets its limit; the partitions' sinks
-arrive 26.6 ps after the top's on average at the slow corner (527.9 against
-501.3 ps). The skew at the port registers of ``clk``, which the neighbours
-see, is 16.8 ps at SS, 28.9 ps at TT and 40.3 ps at FF (top-signoff-10).
+The skew over the whole block meets its limit, 2.2 ps inside it at the
+slow corner; the partitions' sinks arrive 26.6 ps after the top's on
+average at the slow corner (531.4 against 504.8 ps). The skew at the port
+registers of ``clk``, which the neighbours see, is 14.8 ps at SS, 25.0 ps
+at TT and 37.0 ps at FF (top-signoff-12).
 
 The samples from the first-stage canceller and the output to the demapper
 cross without synchronizers, so the trees of those blocks must be built to
 the same numbers. Their launching and capturing flops must arrive at the
 mean arrival of the block's own registers, which is the reference of every
 port budget, within the skew of 100 ps. That mean arrival is given below
-(top-signoff-10, mode ``func``, midway between early and late arrival).
+(top-signoff-12, mode ``func``, midway between early and late arrival).
 
 ==============  ==========  ==========  ==========
 Clock           SS (ps)     TT (ps)     FF (ps)
 ==============  ==========  ==========  ==========
-``clk``         493.4       371.2       300.9
-``ring_clk``    117.5       84.0        66.4
-``tap_tck``     230.3       184.1       158.7
+``clk``         496.9       374.2       303.4
+``ring_clk``    118.1       84.5        66.8
+``tap_tck``     237.6       191.1       165.1
 ==============  ==========  ==========  ==========
 
 The latency files of the hand-off give the same mean for ``clk`` from the
-flow's own extraction, which reads up to 17 ps lower (476.7, 361.0 and
-293.9 ps at SS, TT and FF for top-route-10).
+flow's own extraction, which reads up to 17 ps lower (480.3, 363.9 and
+296.4 ps at SS, TT and FF for top-route-12).
 
 4 Resets
 ========
@@ -215,7 +215,7 @@ beat of a symbol. The block accepts the first beat of a symbol only when the
 symbol's bank is free and the symbol in flight is near its end
 (specification, section 4.2), and then every beat of the symbol in
 consecutive cycles. In the sustained workload it takes 960 beats once every
-2,880 cycles (top-signoff-10, bench run ``test=workload``), so the canceller
+2,880 cycles (top-signoff-12, bench run ``test=workload``), so the canceller
 must hold a symbol while ``smp_ready`` is low. Gaps within a symbol are
 allowed but can lengthen the symbol period.
 
@@ -231,7 +231,7 @@ The demapper receives two subcarriers a beat in ascending order with
 time, and ``smp_ready`` then falls once the block's buffers are full. The
 latency limit of 2,900 cycles from the last sample to the last output beat
 holds only while the demapper takes every beat that is offered. The longest
-latency of the bench runs is 2,571 cycles (top-signoff-10).
+latency of the bench runs is 2,571 cycles (top-signoff-12).
 
 7 Programming
 =============
@@ -292,9 +292,9 @@ Clearing ``START`` during a run, or asserting ``tap_trst_n``, aborts it. A
 run leaves test patterns in every memory and sets ``BIST_DIRTY``, so the
 block must be programmed again from step 2 of section 7 before it delivers
 output. A whole run from the TAP pins, the status readout included, takes
-18,450 core cycles against a limit of 40,000 (top-signoff-10, bench run
-``test=mbist`` on the RTL). On the whole final netlist of top-route-10 with
-four copies of part-route-8's, driven from the TAP pins only, the 22
+18,450 core cycles against a limit of 40,000 (top-signoff-12, bench run
+``test=mbist`` on the RTL). On the whole final netlist of top-route-12 with
+four copies of part-route-9's, driven from the TAP pins only, the 22
 memories pass in 9,840 ``clk`` cycles from start to done (``make signoff``,
 step ``mbist-netlist``).
 
@@ -308,8 +308,8 @@ segment of top flops. The chains are listed below.
 =================  ======  ====================  ==============  ==============
 Level              Chains  Length (flops)        Lockup latches  Run
 =================  ======  ====================  ==============  ==============
-``muntjac_sic``    16      2,576 to 2,577        18              top-route-10
-``sic_part``       4       2,120 to 2,121        0               part-route-8
+``muntjac_sic``    16      2,576 to 2,577        18              top-route-12
+``sic_part``       4       2,120 to 2,121        0               part-route-9
 =================  ======  ====================  ==============  ==============
 
 A shift is made as follows.
@@ -354,12 +354,12 @@ because the memories count 3.5 mW for a ``fakeram_256x128`` and 2.0 mW for a
 ===============================================  ==========================  ===============
 Figure                                           Value                       Run
 ===============================================  ==========================  ===============
-Block, sustained workload                        245.3 mW                    top-signoff-10
-Each partition, sustained workload               56.52 mW                    part-signoff-8
-Block, MBIST run of all 22 memories              243.21 mW (0.991 of the     top-signoff-10
+Block, sustained workload                        245.3 mW                    top-signoff-12
+Each partition, sustained workload               56.52 mW                    part-signoff-9
+Block, MBIST run of all 22 memories              243.22 mW (0.991 of the     top-signoff-12
                                                  workload)
-Static drop at the top, VDD and VSS              1.61 % and 1.73 %           top-signoff-10
-Static drop in a partition, VDD and VSS          0.395 % and 0.364 %         part-signoff-8
+Static drop at the top, VDD and VSS              1.61 % and 1.73 %           top-signoff-12
+Static drop in a partition, VDD and VSS          0.395 % and 0.364 %         part-signoff-9
 ===============================================  ==========================  ===============
 
 The limit of the specification is 3 % per rail at 1.25 times the higher of

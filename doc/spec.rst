@@ -340,14 +340,14 @@ partition to about 12,500, so one lane (about 40,000 cells) is nearer than two
 The first estimate was 25,000 cells a partition and 14,000 at the top. At
 ``LANES`` 1 the flow's synthesis gives the counts below (standard cells,
 macros excluded, from the Yosys statistics of the synthesis that the routed
-layouts part-route-7 and top-route-7 were built from). These are the
+layouts of release 1.0, part-route-9 and top-route-12, were built from). These are the
 corrected planned sizes of both levels.
 
 =================  ========  ===========  ======  =====================  ==========================
 Level              Estimate  Synthesized  Flops   Buffers and inverters  Placed after routing
 =================  ========  ===========  ======  =====================  ==========================
-``sic_part``       25,000    53,345       8,493   13,265                 57,593 (part-signoff-6)
-``muntjac_sic``    14,000    20,155       7,488   4,019                  28,319 (top-signoff-7)
+``sic_part``       25,000    53,345       8,493   13,265                 57,593 (part-signoff-9)
+``muntjac_sic``    14,000    20,155       7,488   4,019                  28,540 (top-signoff-12)
 =================  ========  ===========  ======  =====================  ==========================
 
 The partition is made up as follows. The lane counts are those of its one

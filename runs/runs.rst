@@ -473,3 +473,48 @@ the figure, and "not run" that the stage was not reached.
      - 0
      - 500.2 x 312.6 um die
      - 2026-12-25-release-run
+   * - part-route-9
+     - partition from synthesis to GDS in the clean ``make signoff`` of release 1.0 (ddfab12), 8 threads, detailed routing 27 min; netlist identical to part-route-8
+     - +19.1 (sign-off)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-25-release-1.0
+   * - part-signoff-9
+     - sign-off of part-route-9 (``--record``): SIGNOFF PASS, 27 passed
+     - +19.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-25-release-1.0
+   * - release-part-2
+     - ``signoff run signoff/sic_part.toml --release`` on part-route-9, lock and record compared: SIGNOFF PASS, 29 passed
+     - +19.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-25-release-1.0
+   * - top-route-12
+     - top from synthesis to GDS in the clean ``make signoff`` of release 1.0 (ddfab12), 12 threads, detailed routing 1 h 46 min; netlist identical to top-route-11
+     - +3.4 (extraction, 1 ECO swap)
+     - 0
+     - +3.4 (extraction)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die, 28,540 placed cells (phys-report)
+     - 2026-12-25-release-1.0
+   * - top-signoff-12
+     - sign-off of top-route-12 (``--record``): SIGNOFF PASS, 29 passed; all 11 steps of ``make signoff`` pass, flat setup +5.2 ps, hold +5.2 ps, flat skew 97.8 / 72.4 ps
+     - +3.4 (sign-off, routed)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-25-release-1.0
