@@ -554,16 +554,16 @@ The width is four partitions of 103.356 um (section 7.2), three channels of
 of 1.600:1. The regions lie as follows, with the origin at the south-west
 corner of the die.
 
-=====================  =================================  ==============
-Region                 x (um)                             y (um)
-=====================  =================================  ==============
-South strip            0 to 500.192                       0 to 24.300
-West column            0 to 40                            24.300 to 298.620
-Partition ``q``        40 + 115.356q to 143.356 + 115.356q  24.300 to 298.620
+=====================  ========================================  ==================
+Region                 x (um)                                    y (um)
+=====================  ========================================  ==================
+South strip            0 to 500.192                              0 to 24.300
+West column            0 to 40                                   24.300 to 298.620
+Partition ``q``        40 + 115.356q to 143.356 + 115.356q       24.300 to 298.620
 Channel ``q``          143.356 + 115.356q to 155.356 + 115.356q  24.300 to 298.620
-East column            489.424 to 500.192                 24.300 to 298.620
-North strip            0 to 500.192                       298.620 to 312.620
-=====================  =================================  ==============
+East column            489.424 to 500.192                        24.300 to 298.620
+North strip            0 to 500.192                              298.620 to 312.620
+=====================  ========================================  ==================
 
 Partitions ``q`` run from 0 to 3 and channels from 0 to 2. All four
 partitions are placed unrotated (R0), so one abstract serves them all.

@@ -2,9 +2,9 @@
 .. 2026-12-25-release-run.rst  Partition input slew and the clean make signoff
 .. ===========================================================================
 
-=================================================
+===================================================
 Partition Input Slew and the Clean ``make signoff``
-=================================================
+===================================================
 
 1 Runs
 ======
@@ -219,7 +219,7 @@ at 0; memory 9 (partition 1, coefficient memory) at 37, stuck at 1; memory
 21 (staging macro 1) at 250, stuck at 1.
 
 6 The TAP clock's leaves (top-route-11)
-======================================
+=======================================
 
 Fix
   ``flow/scripts/cts_top.tcl`` splits the TAP clock's leaves from 60 um of
@@ -266,3 +266,8 @@ Results (``make`` steps on top-route-11)
 - A checkout whose files were dated after a copied build resynthesized the
   partition although its stamps matched; with the files dated back before
   the build it did not. The cause is not traced.
+
+The first and third items were closed by the clean run of release 1.0
+(record ``2026-12-25-release-1.0``), which passed ``clocks`` with the
+pending row removed and made both release runs. Its slow flat skew is
+97.8 ps, as in top-route-11, so the skew items stay open.

@@ -518,3 +518,12 @@ the figure, and "not run" that the stage was not reached.
      - 0
      - 500.2 x 312.6 um die
      - 2026-12-25-release-1.0
+   * - release-top-1
+     - ``signoff run signoff/muntjac_sic.toml --release`` on top-route-12, lock, record and levels compared: SIGNOFF PASS, 31 passed
+     - +3.4
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-25-release-1.0

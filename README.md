@@ -10,40 +10,54 @@ each, 5 SRAMs each) and a top (`muntjac_sic`, 2 SRAMs) with sample
 distribution, pass sequencer, output merge, register ring, IEEE 1149.1 TAP and
 MBIST controller.
 
-![Routed top muntjac_sic with its four partitions, top-route-10 (power mesh on M8 and M9 in front)](runs/img/muntjac_sic_routed.png)
+![Routed top muntjac_sic with its four partitions, top-route-12 (power mesh on M8 and M9 in front)](runs/img/muntjac_sic_routed.png)
 
-The design is **not yet signed off at the top**. One `make signoff` in a
-fresh clone with an empty build folder rebuilt both levels and ran every
-sign-off step (runs part-route-8, top-route-10, part-signoff-8,
-top-signoff-10; record `runs/2026-12-25-release-run.rst`). The partition
-ends **SIGNOFF PASS sic_part**, and its release run
-(`signoff run signoff/sic_part.toml --release`) passes too. The top routes in
-1 h 40 min at 12 threads with 0 violations and meets setup and hold at every
-corner and mode, slew, IR drop and port skew; its sign-off ends **SIGNOFF
-FAIL** on one item class only: clock-pin slew of 80.6 ps at TT (limit 60) at
-7 of 7,506 pins, on a leaf of the TAP clock, now listed in `signoff/pending`
-(the run also failed `electrical` on that file's old slew row, since the slew
-it listed no longer fails; the row is removed). Every project step passes,
-flat timing across both levels (setup +10.9 ps, hold +5.2 ps) and the flat
-clock report (skew 94.5 ps slow, 71.9 ps fast) included. Release 1.0 is not
-made, because the top is not signed off.
+## Release 1.0
 
-After the clean run, the TAP clock's leaves are split from 60 um of span
-(commit 776a4b7). That top (top-route-11, rebuilt from its tree step on a
-copy of the clean build, not by a clean `make signoff`) passes `clocks` (44
-of 44) and `electrical` with every other design check, flat timing (+5.2 ps
-setup, +5.2 ps hold) and the clock report (97.8 ps); its sign-off failed
-only `levels`, because the copy lacked the partition's sign-off record. A
-clean `make signoff` at the current commit and the release runs remain.
+Release 1.0 is commit ddfab12. One `make signoff` in a fresh clone of that
+commit, with an empty build folder, rebuilt both levels from the RTL and ran
+every sign-off step in 3 h 38 min (runs part-route-9, top-route-12,
+part-signoff-9, top-signoff-12; record `runs/2026-12-25-release-1.0.rst`):
 
-The clean run was started three times in the same clone. The first start
-(commit 8651c51) built the partition and its views from the empty folder and
-then stopped, as did the second (670128e), on two faults of the Makefile's
-schedule that an empty build shows and an incremental one does not; both were
-fixed (670128e, 2e8aa65). The third start (2e8aa65) found the partition up to
-date and rebuilt the top from synthesis, then ran every step. The flow and
-its inputs did not change between the three starts; only the Makefile and
-the ORFS call of `flow/flow.mk` did.
+- **SIGNOFF PASS sic_part** (27 checks passed) and **SIGNOFF PASS
+  muntjac_sic** (29 checks passed), with `signoff/pending` empty.
+- The release runs, `signoff run signoff/LEVEL.toml --release`, each
+  with the locked limits and the recorded figures compared: **SIGNOFF PASS
+  sic_part** (29 passed, release-part-2) and **SIGNOFF PASS muntjac_sic**
+  (31 passed, release-top-1, the partition's release record read by
+  `levels`).
+- All 11 steps of `make signoff` pass: flat timing of the whole block
+  (setup +5.2 ps, hold +5.2 ps), flat clock insertion and skew (565.4 ps
+  and 97.8 ps slow), MBIST from the TAP pins on the whole final netlist
+  (9,840 cycles, three stuck bits named), scan shift through every chain of
+  both levels, the four-state reset simulation, chain balance, utilization
+  and Vt mix, and the MBIST run's power against the workload's.
+
+What is signed off: the partition `sic_part` and the top `muntjac_sic` with
+four copies of it, at 1.0 GHz in ASAP7, in the modes `func`, `shift`,
+`capture` and `mbist` at the SS, TT and FF corners. The SRAMs are the
+platform's abstract models (`fakeram`), typical-only in timing and without
+power data, so every
+figure on a path or a supply through them is an estimate (see
+`doc/integration.rst`).
+
+What stays open: the slow flat clock skew (97.8 ps) is 2.2 ps inside its
+limit of 100 ps and above the aim of 85 ps; the utilization of the
+partition passes at 54.0 % with little room (53.97 %); seven mutants
+survive at the top and one in the partition, above the bars but without a
+better test yet (listed in the release record); a checkout whose
+files were dated after a copied build was once seen to resynthesize the
+partition although its stamps matched, and the cause is not traced.
+
+Hand-off views: `make handoff` writes them from the built layouts into
+`build/handoff/muntjac_sic/` and `build/handoff/sic_part/` (GDS, LEF,
+Liberty at slow, typical and fast, final netlist, SPEF (one extraction,
+which every corner takes), SDC per mode, scan chain description) with `build/handoff/MANIFEST`; the manifest
+of release 1.0 is `runs/2026-12-25-handoff-manifest.txt`.
+
+Only documents and the run labels of the hand-off's manifest
+(`handoff.mk`) changed after the run; the flow, constraints, RTL and check
+scripts did not.
 
 ## Targets and results
 
@@ -51,33 +65,35 @@ Each figure names the run that produced it (run records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-6, `+test=workload` |
-| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-6 |
-| MBIST from the TAP pins, all 22 memories | 40,000 core cycles | 18,450 (RTL bench); 9,840 start to done on the whole final netlist, 3 stuck bits named with their addresses | part-signoff-8, `+test=mbist`; top-route-10 (`mbist-netlist`) |
-| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | CI rehearsal of 08edd07, part-signoff-4b |
-| Mutants, all modules | 85 % | top 90 % (27 of 30), partition 100 % | CI rehearsal of 08edd07, part-signoff-4b |
-| Mutants, control logic | 70 % | top 80 % (16 of 20), partition 95 % | CI rehearsal of 08edd07, part-signoff-4b |
-| Gate-level runs of the partition | every run | 24 of 24 (synthesized and final netlists) | part-signoff-6 |
-| Partition cells | about 25,000 | 53,345 synthesized, 57,593 placed after routing | part-signoff-6 |
-| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.0 % routed (`phys-report`: at most 54 %, passes) | part-route-8 |
-| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-10 |
-| Partition setup WNS, SS / TT / FF | 0 | +19.1 / +255.7 / +316.4 ps in `func`, `capture`, `mbist`; +3.84 ns in `shift`; TNS 0 | part-signoff-8 |
-| Partition hold WNS, SS / TT / FF | 0 | +20.2 / +13.2 / +5.1 ps in every mode; TNS 0 | part-signoff-8 |
-| Partition mean insertion, slow / fast | 350 ps | 285.9 / 181.7 ps (views); port skew 16.2 ps at SS | part-route-8, part-signoff-8 |
-| Partition IR drop | 0.4 % | VDD 0.395 %, VSS 0.364 % | part-signoff-8 |
-| Partition power, workload | | 56.52 mW | part-signoff-8 |
-| SLVT share | at most 32 % | 0.6 % partition, 1.4 % top, 0.7 % whole block (by count) | part-route-8, top-route-10 (`phys-report`) |
-| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-8 |
-| Top setup WNS, SS / TT / FF | 0 | +4.7 / +122.9 / +190.5 ps in `func`, `capture`, `mbist`; +20.3 ps SS in `shift`; TNS 0 | top-signoff-10 |
-| Top hold WNS, SS / TT / FF | 0 | +21.9 / +13.4 / +6.4 ps in `func`, `capture`, `mbist` (+7.0 ps FF in `shift`); TNS 0 | top-signoff-10 |
-| Flat timing, both levels | 0 | setup +10.9 ps slow, hold +5.2 ps fast in `func`, `capture`, `mbist`; `shift` +362.1 / +7.5 ps; TNS 0 | top-route-10 (`flat-timing`) |
-| Insertion, clk to every flop and macro | 595 ps | 559.7 ps slow, 348.7 ps fast; skew 94.5 ps slow, 71.9 ps fast (limit 100); lockup latches apart | top-route-10 (`clock-report`) |
-| Top port skew, SS / TT / FF | 50 ps | 16.8 / 28.9 / 40.3 ps | top-signoff-10 |
-| Top clock-pin slew, TT | 60 ps | **80.6 ps, 7 of 7,506 pins over** (a TAP clock leaf; in `signoff/pending`) | top-signoff-10 |
-| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-10 |
-| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-10 |
-| Power, MBIST run against workload | workload the higher | 243.21 against 245.33 mW (0.991) | top-signoff-10, `mbist-power` |
-| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-10 |
+| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-9, top-signoff-12, `+test=workload` |
+| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-9, top-signoff-12 |
+| MBIST from the TAP pins, all 22 memories | 40,000 core cycles | 18,450 (RTL bench); 9,840 start to done on the whole final netlist, 3 stuck bits named with their addresses | top-signoff-12, `+test=mbist`; top-route-12 (`mbist-netlist`) |
+| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-12, part-signoff-9 |
+| Mutants, all modules | 85 % | top 90 %, partition 100 % | top-signoff-12, part-signoff-9 |
+| Mutants, control logic | 70 % | top 80 %, partition 95 % | top-signoff-12, part-signoff-9 |
+| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-9, top-signoff-12 |
+| Partition cells | about 25,000 | 53,345 synthesized, 57,593 placed after routing | part-signoff-9 |
+| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.0 % routed (`phys-report`: at most 54 %, passes) | part-route-9 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-12 |
+| Partition setup WNS, SS / TT / FF | 0 | +19.1 / +255.7 / +316.4 ps in `func`, `capture`, `mbist`; +3.84 ns in `shift`; TNS 0 | part-signoff-9 |
+| Partition hold WNS, SS / TT / FF | 0 | +20.2 / +13.2 / +5.1 ps in every mode; TNS 0 | part-signoff-9 |
+| Partition mean insertion, slow / fast | 350 ps | 285.9 / 181.7 ps (views); port skew 16.2 ps at SS | part-route-9, part-signoff-9 |
+| Partition IR drop | 0.4 % | VDD 0.395 %, VSS 0.364 % | part-signoff-9 |
+| Partition power, workload | | 56.52 mW | part-signoff-9 |
+| SLVT share | at most 32 % | 0.6 % partition, 1.4 % top, 0.7 % whole block (by count) | part-route-9, top-route-12 (`phys-report`) |
+| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-9 |
+| Top setup WNS, SS / TT / FF | 0 | +3.4 / +121.6 / +189.5 ps in `func`, `capture`, `mbist`; +21.8 ps SS in `shift`; TNS 0 | top-signoff-12 |
+| Top hold WNS, SS / TT / FF | 0 | +21.4 / +13.9 / +5.5 ps in `func`, `capture`, `mbist` (+6.8 ps FF in `shift`); TNS 0 | top-signoff-12 |
+| Flat timing, both levels | 0 | setup +5.2 ps slow, hold +5.2 ps fast in `func`, `capture`, `mbist`; `shift` +368.3 / +7.7 ps; TNS 0 | top-route-12 (`flat-timing`) |
+| Insertion, clk to every flop and macro | 595 ps | 565.4 ps slow, 354.5 ps fast; skew 97.8 ps slow, 72.4 ps fast (limit 100); lockup latches apart | top-route-12 (`clock-report`) |
+| Top port skew, SS / TT / FF | 50 ps | 14.8 / 25.0 / 37.0 ps | top-signoff-12 |
+| Top clock-pin slew, TT | 60 ps | 46.1 ps, 0 of 7,506 pins over | top-signoff-12 |
+| Top slew | 320 ps | 287.8 ps at SS, 0 pins over | top-signoff-12 |
+| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-12 |
+| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-12 |
+| Power, MBIST run against workload | workload the higher | 243.22 against 245.34 mW (0.991) | top-signoff-12, `mbist-power` |
+| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-12 |
+| DRC, both levels | 0 | 0 | part-signoff-9, top-signoff-12 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
@@ -98,8 +114,8 @@ The top's setup misses on routed parasitics needed no register stage. The
 worst path (`smp_valid` into `u_dist`, -155.7 ps at SS, top-route-2) had
 four gates, of which one NAND2 took 476 ps behind an unbuffered wire; the
 flow then skipped repair after global routing. With repair on global-route
-parasitics, the register tree by region and the route ECO (top-route-10),
-setup is met at every corner (+4.7 ps at SS). The partition's slew miss
+parasitics, the register tree by region and the route ECO (top-route-12),
+setup is met at every corner (+3.4 ps at SS). The partition's slew miss
 came from constants at kept module boundaries, whose tie nets global
 placement had joined again (one with 64 loads); the flow now splits them
 after placement, with no RTL change.
@@ -108,24 +124,24 @@ after placement, with no RTL change.
 
 Closed: the specification, interface and review table (`doc/`); the bit-exact
 reference model (`model/`); the full RTL (`rtl/`); the bench with twelve runs
-at both levels, with coverage and mutants above their bars; the partition
-from RTL to GDS with its views and its sign-off (SIGNOFF PASS); the project checks of what
-`signoff` does not measure (`scripts/`): scan shift through every chain,
-four-state reset simulation, flat timing, flat clock insertion and skew,
-utilization, Vt mix and chain balance; the RTL freeze.
+at both levels, with coverage and mutants above their bars; both levels from
+RTL to GDS by one `make signoff` from a clean checkout, each SIGNOFF PASS
+(part-signoff-9, top-signoff-12); the project checks of what `signoff` does
+not measure (`scripts/`): scan shift through every chain, MBIST from the TAP
+pins on the whole final netlist, four-state reset simulation, flat timing,
+flat clock insertion and skew, utilization, Vt mix and chain balance; the
+hand-off views (`make handoff`); the RTL freeze; release 1.0.
 
-Open: the top's sign-off (top-signoff-10) on clock-pin slew at one TAP
-clock leaf (80.6 ps at TT against 60, 7 pins); the split of the TAP clock's
-leaves from 60 um of span (776a4b7) clears it in top-route-11, which is not
-a clean run. The regions are balanced on global routing with
-offsets measured from the routed extraction of top-route-7; the clock report
-passes at 94.5 ps, close to its limit of 100 and above the aim of 85. The
-route ECO swaps thresholds only, and buffering on the routed top is not part
-of the flow. The utilization of the partition passes at 54.0 % with little
-room (53.97 %). A checkout whose files were dated after an existing copy of
-the build was seen to resynthesize the partition, although its stamps
-matched; the cause is not traced (a copy with the files dated back before
-the build did not). Release 1.0 is not made.
+Open: the regions of the top's register tree are balanced on global routing
+with offsets measured from the routed extraction of top-route-7, and the
+flat clock report passes at 97.8 ps at the slow corner, 2.2 ps inside its
+limit of 100 and above the aim of 85. The route ECO swaps thresholds only,
+and buffering on the routed top is not part of the flow. The utilization of
+the partition passes at 54.0 % with little room (53.97 %). A checkout whose
+files were dated after an existing copy of the build was seen to
+resynthesize the partition, although its stamps matched; the cause is not
+traced (a copy with the files dated back before the build did not, and a
+clean checkout with an empty build is not affected).
 
 ## Tools and test command
 
@@ -143,11 +159,10 @@ checks, and `signoff run --early` on each level. The steps run side by side
 where the flow allows, and each writes its own log in `build/ci/`. A failing
 step prints the end of its log and fails the run, which ends with a table of
 the steps and their times. The signoff runs share the `JOBS` threads (8 by
-default), most of them for the top's mutants. A rehearsal of `.ci/run` from a fresh clone of 2e8aa65 (the clean run's
-commit; later commits change documents, the hand-off and the top's tree
-step, which CI does not reach) with an empty
-HOME exited 0 in 12 min 29 s at the default 8 threads, beside the top's
-routing at 12 threads.
+default), most of them for the top's mutants. A rehearsal of `.ci/run` from a fresh clone of fe7c77d (the release
+run's flow, constraints and scripts; later commits change documents only)
+with an empty HOME exited 0 in 13 min 32 s at the default 8 threads, beside
+the top's release run at 8 threads.
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
@@ -172,10 +187,12 @@ partition and the top's global-routed and routed databases
 
 `make handoff` collects the GDS, netlists, parasitics, constraints, chain
 descriptions and the LEF and Liberty views of both levels in
-`build/handoff/`, with a MANIFEST of sizes, SHA-1 and runs. It was built
-from the clean run's layouts (top-route-10, part-route-8): 32 files, the
-MANIFEST copied in `runs/2026-12-25-handoff-manifest.txt`. The top's files
-come from a layout that is not signed off, as the MANIFEST states.
+`build/handoff/`, with a MANIFEST of sizes, SHA-1 and runs. For release 1.0
+it was run in the clean run's checkout on its layouts (top-route-12,
+part-route-9): 32 files, each level's GDS with a sign-off record that says
+PASS on it, the MANIFEST copied in `runs/2026-12-25-handoff-manifest.txt`
+(its "local changes" are the sign-off record `runs/signoff.csv` that
+`make signoff` had just written).
 
 ## Layout of the repository
 
