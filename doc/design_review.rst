@@ -21,7 +21,8 @@ Each finding is listed below with its failing case, its severity, the fix as
 the Muntjac-SIC Specification and the Muntjac-SIC Interface Specification now
 state it, and the test or run that covers it. Tests are runs of the block
 testbench, selected by ``+test=NAME``. The status names the run that gave
-it (see the run records).
+it (see the run records). The block is built at ``LANES`` 1, and every
+figure is at one lane unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -35,35 +36,49 @@ it (see the run records).
      - Status
    * - R1
      - High
-     - Sustained workload at two lanes. Under the latency limit about the
-       last 450 samples of the next symbol arrive while its pass 1 already
-       reads the same bank. A 192-bit beat needs macros A and B in a cycle in
-       which pass 1 reads one of them, so either pass 1 stretches to about 600
+     - Sustained workload. Under the latency limit the last samples of the
+       next symbol arrive while its pass 1 already reads the same bank, and a
+       192-bit beat needs macros A and B in one cycle. Worked on the plan at
+       two lanes, where a pass reads A and B on alternate cycles, about the
+       last 450 samples meet pass 1, so either pass 1 stretches to about 600
        cycles (a symbol period of about 1,560 against 1,440) or the loader
-       stalls all four partitions.
+       stalls all four partitions. At one lane, as built, a pass reads each
+       macro in one cycle of four, so a whole beat would still wait in half
+       the cycles of its RB's burst and stall the sample port, although the
+       symbol period would hold.
      - Each beat is split into its A and B halves, and each half is written in
        a cycle in which no pass reads that macro, through an 8-beat write queue
        per partition. The load pointer counts subcarriers whose two halves are
        both written. Every memory wrapper asserts at most one access a cycle
        (specification, sections 3.1 and 3.2).
-     - ``+test=workload`` at full input rate with the wrapper assertions,
-       ``symbol_cycles`` at most 1,440 and ``latency_cycles`` at most 1,460.
-     - Passing: workload, bench-1
+     - ``+test=workload`` at full input rate with the wrapper assertions.
+       At one lane ``symbol_cycles`` must be at most 2,880 and
+       ``latency_cycles`` at most 2,900, at two lanes 1,440 and 1,460.
+     - Passing: 2,880 and 2,571 cycles at one lane in part-signoff-9 and
+       top-signoff-12. 1,440 and 1,132 cycles at two lanes in lanes-2 (RTL
+       only)
    * - R2
      - High
-     - ``LANES`` set to 4 because two lanes synthesize well below 25,000
-       cells. The latency limit becomes 740 cycles, but pass 3 makes four
-       subcarriers a cycle for an output of two a beat, so the last beat
-       leaves at about 760 cycles or later. The input port alone needs 960
+     - ``LANES`` set to 4, which the requirements accept. The latency limit
+       becomes 740 cycles, but pass 3 makes four subcarriers a cycle for an
+       output of two a beat, so the last beat leaves at about 760 cycles or
+       later. The input port alone needs 960
        cycles a symbol, the merge would need about 20,000 flops, and the
        staging copy finds no free coefficient-memory cycles.
      - ``LANES`` is 1 or 2, for the port-rate reason of the specification
-       (section 4.7), and elaboration stops on any other value. The default
-       is 2 and the top never overrides it. A cell count at two lanes that
-       differs from the estimate is reported against it.
-     - Lanes elaboration check (``scripts/check_lanes.sh``), which must fail
-       for 3 and 4. ``+test=workload`` at the default.
-     - Passing: lane check, workload
+       (section 4.7), and elaboration stops on any other value. The value is
+       the default of ``sic_pkg``, which the top also reads and never
+       overrides. It is 1, the count nearer 25,000 cells at the first
+       synthesis (34,494 cells at one lane and 47,883 at two, lanes-synth).
+       The cell count as built is reported against the estimate
+       (specification, section 4.8).
+     - Lanes elaboration check (``make lanes-check``, a step of
+       ``make ci``), which must pass for 1 and 2 and stop on the lane check
+       for 3 and 4. ``+test=workload`` at the default, and the bench once
+       at two lanes.
+     - Passing: lane check in the CI rehearsal of fe7c77d and with lanes-2.
+       Workload at one lane in part-signoff-9 and top-signoff-12, and all
+       twelve bench runs at two lanes in lanes-2
    * - R3
      - High
      - Slot change in the sustained workload. The first symbol of the new
@@ -81,7 +96,7 @@ it (see the run records).
        ``NUM_RB`` (80, 5, 1, 79), pass count (3, 1, 2), step sizes and
        weights, with ring updates before, on and after the ``smp_slot``
        beat. Bit exact against the reference model.
-     - Passing: slots, bench-1
+     - Passing: slots, part-signoff-9 and top-signoff-12
    * - R4
      - High
      - Ring-to-core transfer by a toggle synchronizer. After two updates a
@@ -100,7 +115,8 @@ it (see the run records).
        even number of updates, and an access in the first cycle after each
        reset), ``+test=reset_min`` (minimum lengths alone and together, from a
        random state and in every cycle of the handshake), ``+test=smp_last``.
-     - Passing: resets, reset_min, smp_last
+     - Passing: resets, reset_min and smp_last, part-signoff-9 and
+       top-signoff-12
    * - R5
      - High
      - ``tap_trst_n`` synchronized like the other resets while ``tap_tck`` is
@@ -115,7 +131,7 @@ it (see the run records).
      - ``scripts/reset_xsim.sh``: four-state Icarus run with ``tap_tck`` held
        at 0 and ``tap_trst_n`` pulsed. TAP in Test-Logic-Reset, MBIST idle, no
        control output unknown, then traffic that matches the model.
-     - Passing: reset_xsim.sh
+     - Passing: ``reset-xsim`` step of the ``make signoff`` of release 1.0
    * - R6
      - High
      - MBIST started from the TAP in mid-traffic, or aborted by
@@ -132,7 +148,8 @@ it (see the run records).
        an element, each followed by traffic. No beat accepted or sent during
        the run, ``BIST_DIRTY`` set, model match after the new set.
        ``+test=mbist`` and ``+test=mbist_stuck`` for the run itself.
-     - Passing: mbist_traffic
+     - Passing: mbist_traffic, mbist and mbist_stuck, part-signoff-9 and
+       top-signoff-12
    * - R7
      - Medium
      - IR-drop limit split as 1.8 % at the top and 0.6 % in a partition,
@@ -148,14 +165,13 @@ it (see the run records).
        every M9 strap of its rail under its pad (section 9.2).
      - Sign-off ``drop`` and ``ir`` on the routed top and partition. An early
        top run on the floorplan with the synthesized power and the bump map.
-     - Passing: partition VDD 0.395 % and VSS 0.364 % against 0.4 %,
-       part-signoff-6, once the hold repair used the delay cells (0.404 %
-       in part-signoff-4 and part-signoff-5, at a block of BUFx2 hold
-       buffers beside a bank 0 SRAM). The top passes with the denser M8 and
-       M9 mesh: VDD 1.61 % and VSS 1.73 % against 2 %, top-signoff-4,
-       top-signoff-5, top-signoff-7, top-signoff-10 and top-signoff-12
-       (clean ``make signoff`` of release 1.0); the partition again 0.395 %
-       and 0.364 % in part-signoff-8 and part-signoff-9
+     - Passing in the ``make signoff`` of release 1.0: partition VDD
+       0.395 % and VSS 0.364 % against 0.4 % (part-signoff-9), top VDD
+       1.61 % and VSS 1.73 % against 2.0 % (top-signoff-12). The partition
+       has passed since part-signoff-6, once the hold repair used the delay
+       cells (0.404 % in part-signoff-4 and part-signoff-5, at a block of
+       BUFx2 hold buffers beside a bank 0 SRAM). The top has passed with the
+       denser M8 and M9 mesh since top-signoff-4
    * - R8
      - Medium
      - Partition outline of 86 x 230 um sized for 54 % with the synthesized
@@ -168,11 +184,11 @@ it (see the run records).
        recomputed after the first placed run and fixed at RTL freeze.
      - Utilization of the routed ``sic_part``, at most 54 %.
        ``scripts/check_floorplan.tcl`` on the placed partition.
-     - Passing: routed 54.0 % at 103.356 x 274.320 um, part-route-7 and
-       its clean rebuilds part-route-8 and part-route-9
-       (``phys-report``), with hold repaired by the delay cells (3,149 hold
-       buffers after the tree against 8,144) at a hold margin of 14 ps.
-       part-route-4 and its repeat part-route-6 had 54.1 %, and
+     - Passing: routed 54.0 % (53.97 %) at 103.356 x 274.320 um in
+       part-route-9 (``phys-report`` of release 1.0), whose netlist repeats
+       part-route-7 and part-route-8. Hold is repaired by the delay cells
+       (3,149 hold buffers after the tree against 8,144) at a hold margin of
+       14 ps. part-route-4 and its repeat part-route-6 had 54.1 %, and
        part-route-3 53.6 % at an 8 ps margin. Constants folded in synthesis
        gave 50.2 % (part-route-5), but that netlist fails the comparison
        with the RTL, so it is not adopted
@@ -187,7 +203,7 @@ it (see the run records).
        ``coef_ready`` stays low from ``coef_last`` until the copy has finished
        (specification, section 3.5, rule 1).
      - ``+test=coef_rules``
-     - Passing: coef_rules
+     - Passing: coef_rules, part-signoff-9 and top-signoff-12
    * - R10
      - High
      - MBIST started in mid-symbol, or while ``out_ready`` is held low. A
@@ -199,7 +215,7 @@ it (see the run records).
        dropped, and an output beat already offered stays stable until it is
        taken (specification, section 6.2).
      - ``+test=mbist_traffic``
-     - Passing: mbist_traffic
+     - Passing: mbist_traffic, part-signoff-9 and top-signoff-12
    * - R11
      - High
      - ``coef_last`` accepted a few cycles before the ``smp_slot`` beat. The
@@ -210,7 +226,7 @@ it (see the run records).
        finished. The bank select then flips (specification, section 3.5,
        rule 2).
      - ``+test=coef_rules``
-     - Passing: coef_rules
+     - Passing: coef_rules, part-signoff-9 and top-signoff-12
    * - R12
      - Medium
      - A leakage clear with no defined extent. Copied into every symbol's
@@ -224,7 +240,7 @@ it (see the run records).
        clears the flag, and one still in flight from an earlier symbol leaves
        it set (specification, section 2.4).
      - ``+test=coef_rules``
-     - Passing: coef_rules
+     - Passing: coef_rules, part-signoff-9 and top-signoff-12
 
 2 Minor Point
 =============
@@ -233,7 +249,17 @@ The latency plan first allowed 6 cycles from the sample pin to the buffer
 write. The samples of partition 3 pass the input register, four register
 stages in the north strip, the partition edge register and the write queue
 before they are written, so the segment now counts 20 cycles. With the
-admission lead of 600 cycles the planned total is 1,140 cycles
+admission lead of 600 cycles the planned total at one lane is 2,580 cycles
 (specification, section 4.6), which leaves 320 cycles against the limit of
-1,460 at two lanes. ``+test=latency`` and ``+test=workload`` cover it through
-``latency_cycles``, and both are planned.
+2,900. At two lanes the same segments give 1,140 cycles against 1,460,
+because the rest of pass 1 after the last sample takes 120 cycles and passes
+2 and 3 take 960.
+``+test=latency`` and ``+test=workload`` cover it through ``latency_cycles``.
+The measured figures are given in the table below.
+
+=========  =======  ========  ========  ==========================================
+Lanes      Limit    Plan      Worst     Run
+=========  =======  ========  ========  ==========================================
+1 (built)  2,900    2,580     2,571     part-signoff-9, top-signoff-12 (workload)
+2          1,460    1,140     1,132     lanes-2 (workload, RTL only)
+=========  =======  ========  ========  ==========================================

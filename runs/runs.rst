@@ -527,3 +527,12 @@ the figure, and "not run" that the stage was not reached.
      - 0
      - 500.2 x 312.6 um die
      - 2026-12-25-release-1.0
+   * - lanes-2
+     - RTL bench at ``LANES`` 2 on a copy of dc4835a, twelve of twelve runs pass; workload symbol period 1,440 and latency 1,132 cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-26-lanes-2
