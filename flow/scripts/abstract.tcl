@@ -42,16 +42,19 @@ close $latency
 set view $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
 
-# The arcs are scalars, computed with the inputs driven ideally, and
-# write_timing_model gives the pins no transition limit, so the level above
-# may drive a pin with any slew and sees no change in the arc. Flat, the
-# input's hold buffers slow down with that slew: on top-route-9, 206 of the
-# partitions' 1,356 input pins were driven at over 320 ps (up to 718 ps),
-# and the path into cw_data_q[57] of partition 3 read +182.8 ps through the
-# views and -38.7 ps flat, where the hold buffer behind the pin took 300 ps
-# at a 619 ps slew. Every data input gets the cells' own limit
-# (VIEW_INPUT_MAX_TRANSITION ps), which the level above then repairs and
-# sign-off checks. Clock pins keep the limit of the clock tree.
+# Port limits
+# The input arcs are scalars computed from an ideal edge, so the level above
+# sees no change in an arc however slowly it drives the pin, while the hold
+# buffers behind the pin slow down with that slew. Every data input gets the
+# cells' own limit (VIEW_INPUT_MAX_TRANSITION ps), which the level above then
+# repairs and sign-off checks. Clock pins keep the limit of the clock tree.
+#
+# The output arcs are tables over the load axis of the port buffer, which
+# drives nothing else, so the load outside moves no path inside. Each output
+# is limited to the largest load of its tables, which is also the buffer's own
+# max_capacitance, because the level above would extrapolate beyond it. A
+# scalar arc, or an output without arcs, is limited to the load that the view
+# was written at.
 set clock_pins {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -61,9 +64,46 @@ foreach clock [all_clocks] {
 set file [open $view]
 set lines [split [read $file] \n]
 close $file
+
+# Load axis of each output
+set templates {}
+set template ""
+set output_limits {}
+set pin ""
+set output ""
+set table ""
+foreach line $lines {
+  if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+    dict set templates $template {}
+  } elseif {$template ne "" && [regexp {^\s*variable_(\d) : (\w+);} $line -> axis variable]} {
+    dict set templates $template $axis $variable
+  } elseif {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> group name]} {
+    set template ""
+    set pin [expr {$group eq "pin" ? $name : ""}]
+    set output ""
+  } elseif {$pin ne "" && [regexp {^\s*direction : (\w+);} $line -> direction]} {
+    if {$direction eq "output"} {
+      set output $pin
+      dict set output_limits $output {}
+    }
+    set pin ""
+  } elseif {$output ne "" && [regexp {^\s*(cell|rise|fall)_\w+\((\w+)\)} $line -> kind table]} {
+    if {$table eq "scalar"} {
+      dict lappend output_limits $output written
+    } elseif {[dict get $templates $table] ne {1 total_output_net_capacitance}} {
+      error "abstract.tcl: output $output of $view has a table over [dict get $templates $table]"
+    }
+  } elseif {$output ne "" && $table ne "scalar" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
+    dict lappend output_limits $output [lindex [split [string map {" " ""} $values] ,] end]
+  }
+}
+
+# Limits into the view
 set limited {}
 set pin ""
-set limits 0
+set inputs 0
+set tabled 0
+set at_written 0
 foreach line $lines {
   lappend limited $line
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
@@ -71,18 +111,34 @@ foreach line $lines {
   } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
     if {$pin ni $clock_pins} {
       lappend limited "${indent}max_transition : $::env(VIEW_INPUT_MAX_TRANSITION);"
-      incr limits
+      incr inputs
     }
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^(\s*)direction : output;} $line -> indent]} {
+    set loads [dict get $output_limits $pin]
+    if {$loads eq {} || "written" in $loads} {
+      set port [get_ports $pin]
+      set limit [expr {1e15 * ([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max])}]
+      if {$limit <= 0} {
+        error "abstract.tcl: the constraints give output $pin no load"
+      }
+      incr at_written
+    } else {
+      set limit [tcl::mathfunc::min {*}$loads]
+      incr tabled
+    }
+    lappend limited [format "%smax_capacitance : %.4f;" $indent $limit]
     set pin ""
   }
 }
-if {!$limits} {
-  error "abstract.tcl: no input pin found in $view"
+if {!$inputs || !($tabled + $at_written)} {
+  error "abstract.tcl: no data input or no output found in $view"
 }
 set file [open $view w]
 puts -nonewline $file [join $limited \n]
 close $file
-puts "abstract.tcl: $limits input pins of $view limited to $::env(VIEW_INPUT_MAX_TRANSITION) ps of transition"
+puts "abstract.tcl: $inputs input pins of $view limited to $::env(VIEW_INPUT_MAX_TRANSITION) ps of transition"
+puts "abstract.tcl: $tabled output pins limited to the largest load of their tables, $at_written to the load they were written at"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 
