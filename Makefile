@@ -33,7 +33,7 @@ cases:
 # checks of what sign-off does not measure. Every step runs, and the summary
 # fails if any did. The partition's steps run beside the top's flow, at
 # PART_JOBS threads, once the partition is built.
-PART_STEPS    := signoff-part scan-shift-part
+PART_STEPS    := signoff-part scan-shift-part ir-crossings-part
 TOP_STEPS     := signoff-top mbist-power flat-timing clock-report phys-report \
                  chain-check scan-shift-top mbist-netlist reset-xsim
 SIGNOFF_STEPS := $(PART_STEPS) $(TOP_STEPS)
@@ -75,9 +75,15 @@ step-signoff-part:
 step-signoff-top:
 	bash scripts/run_check.sh signoff-top $(SIGNOFF) run $(TOP_CFG) -j $(JOBS) --record
 
-# The MBIST run's power is compared with the workload's from the top's run
+# The MBIST run's power is compared with the workload's, for the block and
+# for each partition, from the sign-off runs of both levels
 step-mbist-power: step-signoff-top
 	bash scripts/run_check.sh mbist-power bash scripts/mbist_power.sh
+
+# Partition IR drop fed only where the top's M7 straps cross its M6 pins
+step-ir-crossings-part:
+	bash scripts/run_check.sh ir-crossings-part $(SIGNOFF) run signoff/sic_part_crossings.toml \
+	  --only power,ir -j $(JOBS)
 
 step-flat-timing:
 	bash scripts/run_check.sh flat-timing env FLAT_DIR=build/flat_timing bash scripts/flat_timing.sh $(FLAT_FILES)
@@ -113,11 +119,11 @@ step-reset-xsim:
 	bash scripts/run_check.sh reset-xsim bash scripts/reset_xsim.sh
 
 # Layout pictures for the run records (runs/img), drawn from the databases
-picture = PICTURE_ODB=$(1) PICTURE=$(2) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
+picture = PICTURE_ODB=$(1) PICTURE=$(2) PICTURE_WIDTH=$(3) PICTURE_HIDE_LAYERS='$(4)' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
-.PHONY: pictures picture-part picture-top-grt picture-top
-pictures: picture-part picture-top-grt picture-top
+.PHONY: pictures picture-part picture-top-grt picture-top picture-top-floorplan
+pictures: picture-part picture-top-grt picture-top picture-top-floorplan
 
 picture-part: build/sic_part/6_final.odb
 	$(call picture,$<,runs/img/sic_part_routed.png,220)
@@ -127,6 +133,11 @@ picture-top-grt: build/muntjac_sic/5_1_grt.odb
 
 picture-top: build/muntjac_sic/6_final.odb
 	$(call picture,$<,runs/img/muntjac_sic_routed.png,600)
+
+# The power mesh (M7 to M9) is left out, so that the partitions, memories,
+# top logic and pins show
+picture-top-floorplan: build/muntjac_sic/6_final.odb
+	$(call picture,$<,runs/img/muntjac_sic_floorplan.png,600,M7 M8 M9 V6 V7 V8)
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -2,7 +2,7 @@
 # layout_picture.tcl  Small PNG of a routed database for the run records
 # ============================================================================
 
-# Usage: PICTURE_ODB=... PICTURE=... [PICTURE_WIDTH=...] QT_QPA_PLATFORM=offscreen \
+# Usage: PICTURE_ODB=... PICTURE=... [PICTURE_WIDTH=...] [PICTURE_HIDE_LAYERS=...] QT_QPA_PLATFORM=offscreen \
 #          openroad -no_splash -exit scripts/layout_picture.tcl
 # The picture is for reading the layout in a record; it is no check.
 
@@ -15,7 +15,15 @@ foreach name {PICTURE_ODB PICTURE} {
 set width 600
 if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
 read_db $::env(PICTURE_ODB)
-save_image -width $width $::env(PICTURE)
+
+# Layers left out, such as a power mesh that would hide the floorplan
+set options {}
+if {[info exists ::env(PICTURE_HIDE_LAYERS)]} {
+  foreach layer $::env(PICTURE_HIDE_LAYERS) {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+save_image -width $width {*}$options $::env(PICTURE)
 if {![file exists $::env(PICTURE)]} {
   puts "layout_picture: no picture written"
   exit 1

@@ -4,6 +4,8 @@
 
 # Sourced by cts_post.tcl once the clocks are propagated, in its scope.
 
+source $::env(FLOW_SCRIPTS)/region_means.tcl
+
 # ----------------------------------------------------------------------------
 # Block trunk
 # ----------------------------------------------------------------------------
@@ -110,11 +112,10 @@ if {[llength $trunk_pins]} {
 # more than CTS_SPLIT_SPAN um is split at the median along its longer side:
 # a second driver of the same cell on the same input takes the far half,
 # and each driver stands at the centre of its half. The TAP clock's leaves
-# are split from CTS_SPLIT_SPAN_TAP um: one of 84.2 um, whose driver stood
-# at the end of its cluster and one register 64 um beyond the other end,
-# reached 80.6 ps at that register at TT (top-route-10). The core clock's
-# leaves keep the wider span, since a split moves their arrival and with it
-# the balance of the regions.
+# are split from the shorter CTS_SPLIT_SPAN_TAP um, because the tree builder
+# may stand their driver at one end of the cluster. The core clock's leaves
+# keep the wider span, since a split moves their arrival and with it the
+# balance of the regions.
 # The loads of a leaf, which drives mostly registers (the TAP clock's
 # leaves also drive the inverters of its falling-edge flops), or none
 proc cts_leaf_loads {net} {
@@ -197,7 +198,7 @@ proc cts_region_mean {region} {
   set count 0
   foreach inst [dict get $::cts_regions $region registers] {
     set pin [get_pins [$inst getName]/CLK]
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [clock_pin_arrival $pin]}]
     incr count
   }
   return [expr {$count ? $sum / $count : ""}]
@@ -212,7 +213,7 @@ proc cts_south_mean {} {
   dict for {region entry} $::cts_regions {
     if {[string match N* $region]} continue
     foreach inst [dict get $entry registers] {
-      set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+      set sum [expr {$sum + [clock_pin_arrival [get_pins [$inst getName]/CLK]]}]
       incr count
     }
   }
@@ -260,7 +261,7 @@ if {[info exists ::cts_regions]} {
     set block_arrivals {}
     foreach iterm $trunk_loads {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lappend block_arrivals [get_property $pin arrival_max_rise]
+      lappend block_arrivals [clock_pin_arrival $pin]
     }
     set block_target [expr {[tcl::mathop::+ {*}$block_arrivals] / [llength $block_arrivals] + $block_latency(slow)}]
     set target [expr {max($target, $block_target)}]
@@ -331,7 +332,7 @@ proc cts_leaf_mean {net} {
     set master [[$iterm getInst] getMaster]
     if {![regexp {^(DFF|SDF|ASYNC_DFF|DLL)} [$master getName]]} continue
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [clock_pin_arrival $pin]}]
     incr count
   }
   if {$count == 0} { return "" }
@@ -393,7 +394,7 @@ if {[info exists ::env(CTS_TRIM_LEAVES)] && $::env(CTS_TRIM_LEAVES)} {
 
 proc cts_pin_arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
+  return [clock_pin_arrival $pin]
 }
 
 if {[llength $trunk_loads]} {

@@ -30,12 +30,10 @@ proc eco_slack {stage} {
 
 set_propagated_clock [all_clocks]
 
-# The extraction runs in a process of its own on the routed database. Run
-# in this one, extract_parasitics dropped the detailed router's patches
-# from the database that fill then wrote: sign-off of that layout
-# (top-route-7 before the hold swaps) read 21,703 minimum-area misses on M2
-# and thousands of corner-spacing misses, and 9 wires of the database
-# missing from the GDS.
+# The extraction runs in a process of its own on the routed database.
+# Run in this one, extract_parasitics drops the detailed router's patches
+# from the database that fill then writes, and the GDS breaks the
+# minimum-area and corner-spacing rules by the thousand.
 set eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 set eco_script $::env(RESULTS_DIR)/5_2_eco_extract.tcl
 set file [open $eco_script w]
@@ -66,14 +64,12 @@ proc eco_faster {master} {
 # Slew
 # ----------------------------------------------------------------------------
 
-# repair_design aimed 35 % under the limit on the global-route estimate
-# (grt_post_top.tcl), and a few routed nets still end above it: on
-# top-route-9, 357.1 ps at wire6382/A (a 96 x 124 um net) and 321.1 ps at
-# place4617/Y, against 320 ps; this extraction read the same figures as
-# sign-off's. Each net whose slew exceeds ECO_SLEW_TARGET ps at one of its
-# pins gets the faster twin of its driver, which drives the same wire
-# harder, in rounds until no net is over the target or none has a twin left.
-# Clock nets are the tree's and are left alone.
+# repair_design aims 35 % under the limit on the global-route estimate
+# (grt_post_top.tcl), and a few long routed nets can still end above it.
+# Each net whose slew exceeds ECO_SLEW_TARGET ps at one of its pins gets
+# the faster twin of its driver, which drives the same wire harder, in
+# rounds until no net is over the target or none has a twin left. Clock
+# nets are the tree's and are left alone.
 proc eco_slew_drivers {target} {
   set drivers [dict create]
   foreach net [get_nets *] {
@@ -124,9 +120,8 @@ eco_slack "after the slew swaps"
 # stage of the largest delay that has a faster twin is swapped.
 # An endpoint on a partition's pin is timed here through the partition's
 # view, whose arc holds the partition's own clock and input path without the
-# derate that flat timing applies to them, and at an ideal input slew. On
-# top-route-9 the path into ld_bank of partition 0 read +45.2 ps here and
-# -15.9 ps flat (61 ps apart at a 142 ps slew), so such endpoints are
+# derate that flat timing applies to them, and at an ideal input slew. Such
+# a path can read some 60 ps better here than flat, so these endpoints are
 # repaired to ECO_PART_SETUP_MARGIN ps.
 # find_timing_paths and path points speak the libraries' unit, ps
 set margin $::env(ECO_SETUP_MARGIN)

@@ -26,8 +26,8 @@ grt_post_report "before repair"
 # estimate to the routed extraction (CLOCK_ROUTE_OFFSETS). The estimate
 # prices every clock wire at the layer's default capacitance, while the
 # extraction sees the clock nets' doubled spacing and the shorter routed
-# leaves: routed, the top's regions arrived 12 to 62 ps before the estimate
-# and the blocks 3 ps after it. Each region more than half a delay buffer
+# leaves, so the top's regions arrive earlier routed than estimated, by up
+# to some 60 ps. Each region more than half a delay buffer
 # before the latest gets delay buffers ahead of its root, at most four a
 # round and two rounds, the new nets routed incrementally.
 source $::env(FLOW_SCRIPTS)/region_means.tcl
@@ -153,19 +153,14 @@ if {$hold_endpoints > 0 && $hold_endpoints <= $::env(GRT_HOLD_ENDPOINTS)} {
 # ----------------------------------------------------------------------------
 
 # Nets between the south and north strips cross the partitions in one wire
-# of about 275 um, since the channels hold no cells. On M7 at the default
-# rule the extraction read 61 % of such a net's capacitance as coupling to
-# its neighbours, and the far end's slew came out at 418 ps against the
-# 320 ps limit, while the estimate here read it well inside. With the rule on
-# the nets spanning over 200 um from south to north (top-route-9), a net of
-# 96 x 124 um between the west column and the south strip still ended at
-# 357 ps, where its driver's faster twin gained only 10 ps. Every signal net
-# whose pins span more than LONG_NET_SPAN um in x and y together (134 nets on
-# top-route-9's global route, against 13) gets a rule
-# of double spacing on M4 to M7, which the detailed router follows. The
-# layers allow only the widths of their width tables (five times the
-# minimum next), and a rule of double width left 111 violations that the
-# router did not clear.
+# of about 275 um, since the channels hold no cells. At the default rule
+# most of such a net's capacitance is coupling to its neighbours, and its
+# far end can break the 320 ps slew limit once extracted, while the
+# estimate here reads it well inside. Every signal net whose pins span more
+# than LONG_NET_SPAN um in x and y together gets a rule of double spacing
+# on M4 to M7, which the detailed router follows. Double width is not used,
+# because the layers allow only the widths of their width tables and the
+# router leaves violations on it.
 create_ndr -name LONG_WIRE -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set long_rule [$grt_block findNonDefaultRule LONG_WIRE]
 set long_nets 0

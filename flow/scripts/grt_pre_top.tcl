@@ -5,17 +5,16 @@
 source $::env(FLOW_SCRIPTS)/repair_limit.tcl
 source $::env(FLOW_SCRIPTS)/dpl_reach.tcl
 
-# M2 and M3 keep the platform's adjustment (0.25): higher ones, meant to
-# leave them to pin access, left global routing with overflow and made it
-# drop the clock nets' non-default rules. Above M3 the adjustment is 0.15,
-# since the stock 0.25 left an overflow of 6 in one gcell at the north-west
-# corner, where the sample inputs meet the north strip.
+# M2 and M3 keep the platform's adjustment (0.25), because a higher one
+# overflows and the router then drops the clock nets' non-default rules.
+# Above M3 the adjustment is 0.15, to give the north-west corner, where the
+# sample inputs meet the north strip, the room that 0.25 leaves short.
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 
 # The channels between the partitions hold no cells and no pins, and carry
 # only wires between the south and north strips. M2, M3 and M5 are closed
 # there, so that these long vertical runs take M7, as they do over the
-# partitions; on M3 the far end of one read 840 ps of slew.
+# partitions, and to avoid long M3 runs whose far ends break the slew limit.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 # The partition's view leaves its core margin free on every layer, and a

@@ -6,6 +6,27 @@
 # and the blocks as region B, whose mean is the mean arrival at their clock
 # pins plus their own mean insertion, written with their views.
 
+# The stage may have read the written SDC, without the constraints' helpers
+if {![namespace exists ::clock_arrival]} {
+  source /opt/signoff/sdc.tcl
+}
+
+# Arrival of a clock pin at the slow corner, midway between its early and
+# late latency. The blocks' insertion is written on the same basis (the
+# constraints' mean arrival). Compared by late arrival, the top's tree would
+# carry the late derate against a block insertion without it, and the top's
+# registers would end some 25 ps ahead of the blocks' at nominal delay.
+proc clock_pin_arrival {pin} {
+  # The property read brings the arrivals up to date, which the path
+  # iterator below does not
+  get_property $pin arrival_max_rise
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} {
+    error "region_means: no slow-corner arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+
 proc region_registers {root} {
   set registers {}
   set nets [list [[$root findITerm Y] getNet]]
@@ -72,14 +93,14 @@ proc region_mean {region regions pins latency} {
   if {$region eq "B"} {
     set sum 0.0
     foreach pin $pins {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      set sum [expr {$sum + [clock_pin_arrival $pin]}]
     }
     return [expr {$sum / [llength $pins] + $latency}]
   }
   set registers [dict get $regions $region registers]
   set sum 0.0
   foreach name $registers {
-    set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+    set sum [expr {$sum + [clock_pin_arrival [get_pins $name/CLK]]}]
   }
   return [expr {$sum / [llength $registers]}]
 }
