@@ -80,10 +80,12 @@ step-signoff-top:
 step-mbist-power: step-signoff-top
 	bash scripts/run_check.sh mbist-power bash scripts/mbist_power.sh
 
-# Partition IR drop fed only where the top's M7 straps cross its M6 pins
+# Partition IR drop fed only where the top's M7 straps cross its M6 pins,
+# once for each copy, since each copy lies differently under the straps
 step-ir-crossings-part:
-	bash scripts/run_check.sh ir-crossings-part $(SIGNOFF) run signoff/sic_part_crossings.toml \
-	  --only power,ir -j $(JOBS)
+	bash scripts/run_check.sh ir-crossings-part bash -c 'status=0; for copy in 0 1 2 3; do \
+	  $(SIGNOFF) run signoff/sic_part_crossings.toml -D copy=$$copy --only power,ir -j $(JOBS) || status=1; \
+	  done; exit $$status'
 
 step-flat-timing:
 	bash scripts/run_check.sh flat-timing env FLAT_DIR=build/flat_timing bash scripts/flat_timing.sh $(FLAT_FILES)
