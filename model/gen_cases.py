@@ -39,6 +39,12 @@
 #       beat with last set, close is the index of the sample beat that closed
 #       the symbol, from which the latency is counted.
 #
+#   A beat ahead rbs
+#       Earliest admission. Sample beat beat opens a symbol and beat ahead
+#       opens the symbol before it, whose schedule is rbs RB times (passes x
+#       ceil(NUM_RB / 4)). beat is accepted no sooner than rbs x RB_CYCLES -
+#       ADMIT_LEAD clk cycles after ahead.
+#
 # Usage: gen_cases.py [output directory], default tests/cases beside model/.
 
 import cmath
@@ -143,9 +149,10 @@ def sample_words(rng, channel, leakage, qam, count, stress=False):
 
 
 class Case:
-    def __init__(self, name, seed, ring_copy=None):
+    def __init__(self, name, seed, ring_copy=None, timing=False):
         self.name = name
         self.ring_copy = ring_copy
+        self.timing = timing
         self.rng = random.Random(seed)
         self.ring = []
         self.coef = []
@@ -303,6 +310,9 @@ class Case:
                 handle.write(f"S {beat['flags']} {beat['data']:048x} {beat['ring']} {beat['coef']} {beat['out']} {beat['delay']}\n")
             for alts, data, last, close in output:
                 handle.write(f"O {alts:x} {data:021x} {last} {close}\n")
+            if self.timing:
+                for line in timing_lines(self.name, base.symbols):
+                    handle.write(line + "\n")
 
         enabled = sum(1 for symbol in base.symbols if symbol.context.out_enable)
         counts = " ".join(f"{name} {value}" for name, value in counters.counts.items())
@@ -310,6 +320,21 @@ class Case:
         print(f"{self.name:16s} {len(self.beats):6d} beats {len(base.symbols):3d} symbols {enabled:3d} output "
               f"{alternatives} alternatives {size:8d} bytes  {counts}")
         return size
+
+
+def timing_lines(name, symbols):
+    """Admission lines of a case whose symbols all close at NUM_RB x 12 beats."""
+    lines = []
+    firsts = []
+    for symbol in symbols:
+        if symbol.early or symbol.late:
+            raise ValueError(f"{name}: symbol {symbol.number} closes early or late")
+        firsts.append(symbol.close_beat - symbol.context.num_rb * model.RB_SUBCARRIERS + 1)
+    for number in range(1, len(symbols)):
+        ahead = symbols[number - 1].context
+        rbs = ahead.passes * ((ahead.num_rb + 3) // 4)
+        lines.append(f"A {firsts[number]} {firsts[number - 1]} {rbs}")
+    return lines
 
 
 def merge_streams(streams):
@@ -578,6 +603,43 @@ def case_coef_rules(directory):
     return case.finish(directory)
 
 
+def case_admission(directory):
+    """Full-rate symbols, one slot each, whose schedule changes at every slot."""
+    case = Case("admission", 11, timing=True)
+    leakage = Leakage(case.rng)
+    channel = Channel(case.rng)
+    plan = ((80, 2, 3, (0x40, 0x30, 0x20)), (80, 3, 2, (0x30, 0x50, 0x20)), (80, 2, 1, (0x20, 0x20, 0x60)),
+            (80, 3, 3, (0x60, 0x10, 0x40)), (80, 2, 0, (0x10, 0x70, 0x30)), (80, 2, 3, (0x50, 0x40, 0x10)),
+            (80, 3, 2, (0x40, 0x40, 0x40)))
+    slot = 0
+    for number, (num_rb, passes, qam, steps) in enumerate(plan):
+        config = ring(num_rb, passes, qam, steps, clear=int(number == 0))
+        if number == 0:
+            start(case, config, channel)
+        else:
+            case.ring_config(config, after=slot + 1, delay=RACE_GUARD + 20)
+        slot = len(case.beats)
+        symbols(case, channel, leakage, num_rb, qam, 1)
+    return case.finish(directory)
+
+
+def case_merge_hold(directory):
+    """Small symbols of differing NUM_RB, one slot each, for a run that holds out_ready low."""
+    case = Case("merge_hold", 12, timing=True)
+    leakage = Leakage(case.rng)
+    channel = Channel(case.rng)
+    plan = ((4, 1, 3), (1, 2, 0), (3, 1, 2), (2, 3, 1), (1, 1, 3), (4, 2, 2), (2, 1, 0), (3, 3, 3), (4, 1, 1),
+            (1, 3, 2), (2, 2, 3), (3, 1, 0))
+    for number, (num_rb, passes, qam) in enumerate(plan):
+        config = ring(num_rb, passes, qam, (0x40, 0x30, 0x20), clear=int(number == 0))
+        if number == 0:
+            start(case, config, channel)
+        else:
+            case.ring_config(config)
+        symbols(case, channel, leakage, num_rb, qam, 1)
+    return case.finish(directory)
+
+
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
     directory = sys.argv[1] if len(sys.argv) > 1 else os.path.join(here, "..", "tests", "cases")
@@ -593,6 +655,8 @@ def main():
     total += case_ctrl_traffic(directory)
     total += case_ctrl_background(directory)
     total += case_ctrl_ring_check(directory)
+    total += case_admission(directory)
+    total += case_merge_hold(directory)
     print(f"total {total} bytes")
 
 

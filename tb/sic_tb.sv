@@ -55,6 +55,14 @@ module sic_tb;
   localparam int      ALTS_MAX      = 4;
   localparam string   CASE_DIR      = "tests/cases";
 
+  // Sustained symbol period and admission rule of the specification
+  localparam int      RB_CYCLES     = 48 / LANES;
+  localparam int      SYMBOL_PERIOD = 60 * RB_CYCLES;
+  localparam int      ADMIT_LEAD    = 600;
+
+  // A held output is released once the sample port has stalled this long
+  localparam int      HOLD_STALL    = 2000;
+
   // Periods a little off 10 and 40 ns, so that the clock phases drift through every offset
   localparam realtime RING_PERIOD   = 10.006;
   localparam realtime TCK_PERIOD    = 40.022;
@@ -124,6 +132,7 @@ module sic_tb;
   bit      out_ready_low  = 1'b0;
   bit      out_hold       = 1'b0;
   bit      print_symbol   = 1'b0;
+  bit      count_latency  = 1'b1;
   realtime last_out_times[$];
 
   task automatic tb_fail(input string msg);
@@ -161,8 +170,13 @@ module sic_tb;
         errors++;
         $display("ERROR: fewer than four symbols left the output, so no symbol period");
       end
-      else
+      else begin
         $display("FIGURE symbol_cycles %0d", symbol_cycles());
+        if (symbol_cycles() > SYMBOL_PERIOD) begin
+          errors++;
+          $display("ERROR: symbol period %0d cycles, above the sustained %0d", symbol_cycles(), SYMBOL_PERIOD);
+        end
+      end
     end
     if (latency_max >= 0 && !out_ready_low)
       $display("FIGURE latency_cycles %0d", latency_max);
@@ -213,6 +227,12 @@ module sic_tb;
     int           close;
   } expect_t;
 
+  typedef struct {
+    int           beat;
+    int           ahead;
+    int           rbs;
+  } admit_t;
+
   string        case_name      = "";
   ring_event_t  ring_events[$];
   coef_event_t  coef_events[$];
@@ -221,6 +241,7 @@ module sic_tb;
   int           alt_lines[ALTS_MAX][$];
   int           alt_count      = 1;
   realtime      smp_times[];
+  admit_t       admits[$];
 
   task automatic load_case(input string name);
     int    fd;
@@ -231,8 +252,10 @@ module sic_tb;
     coef_event_t coef_event;
     beat_t       beat;
     expect_t     expected;
+    admit_t      admit;
 
     ring_events.delete();
+    admits.delete();
     coef_events.delete();
     beats.delete();
     expects.delete();
@@ -273,6 +296,11 @@ module sic_tb;
           fields = $sscanf(line, "O %h %h %d %d", expected.alts, expected.data, expected.last, expected.close);
           expects.push_back(expected);
           fields -= 4;
+        end
+        "A": begin
+          fields = $sscanf(line, "A %d %d %d", admit.beat, admit.ahead, admit.rbs);
+          admits.push_back(admit);
+          fields -= 3;
         end
         default:
           fields = -1;
@@ -376,7 +404,7 @@ module sic_tb;
         close = expects[alt_lines[alt_followed][alt_pointer[alt_followed] - 1]].close;
       out_symbols++;
       last_out_times.push_back($realtime);
-      if (alt_alive != 0 && close >= 0 && close < smp_accepted) begin
+      if (count_latency && alt_alive != 0 && close >= 0 && close < smp_accepted) begin
         cycles = $rtoi(($realtime - smp_times[close]) / clk_period + 0.5);
         if (cycles > latency_max)
           latency_max = cycles;
@@ -617,6 +645,55 @@ module sic_tb;
     else
       tb_fail($sformatf("case %s: output differs from beat %0d on, %0d beats in all", case_name, first_mismatch,
                         mismatches));
+    check_admissions();
+  endtask
+
+  // A symbol in flight has its whole schedule left when its first beat is
+  // accepted, because its pass 1 cannot start before that. The next first
+  // beat is therefore accepted no sooner than the schedule less ADMIT_LEAD.
+  task automatic check_admissions();
+    int cycles;
+    int least;
+    int margin;
+    margin = -1;
+    foreach (admits[i]) begin
+      least = admits[i].rbs * RB_CYCLES - ADMIT_LEAD;
+      if (admits[i].beat >= smp_accepted || admits[i].ahead >= admits[i].beat)
+        tb_fail($sformatf("case %s: admission line %0d names beat %0d after %0d, of %0d accepted", case_name, i,
+                          admits[i].beat, admits[i].ahead, smp_accepted));
+      else begin
+        cycles = $rtoi((smp_times[admits[i].beat] - smp_times[admits[i].ahead]) / clk_period + 0.5);
+        if (cycles < least)
+          tb_fail($sformatf("case %s: beat %0d admitted %0d cycles after beat %0d, where the symbol in flight allows no fewer than %0d",
+                            case_name, admits[i].beat, cycles, admits[i].ahead, least));
+        else if (least > 0 && (margin < 0 || cycles - least < margin))
+          margin = cycles - least;
+      end
+    end
+    if (margin >= 0)
+      $display("case %s: %0d admissions no earlier than the rule allows, least margin %0d cycles", case_name,
+               admits.size(), margin);
+    else if (admits.size() > 0)
+      $display("case %s: %0d admissions, none bound by the rule", case_name, admits.size());
+  endtask
+
+  // The output is held from the start until the sample port has stalled for
+  // HOLD_STALL cycles, and every beat must still come out in order.
+  task automatic play_held_case(input string name);
+    int stalled;
+    out_hold = 1'b1;
+    start_case(name);
+    stalled = 0;
+    while (stalled < HOLD_STALL && !samples_done) begin
+      step();
+      stalled = (smp_valid && !smp_ready) ? stalled + 1 : 0;
+    end
+    if (stalled < HOLD_STALL)
+      tb_fail($sformatf("case %s: all %0d beats accepted with out_ready low", name, smp_accepted));
+    else
+      $display("case %s: sample port stalled after %0d beats with out_ready low", name, smp_accepted);
+    out_hold = 1'b0;
+    wait_case_done();
   endtask
 
   task automatic play_case(input string name);
@@ -695,10 +772,13 @@ module sic_tb;
     out_stall_max = 120;
     read_knobs();
     play_case("backpressure");
+    play_held_case("merge_hold");
   endtask
 
   task automatic run_slots();
     play_case("slots");
+    count_latency = 1'b0;
+    play_case("admission");
   endtask
 
   task automatic run_smp_last();
