@@ -33,7 +33,7 @@ handoff_typical_sic_part    =
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
 	$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .v .spef .chains.txt \
-	  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+	  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _shift_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
 .PHONY: handoff-files tap-map-check
 
@@ -75,8 +75,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 # ----------------------------------------------------------------------------
 
 # One session a corner. The slow session also writes the LEF and the port
-# stub. Data inputs carry the cells' transition limit, as in the partition's
-# views for the top (abstract.tcl).
+# stub. Data inputs carry the cells' transition limit and outputs the last
+# load of their arcs, as in the partition's views for the top (abstract.tcl).
 define handoff_views
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_SOURCE)/$(1)/6_final.odb $(HANDOFF_SOURCE)/$(1)/6_final.spef \
 	  flow/scripts/abstract.tcl constraints/$(1).sdc
@@ -87,6 +87,28 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_SOURCE)/$(1)/6_final.odb $(HANDOFF_SOU
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(level))))
+
+# Mode func holds scan_en and test_mode at 0, so they get arcs only in a
+# view of mode shift. abstract.tcl names its files by level and corner
+# alone, so each shift session writes into a folder of its own, and the
+# view is renamed with the mode in its file and library names.
+# $(1) level, $(2) corner
+define handoff_shift_view
+$(HANDOFF_DIR)/$(1)/$(1)_shift_$(2).lib: $(HANDOFF_SOURCE)/$(1)/6_final.odb $(HANDOFF_SOURCE)/$(1)/6_final.spef \
+	  flow/scripts/abstract.tcl constraints/$(1).sdc
+	rm -rf $$(@D)/shift_$(2)
+	@mkdir -p $$(@D)/shift_$(2)
+	$$(call handoff_run,$(1)) $$(handoff_typical_$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	  CORNERS=$(2) SDC_MODE=shift VIEW_INPUT_MAX_TRANSITION=$(VIEW_INPUT_MAX_TRANSITION) \
+	  VIEWS_DIR=$$(abspath $$(@D))/shift_$(2) RUN_LOG_NAME_STEM=views_shift_$(2)
+	sed 's/^library ($(1)_$(2))/library ($(1)_shift_$(2))/' $$(@D)/shift_$(2)/$(1)_$(2).lib > $$@.tmp
+	grep -q '^library ($(1)_shift_$(2))' $$@.tmp
+	mv $$@.tmp $$@
+	rm -rf $$(@D)/shift_$(2)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_shift_view,$(level),$(corner)))))
 
 # ----------------------------------------------------------------------------
 # Constraints of each mode

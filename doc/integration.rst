@@ -56,6 +56,7 @@ File                          Contents
 ``LEVEL.gds``                 Layout, the top with the four partitions merged
 ``LEVEL.lef``                 Abstract with outline, signal and supply pins and obstructions
 ``LEVEL_CORNER.lib``          Timing model at ``slow``, ``typical`` and ``fast``, mode ``func``
+``LEVEL_shift_CORNER.lib``    Timing model at the same corners, mode ``shift``
 ``LEVEL.v``                   Final netlist with scan, the top with the partitions as cells
 ``LEVEL.spef``                Parasitics of the level's own routing
 ``LEVEL_MODE.sdc``            Constraints of ``func``, ``shift``, ``capture`` and ``mbist``
@@ -64,21 +65,35 @@ File                          Contents
 ``LEVEL_stub.v``              Port stub of the block for synthesis at the level above
 ============================  =================================================================
 
-Each timing model is written in an OpenROAD session of its own, with that
+Each timing model is written in an OpenROAD session of its own, with its
 corner alone loaded, from the routed database and its SPEF and from the
 constraints without driving cells. The models of the top cover the whole
 block, the partitions included. Their arcs count from the ``clk`` pin, so
-they include the block's own clock insertion. They are written in mode
-``func``, so the scan ports carry no arcs, and scan timing is checked on
-the netlist with the ``shift`` and ``capture`` constraints.
+they include the block's own clock insertion. Mode ``func`` holds
+``scan_en`` and ``test_mode`` at 0, so its models give them no arcs, while
+``scan_in`` and ``scan_out`` carry the arcs of the first and last cells of
+each chain at the 1.0 GHz clock. The models of mode ``shift`` hold
+``test_mode`` at 1 and time ``scan_en``, ``scan_in`` and ``scan_out`` at the
+10 ns shift clock. Capture has no model of its own and is closed on the
+netlists (section 5).
 
-The arcs are scalars, computed with the inputs driven by an ideal edge.
-Every data input of a view carries a ``max_transition`` of 320 ps, the
-cells' own limit, and the level above must drive each input within it. The
-top is built so on its partitions' views: driven at up to 718 ps, partition
-inputs had read up to 221 ps better through the views than flat
-(top-route-9; run record "Partition Input Slew and the Clean make signoff",
-section 2).
+The input arcs are scalars, computed with the inputs driven by an ideal
+edge. Every data input of a view therefore carries a ``max_transition`` of
+320 ps, the cells' own limit, and the level above must drive each input
+within it. The top is built so on its partitions' views: driven at up to
+718 ps, partition inputs had read up to 221 ps better through the views than
+flat (top-route-9; run record "Partition Input Slew and the Clean make
+signoff", section 2).
+
+The output arcs are tables over the load from 1.44 to 92.16 fF, because
+every output is driven by a ``BUFx2_ASAP7_75t_L`` that drives the pin alone,
+and no path inside the block sees the load outside. Every output carries a
+``max_capacitance`` of 92.16 fF, the last point of its tables and the
+buffer's own limit. The constant index bits ``out_data[32]`` and
+``out_data[74]`` come from tie cells and have no arcs, so they are limited
+to the 10 fF that sign-off loaded them with. The release 1.0 hand-off was
+written before these limits and the ``shift`` models. Written again from the
+same layouts, its ``func`` models carry the limits with every arc unchanged.
 
 The platform's extraction rules hold one process corner, so each level has
 one SPEF, and the slow, typical and fast analyses all read that same file.
@@ -206,6 +221,47 @@ takes 40 % of it (4 ns). ``tap_tdo`` is launched on the falling edge of
 ``tap_tck`` and taken on the next rising edge. The resets carry no budget.
 Every path from a reset pin is bounded to 1.0 ns, with no hold relation.
 
+The samples, coefficients and output cross to the first-stage canceller and
+the demapper without synchronizers. At each of these ports sign-off assumed
+a minimum delay of 0 outside the block, counted from the reference of
+section 3, and took the 8 ps of hold uncertainty on the block's side. The
+reference is the mean arrival of the block's registers, 496.9, 374.2 and
+303.4 ps after the ``clk`` pin at SS, TT and FF. A neighbour must therefore
+meet the hold requirement below, where ``t`` is the clock arrival of its own
+register after that reference (negative when earlier), and ``t`` may lie
+anywhere within the skew of 100 ps.
+
+=============================================  ===========  ==================================================
+Ports                                          Neighbour    Hold requirement outside the block
+=============================================  ===========  ==================================================
+``smp_valid``, ``smp_data``, ``smp_last``,     Launches     Minimum delay from its register's clock pin to
+``smp_slot``, ``coef_valid``, ``coef_data``,                the block pin of at least ``-t``, which is 100 ps
+``coef_addr``, ``coef_last``, ``out_ready``                 at ``t`` = -100 ps
+``smp_ready``, ``coef_ready``, ``out_valid``,  Captures     Minimum delay from the block pin to its register's
+``out_data``, ``out_last``                                  D pin of at least its hold time plus ``t``, which
+                                                            is the hold time plus 100 ps at ``t`` = +100 ps
+=============================================  ===========  ==================================================
+
+The block's ports and the boundaries between the top and its partitions
+were closed flat, on the final netlists of both levels with their SPEF, by
+the flat timing step of ``make signoff`` (worst setup +5.2 ps at SS and hold
++5.2 ps at FF, top-route-12). The chip team should time the block's boundary
+the same way, from the netlists and SPEF of both levels (section 2). The
+Liberty views hold only within the port limits below.
+
+=======================================  ===================  =============================================
+Ports                                    Limit in the views   Basis
+=======================================  ===================  =============================================
+Data inputs                              320 ps transition    Cells' own limit, arcs from an ideal edge
+Outputs with arcs                        92.16 fF load        Last load point of the arcs, port buffer limit
+``out_data[32]``, ``out_data[74]``       10 fF load           Load at sign-off, no arcs
+``clk``, ``ring_clk``, ``tap_tck``       None                 Clock tree of the block
+=======================================  ===================  =============================================
+
+At the top of release 1.0 the partition outputs drive at most 29.19 fF
+(``eq_data[19]`` of partition 2, top-route-12 with its SPEF, SS), so every
+partition output meets its limit at the slow and fast corners.
+
 6 Neighbouring Blocks
 =====================
 
@@ -256,10 +312,16 @@ ring is written by shifting 40 bits with ``ring_shift`` high, bit 0 first
    values and the completed set, and the leakage clear takes effect.
 6. Output starts with the first symbol of that slot.
 
-The ring transfer must complete before the ``smp_slot`` beat is accepted. An
-update within about 6 ``clk`` and 3 ``ring_clk`` cycles of that beat may
-apply to this slot or the next one. Later slots repeat steps 2 to 5 as
-needed, with ``LEAK_CLEAR`` = 0 unless the estimate is to be cleared.
+The ring transfer must complete before the ``smp_slot`` beat is accepted.
+The transfer raises its request on ``ring_clk`` edge ``R1``, the edge after
+the one that samples ``ring_update``, or the sixth ``ring_clk`` edge after the
+previous transfer's ``R1`` if that is later. The request then passes a
+two-stage synchronizer and two registers in the core. Counting the rising
+edges of ``clk`` after ``R1``, a ``smp_slot`` beat accepted on edge 3 or
+earlier takes the previous values, one accepted on edge 5 or later takes the
+update, and one accepted on edge 4 may take either (the update in RTL
+simulation, where the first synchronizer stage always samples on edge 1). Later slots repeat steps 2 to 5 as needed, with
+``LEAK_CLEAR`` = 0 unless the estimate is to be cleared.
 
 The status bits are read by holding ``ring_shift`` low for one cycle, which
 loads them, and then shifting 40 bits out of ``ring_dout``. This read shifts
@@ -325,6 +387,11 @@ A shift is made as follows.
 4. After 2,577 cycles every chain is loaded. For capture, set ``scan_en`` =
    0 and give the capture pulses of ``clk`` at the 1.0 ns period, then shift
    out with ``scan_en`` = 1 while the next pattern is shifted in.
+
+``ring_clk`` is not pulsed during capture. The capture constraints treat
+``clk`` and ``ring_clk`` as asynchronous and check no hold between them, so a
+``ring_clk`` edge among the capture pulses could corrupt the crossings of the
+register ring.
 
 Every scan flop passes its inverted output (QN) to the next scan input, so
 each flop inverts. A flop at position ``p`` from ``scan_in`` holds the bit

@@ -91,9 +91,14 @@ The rules below decide the outcome where requests meet on one resource.
   block then holds ``smp_ready`` low once its buffers are full.
 * A ring update whose transfer completes before the cycle in which the
   ``smp_slot`` beat is accepted is applied to that slot. A transfer that
-  completes later applies to the next slot. A ``ring_update`` within about 6
-  ``clk`` cycles and 3 ``ring_clk`` cycles of the slot beat may go either way,
-  and is applied whole in either case.
+  completes later applies to the next slot. The transfer raises its request
+  on ``ring_clk`` edge ``R1``, the edge after the one that samples
+  ``ring_update``, or the sixth ``ring_clk`` edge after the previous
+  transfer's ``R1`` if that is later. Counting the rising edges of ``clk``
+  after ``R1``, a slot beat accepted on edge 3 or earlier takes the previous
+  values, one accepted on edge 5 or later takes the update, and one accepted
+  on edge 4 may take either (the update in RTL simulation). The update is
+  applied whole in either case.
 * A coefficient set that completes (``coef_last`` accepted) before the
   ``smp_slot`` beat is presented is taken by that slot (specification,
   section 3.5). ``smp_ready`` is held low at the slot beat until its copy has

@@ -29,6 +29,7 @@ def expected(level):
     scope = "whole block, partitions included" if level == "muntjac_sic" else "partition"
     for corner, condition in CORNERS.items():
         files[f"{level}_{corner}.lib"] = f"Timing model of the {scope}, {corner} ({condition}), mode func"
+        files[f"{level}_shift_{corner}.lib"] = f"Timing model of the {scope}, {corner} ({condition}), mode shift"
         files[f"{level}_latency_{corner}.tcl"] = f"Mean register clock insertion, {corner}"
     for mode in MODES:
         files[f"{level}_{mode}.sdc"] = f"Constraints of mode {mode}, resolved by write_sdc"
@@ -130,9 +131,10 @@ def main():
         *notes,
         f"SPEF: {args.rcx} holds one extraction corner, so each level has one SPEF, and the slow,",
         "typical and fast corners all take it.",
-        "Liberty: each corner written in an OpenROAD session of its own (flow/scripts/abstract.tcl),",
-        "from the constraints without driving cells. SDC: each mode resolved by write_sdc",
-        "(scripts/handoff_sdc.tcl) from constraints/LEVEL.sdc.",
+        "Liberty: each corner and mode (func, shift) written in an OpenROAD session of its own",
+        "(flow/scripts/abstract.tcl), from the constraints without driving cells, with data inputs",
+        "limited to 320 ps of transition and outputs to the last load of their arcs.",
+        "SDC: each mode resolved by write_sdc (scripts/handoff_sdc.tcl) from constraints/LEVEL.sdc.",
         "",
         f"{'file':<{width}}  {'bytes':>11}  {'sha1':<40}  {'run':<13}  contents",
     ]
