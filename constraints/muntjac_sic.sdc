@@ -66,15 +66,15 @@ switch $sdc_mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # Shift runs in test mode with scan_en held high, so that only the scan
-    # paths into SI are timed. The functional D paths belong to capture, and
-    # scan_en itself changes between shift cycles, as the flow's merged mode
-    # times it (ten core cycles).
+    # Shift runs in test mode. scan_en stays free and is timed as an input at
+    # the shift clock, which covers its own edges as well as the shift paths.
+    # The ring's scan flops take it on ring_clk, which runs in phase with clk
+    # in shift and is timed with it. No TAP register takes scan_en.
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
-    # The scan flops' D checks carry no SE condition in the library, while
-    # with SE high a scan flop takes SI alone (its function is SE ? SI : D),
-    # so D captures nothing in shift
+    # A scan flop takes SI alone while SE is high (its function is SE ? SI :
+    # D), and scan_en is high at every shift edge. The library's D checks
+    # carry no SE condition, so they are cut below, and capture times the D
+    # paths.
     set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
     # The crossing endpoints among them (the synchronizers' first stages and
     # the ring's configuration word) keep a bound instead, so that every
@@ -90,6 +90,7 @@ switch $sdc_mode {
       }
     }
     if {[llength $shift_flops]} {
+      # D captures nothing while scan_en is high, and capture times these paths
       set_false_path -to [get_pins -of_objects $shift_flops -filter "name == D"]
     }
     if {[llength $crossing_flops]} {
@@ -159,9 +160,10 @@ set_input_delay  {*}$core -min 0       $test_inputs
 set_output_delay {*}$core -max $common [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0       [get_ports {scan_out[*]}]
 
-# The flow times scan_en and test_mode in merged mode only. They change
-# between shift cycles of 10 ns, so they get ten core cycles there, as in
-# shift, and the scan enable tree is not built for 1 GHz.
+# In merged mode the flow times scan_en and test_mode at the core clock.
+# They change between shift cycles of 10 ns, so they get ten core cycles
+# there, as scan_en has in shift, and the scan enable tree is not built for
+# 1 GHz.
 if {$sdc_mode eq "merged"} {
   # scan_en and test_mode settle over a shift cycle
   set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
@@ -197,11 +199,10 @@ set_output_delay {*}$tap -min 0     [get_ports tap_tdo]
 # Asynchronous inputs and crossings
 # ============================================================================
 
-# The resets are asynchronous to every clock. Their input delay is zero and
-# refers to the clock itself, without the registers' mean arrival as its
-# reference pin, so that each bound below counts from the pin itself (with
-# the reference pin the bound of rst_n began 488 ps after the pin in
-# top-route-4).
+# The resets are asynchronous to every clock. Their input delay is zero on
+# the clock itself, with no reference pin, so that each bound below counts
+# from the pin. A reference pin would start the bound at the registers' mean
+# clock arrival and leave that part of the reset path unchecked.
 set_input_delay -clock clk      0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_input_delay -clock tap_tck  0 [get_ports tap_trst_n]
