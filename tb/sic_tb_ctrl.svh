@@ -51,6 +51,13 @@ localparam int          PAIR_BIT            = 67;
 localparam int          PAIR_LOW_ADDRESS    = 37;
 localparam int          PAIR_HIGH_ADDRESS   = 90;
 
+// Stuck cell hidden while DONE is clear, memory 5 (partition 1, bank 0 macro A)
+localparam int          HIDDEN_MEMORY       = 5;
+localparam int          HIDDEN_ADDRESS      = 201;
+localparam int          HIDDEN_BIT          = 18;
+localparam string       HIDDEN_INSTANCE     = "g_part[1].u_part.buffer[0].sram.macro";
+localparam int          HIDDEN_SETTLE       = 100;
+
 // ============================================================================
 // Port monitor
 // ============================================================================
@@ -371,6 +378,41 @@ task automatic mbist_tap_run(output mbist_result_t result, input string label);
   result.cycles = ctrl_cycle - first;
 endtask
 
+// FAIL, MEM_FAIL and the first failing addresses of memories 0 to last read
+// zero while DONE is clear. The status is read last, so that its DONE also
+// covers the address capture. A short scan keeps that status inside a run.
+task automatic mbist_expect_hidden(input string label, input logic busy, input int last);
+  logic [255:0] dout;
+  tap_ir(TAP_MBIST_FAIL_ADDR);
+  tap_dr(8 * (last + 1), '0, dout);
+  for (int index = 0; index <= last; index++)
+    if (dout[8 * index +: 8] !== 8'd0)
+      tb_fail($sformatf("%s: first failing address of memory %0d reads %0d with DONE clear, expected 0", label,
+                        index, dout[8 * index +: 8]));
+  tap_ir(TAP_MBIST_STATUS);
+  tap_dr(STATUS_BITS, '0, dout);
+  if (dout[24:0] !== {24'd0, busy})
+    tb_fail($sformatf("%s: status reads %07h, expected %07h", label, dout[24:0], {24'd0, busy}));
+endtask
+
+// Start a run with the hidden cell stuck and wait until a read has returned it
+task automatic mbist_hidden_start(input string label);
+  sic_fault_pkg::stuck_instance = HIDDEN_INSTANCE;
+  sic_fault_pkg::stuck_address = HIDDEN_ADDRESS;
+  sic_fault_pkg::stuck_bit = HIDDEN_BIT;
+  sic_fault_pkg::stuck_value = 1'b1;
+  sic_fault_pkg::stuck_reads = 0;
+  sic_fault_pkg::stuck_enable = 1'b1;
+  mbist_start(1'b1);
+  mbist_expect_busy(label);
+  for (int cycle = 0; cycle < MBIST_CYCLE_LIMIT && sic_fault_pkg::stuck_reads == 0; cycle++)
+    @(posedge clk);
+  if (sic_fault_pkg::stuck_reads == 0)
+    tb_fail($sformatf("%s: no read of %s returned the stuck bit", label, HIDDEN_INSTANCE));
+  repeat (HIDDEN_SETTLE)
+    @(posedge clk);
+endtask
+
 // memory -1 expects every memory to pass
 task automatic mbist_expect(input mbist_result_t result, input string label, input int memory, input int address);
   logic [21:0] fails;
@@ -518,6 +560,7 @@ endtask
 // +stuck_instance= names the macro where a netlist keeps other instance names
 task automatic run_mbist_stuck();
   mbist_result_t result;
+  logic [255:0]  dout;
   string         macro_name;
   macro_name = STUCK_INSTANCE;
   void'($value$plusargs("stuck_instance=%s", macro_name));
@@ -558,6 +601,30 @@ task automatic run_mbist_stuck();
   if (sic_fault_pkg::stuck_reads == 0)
     tb_fail($sformatf("mbist_stuck two cells: no memory model matched %s", macro_name));
   mbist_expect(result, "mbist_stuck two cells", STUCK_MEMORY, PAIR_HIGH_ADDRESS);
+
+  // Memory 5 fails early in the next two runs. Its collar keeps the flag
+  // and address until a run's clear, so while DONE is 0 only the TAP hides
+  // them. The first run is read busy and then to its end, the second is
+  // aborted by START.
+  mbist_hidden_start("mbist_stuck hidden");
+  mbist_expect_hidden("mbist_stuck hidden busy", 1'b1, HIDDEN_MEMORY);
+  mbist_poll(result, "mbist_stuck hidden");
+  sic_fault_pkg::stuck_enable = 1'b0;
+  tap_ir(TAP_MBIST_FAIL_ADDR);
+  tap_dr(FAIL_ADDR_BITS, '0, dout);
+  result.fail_addr = dout[175:0];
+  result.cycles = 0;
+  mbist_expect(result, "mbist_stuck hidden", HIDDEN_MEMORY, HIDDEN_ADDRESS);
+  mbist_start(1'b0);
+
+  mbist_hidden_start("mbist_stuck hidden abort");
+  mbist_start(1'b0);
+  mbist_poll(result, "mbist_stuck hidden abort");
+  sic_fault_pkg::stuck_enable = 1'b0;
+  mbist_expect_hidden("mbist_stuck hidden abort", 1'b0, MEMORIES - 1);
+  tap_stop();
+  $display("mbist_stuck: bit %0d of word %0d stuck at 1 in %s, read busy, at the end and after an abort",
+           HIDDEN_BIT, HIDDEN_ADDRESS, sic_fault_pkg::stuck_path);
 endtask
 
 // ============================================================================

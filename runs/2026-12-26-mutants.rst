@@ -1,0 +1,171 @@
+.. ===========================================================================
+.. 2026-12-26-mutants.rst  Two surviving mutants of release 1.0
+.. ===========================================================================
+
+========================================
+Surviving Mutants of the TAP and Credits
+========================================
+
+1 Mutants
+=========
+
+Two of the seven top survivors of top-signoff-12 were taken up. The bench
+caught neither. The RTL and the draw are unchanged. The outcome of each is
+given below.
+
+======  =================================================  ====================================  =================================
+Draw    Place                                              Change                                Outcome
+======  =================================================  ====================================  =================================
+all 21  ``rtl/sic_tap.sv:155``, ``u_tap.address_word``     ``fails_valid[5]`` stuck at 1 in the  Caught by ``+test=mbist_stuck``
+                                                           fail address select
+all 26  ``rtl/sic_pass_ctrl.sv:399``,                      ``!rst_n || flush`` stuck at 0 in     Equivalent, proved by
+        ``g_part[0].u_part.pass_ctrl.credits``             the count's reset mux                 ``scripts/credit_mutant_proof.sh``
+======  =================================================  ====================================  =================================
+
+2 Fail Address While DONE Is Clear (all 21)
+===========================================
+
+The collar of each memory keeps its fail flag and first failing address
+until the clear of the next run or a core reset. The TAP gates both with the
+synchronized ``DONE``, because the interface specification (sections 4.4
+and 4.5) has ``FAIL``, ``MEM_FAIL`` and every fail address read as zero
+while ``DONE`` is 0, during a run and after an aborted one. The mutant
+removes that gate for memory 5, so its address shows whenever the collar
+holds one. The earlier records took these reads as undefined. They are
+defined, and the bench never made one after a failure.
+
+The ``mbist_stuck`` run now adds two TAP-driven runs after its two runs on
+memory 13, with bit 18 of word 201 stuck at 1 in memory 5
+(``g_part[1].u_part.buffer[0].sram.macro``). Each waits until the model has
+returned the stuck bit, and 100 ``clk`` cycles more for the collar.
+
+1. The first run is read busy and then to its end. The busy read takes the
+   fail addresses of memories 0 to 5 and then the status, which must read
+   ``BUSY`` alone. The status read last shows that the address capture also
+   fell inside the run. The end of the run must name memory 5 at word 201,
+   so the collar is known to hold the address that the other reads hide.
+2. The second run is aborted by ``START`` after the stuck read. Once
+   ``BUSY`` has fallen, the status and all 176 fail address bits must read
+   zero.
+
+The busy read shifts 48 bits and not all 176. A first version shifted all
+of them, and its status read, 7.3 us later, already saw ``DONE`` on the
+unmutated RTL, so it could not show that the capture had been made during
+the run.
+
+The mutant was applied by hand with the release draw's own mutated netlist
+(``mutated.v``, ``rtl26.sv``, ``nets.v`` and the models of
+``build/signoff/muntjac_sic/mutants``), built with the new bench and the
+Verilator options of ``bench0/build.log.cmd``, and run as the sign-off runs
+it (``+verilator+seed+1 +verilator+rand+reset+1 +test=mbist_stuck
++period_ns=1``). The results are given below.
+
+================================  ==========  =======================================================
+Mutant                            Verdict     Lines of the log
+================================  ==========  =======================================================
+none (``+signoff_mutant=150``)    BENCH PASS  ``bit 18 of word 201 stuck at 1 in
+                                              sic_tb.dut.g_part[1].u_part.buffer[0].sram.macro,
+                                              read busy, at the end and after an abort``
+21 (``+signoff_mutant=21``)       BENCH FAIL  ``mbist_stuck hidden busy: first failing address of
+                                              memory 5 reads 201 with DONE clear, expected 0``,
+                                              and the same for ``mbist_stuck hidden abort``
+================================  ==========  =======================================================
+
+Each of the two reads catches the mutant alone.
+
+3 Credit Count Reset (all 26)
+=============================
+
+3.1 Proof
+---------
+
+The mutant holds the select of the count's outer mux at 0. In a cycle with
+``!rst_n || flush`` the count then takes the value of the branches below it,
+``flushed ? CREDIT_START : credits + eq_credit - ...``, in place of
+``CREDIT_START``. The ``flushed`` register keeps its own reset, so every
+register but ``credits`` has the same next state in both designs for as
+long as ``start`` agrees. The count is read only by ``credit_ok``, and
+``credit_ok`` only by ``start``.
+
+Let both designs be in the same state at edge ``t``, with ``!rst_n || flush``
+high. At ``t + 1`` the counts may differ, but both designs have
+``flushed = 1`` and ``item_valid = 0``, because ``item_valid`` is cleared by
+the same condition. ``start`` contains ``item_valid``, so it is 0 in both
+and the count is not read. At ``t + 2`` both counts are ``CREDIT_START``,
+since the original takes it from either of its first two branches and the
+mutant from ``flushed``. The invariant is therefore that the counts are
+equal or that ``flushed`` is set and ``item_valid`` is clear, and under it
+``start``, every other register and every output agree in every cycle. This
+holds from any common start state, so the mutant changes no port and no
+register read at any level. It is listed as equivalent.
+
+The record of 2026-12-23 cites an ABC proof of ``sic_pass_ctrl`` alone,
+whose script and log are not in the repository, and gives only the restore
+one edge later. That is not a full proof by itself, because the count could
+be read in the cycle between. The step above that closes it is the clear of
+``item_valid``.
+
+3.2 Re-check
+------------
+
+``scripts/credit_mutant_proof.sh`` checks this with SBY. It first fails if
+``credits`` or ``credit_ok`` has any use beyond those named above. It then
+writes a copy of ``sic_pass_ctrl`` with the mutant's count beside the
+original one, built from the RTL's own lines for ``credit_ok``, ``start`` and
+the count update, and proves by k-induction with Yices that the two
+``start`` signals and the invariant hold, from any start state with equal
+counts and with every input free. The module's own assertions are removed
+for the proof, because they rely on the top. ``VARIANT=broken`` also drops
+the restore by ``flushed``, which is not equivalent.
+
+==================================  ======================  ===============================================
+Run                                 Verdict                 Lines of ``sby.log``
+==================================  ======================  ===============================================
+``LANES=1`` (the built partition)   PASS, under 1 s         ``successful proof by k-induction``
+``LANES=2``                         PASS, under 1 s         ``successful proof by k-induction``
+``VARIANT=broken``                  FAIL, under 1 s         ``Assert failed in sic_pass_ctrl_shadow:
+                                                            shadow_count``
+==================================  ======================  ===============================================
+
+A miter of the whole original and mutant modules from a start of zeros,
+proved with ABC PDR, was tried first. It had not decided after 10 minutes
+and was stopped. The sign-off's own proof of this mutant on the top
+(``mutants/proofs/proof26.log``) also ended without a verdict, under its
+CPU limit of 20 s.
+
+4 Bench
+=======
+
+``signoff run signoff/LEVEL.toml --only bench -j 2`` ran at both levels on
+a clean export of the main line at dc4835a with the new
+``tb/sic_tb_ctrl.svh``, since other bench files in the shared working tree
+held unfinished changes. The
+plusargs of both design files are unchanged, and the bench still has twelve
+runs. The results are given below.
+
+===============================  ====================  ====================
+Figure                           ``muntjac_sic``       ``sic_part``
+===============================  ====================  ====================
+Items passed                     17 of 17              15 of 15
+Check time with build            68 s                  65 s
+Wall time, all twelve runs       19.6 s                19.4 s
+Wall time, ``mbist_stuck``       4.0 s (2.7 s before)  4.0 s
+``bench_mbist_cycles``           18,450                18,450
+``bench_symbol_cycles``          2,880                 2,880
+``bench_latency_cycles``         2,571                 2,571
+===============================  ====================  ====================
+
+The figures are those of top-signoff-12 and part-signoff-9. The new runs
+print no ``FIGURE`` line, so the minimum and maximum of
+``mbist_cycles`` stay at 18,450. The times before come from the release
+build's logs.
+
+5 Not Run
+=========
+
+The mutants check itself, coverage and the gate-level runs of the new
+``mbist_stuck`` sequence were not run here. Mutant 21 was caught by hand
+only, and mutant 26 stays a survivor in the sign-off's count, because the
+command has no list of proved mutants. No fault of the design was found.
+The other five survivors of the release (all 20, control 99 to 103) were
+not read.
