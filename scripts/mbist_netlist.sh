@@ -12,9 +12,11 @@ usage: scripts/mbist_netlist.sh [--broken] TOP_NETLIST PART_NETLIST
 Simulates the top's final netlist with four copies of the partition's final
 netlist and the SRAM models, drives MBIST from the TAP pins alone and runs
 every line of tests/cases/mbist_netlist.txt: a clean run, in which every
-memory must pass within 40,000 clk cycles from start to done, and runs with
-one bit stuck in one memory model, which must name exactly that memory and
-address. Any run that fails, times out or leaves no result fails the step.
+memory must pass and the whole TAP sequence (first TCK to the last TCK of the
+scan that clears START) must end within 40,000 clk cycles, and runs with one
+bit stuck in one memory model, which must name exactly that memory and
+address. Any run that fails, times out or leaves either cycle figure out
+fails the step.
 
 --broken runs tests/cases/mbist_netlist_broken.txt instead, whose expected
 memory is wrong, so the step must report FAIL.
@@ -140,11 +142,16 @@ for name in "${names[@]}"; do
         verdict=FAIL
     fi
     cycles=$(awk '$1 == "FIGURE" && $2 == "mbist_netlist_cycles" { print $3 }' "$log")
+    done_cycles=$(awk '$1 == "FIGURE" && $2 == "mbist_netlist_done_cycles" { print $3 }' "$log")
     if ! [[ "$cycles" =~ ^[0-9]+$ ]]; then
-        echo "run $name gave no cycle count"
+        echo "run $name gave no whole-sequence cycle count"
         verdict=FAIL
     elif [ "$cycles" -gt $cycle_limit ]; then
-        echo "run $name took $cycles clk cycles, limit $cycle_limit"
+        echo "run $name took $cycles clk cycles for the whole TAP sequence, limit $cycle_limit"
+        verdict=FAIL
+    fi
+    if ! [[ "$done_cycles" =~ ^[0-9]+$ ]]; then
+        echo "run $name gave no start-to-done cycle count"
         verdict=FAIL
     fi
     echo "run $name: $verdict, $seconds s, simulator exit $status"

@@ -223,6 +223,7 @@ module mbist_netlist_tb;
   logic [175:0] fail_addr;
   longint       first_cycle;
   longint       done_cycle;
+  longint       last_cycle;
   int           polls;
 
   initial begin
@@ -262,6 +263,11 @@ module mbist_netlist_tb;
     tap_dr(STATUS_BITS, '0, dout);
     if (dout[1:0] !== 2'b01)
       fail($sformatf("status reads BUSY %b DONE %b after the start, expected 1 0", dout[0], dout[1]));
+
+    // MBIST_STATUS is loaded again before the polls, as in the RTL bench, so
+    // that both benches read the status on the same TCK grid and count the
+    // same sequence.
+    tap_ir(TAP_MBIST_STATUS);
     polls = 0;
     do begin
       tap_dr(STATUS_BITS, '0, dout);
@@ -270,6 +276,8 @@ module mbist_netlist_tb;
       $display("MBIST %s: status %07h at %0d clk cycles", run_name, status, capture_cycle - first_cycle);
       $fflush();
     end while (status[0] === 1'b1 && polls < POLL_LIMIT);
+    if (status[0] === 1'b1)
+      fail($sformatf("MBIST still busy after %0d status reads", polls));
     done_cycle = capture_cycle;
 
     // Results
@@ -280,6 +288,7 @@ module mbist_netlist_tb;
     tap_dr(2, '0, dout);
     if (dout[1:0] !== 2'b01)
       fail($sformatf("MBIST_CTRL captured %b at the end of the run, expected 01", dout[1:0]));
+    last_cycle = cycle;
     check_result();
     finish_run();
   end
@@ -289,10 +298,15 @@ module mbist_netlist_tb;
     int          sequence_cycles;
     int          done_cycles;
 
+    // Both figures count clk rising edges from the first TCK of the run. The
+    // whole sequence ends with the last TCK of the scan that clears START,
+    // exactly as the RTL bench's mbist_cycles. The done figure ends at the
+    // capture of the status read that shows DONE.
     done_cycles = int'(done_cycle - first_cycle);
-    sequence_cycles = int'(cycle - first_cycle);
-    $display("FIGURE mbist_netlist_cycles %0d", done_cycles);
-    $display("MBIST %s: %0d status reads, whole TAP sequence %0d clk cycles", run_name, polls, sequence_cycles);
+    sequence_cycles = int'(last_cycle - first_cycle);
+    $display("FIGURE mbist_netlist_cycles %0d", sequence_cycles);
+    $display("FIGURE mbist_netlist_done_cycles %0d", done_cycles);
+    $display("MBIST %s: %0d status reads after the busy check", run_name, polls);
     $display("MBIST %s: status %07h", run_name, status);
     for (int index = 0; index < MEMORIES; index++)
       if (status[3 + index] !== 1'b0)
@@ -328,8 +342,6 @@ module mbist_netlist_tb;
       fail($sformatf("no memory model matched %s", fault_instance));
 
     // Run length
-    if (done_cycles > CYCLE_LIMIT)
-      fail($sformatf("run took %0d clk cycles from start to done, limit %0d", done_cycles, CYCLE_LIMIT));
     if (sequence_cycles > CYCLE_LIMIT)
       fail($sformatf("whole TAP sequence took %0d clk cycles, limit %0d", sequence_cycles, CYCLE_LIMIT));
   endtask
