@@ -678,8 +678,8 @@ module sic_tb;
   endtask
 
   // The output is held from the start until the sample port has stalled for
-  // HOLD_STALL cycles, and every beat must still come out in order.
-  task automatic play_held_case(input string name);
+  // HOLD_STALL cycles
+  task automatic start_held_case(input string name);
     int stalled;
     out_hold = 1'b1;
     start_case(name);
@@ -692,6 +692,10 @@ module sic_tb;
       tb_fail($sformatf("case %s: all %0d beats accepted with out_ready low", name, smp_accepted));
     else
       $display("case %s: sample port stalled after %0d beats with out_ready low", name, smp_accepted);
+  endtask
+
+  task automatic play_held_case(input string name);
+    start_held_case(name);
     out_hold = 1'b0;
     wait_case_done();
   endtask
@@ -765,6 +769,18 @@ module sic_tb;
     play_case("subbands");
   endtask
 
+  // Core reset of the minimum length while the reorder buffers are full, then
+  // the same case again, which needs every reorder credit back
+  task automatic held_reset(input string name);
+    start_held_case(name);
+    stop_traffic();
+    apply_reset(CORE_RESET_CYCLES);
+    out_hold = 1'b0;
+    repeat (100)
+      step();
+    play_case(name);
+  endtask
+
   task automatic run_backpressure();
     smp_gap_pct = 10;
     coef_gap_pct = 30;
@@ -773,6 +789,7 @@ module sic_tb;
     read_knobs();
     play_case("backpressure");
     play_held_case("merge_hold");
+    held_reset("merge_hold");
   endtask
 
   task automatic run_slots();
