@@ -858,9 +858,48 @@ Total                                                       2.4 %   16.8 mV
 ==========  ==============================================  ======  ========
 
 The top takes the larger share because its current spreads up to 75 um
-sideways from the nearest bump column of its rail through M8 and M9. A
-partition is fed over its whole area from the M7 straps, so its current
-travels no more than a strap pitch on M6 and M5 before it reaches the rails.
+sideways from the nearest bump column of its rail through M8 and M9. Inside a
+partition the current reaches the rails over the M6 pins, which run east to
+west at a pitch of 5.4 um, and over the M5 straps below them.
+
+The top's M7 straps cross every M6 pin at a pitch of 10.8 um, nine or ten
+times along its 101.2 um, and only there do the two levels meet. The
+partition's own analysis feeds its pins over their whole length, while the
+top's analysis draws the partition's current from the V6 vias at the
+crossings. The drop along a pin between two crossings, and beyond the
+outermost one, is therefore counted by neither level. To close that gap the
+partition is analysed a second time with the vias as its sources (make step
+``ir-crossings-part``), and this figure is held to the partition's 0.4 %
+share. The channels are no multiple of the strap pitch, so every copy lies
+differently under the straps and each copy is run with its own feed points,
+which are read from the top's routed database. The end of a pin lies up to
+10.0 um beyond the centre of its outermost crossing.
+
+The drops at the workload power (56.52 mW) on the layouts of release 1.0 are
+listed below, with the crossings of top-route-12 on the partition of
+part-route-9.
+
+=====================  ======================  =========  =========  ==========================
+Feed points            Copy                    VDD        VSS        Run
+=====================  ======================  =========  =========  ==========================
+M6 pins, whole length  every copy              0.395 %    0.364 %    part-signoff-9
+M7 crossings           ``g_part[0]`` (10, 9)   0.434 %    0.406 %    ``sic_part_crossings-0``
+M7 crossings           ``g_part[1]`` (9, 9)    0.442 %    0.433 %    ``sic_part_crossings-1``
+M7 crossings           ``g_part[2]`` (10, 10)  0.403 %    0.387 %    ``sic_part_crossings-2``
+M7 crossings           ``g_part[3]`` (10, 9)   0.439 %    0.409 %    ``sic_part_crossings-3``
+=====================  ======================  =========  =========  ==========================
+
+The figures in parentheses are the crossings of each VDD and VSS pin. Fed at
+the crossings, the partition misses its share in every copy, by up to
+0.042 % (0.29 mV) on VDD at the coefficient memory (``coef_sram``) near the
+west edge of ``g_part[1]``, whose first crossing lies 7.6 um in from the end
+of the pin. Only ``g_part[2]``, whose first crossings lie 0.3 um (VDD) and
+1.4 um (VSS) from the west end of the pins, comes near the share. The top's
+own drop does not change, because it already takes the
+partition's current at the crossings. The worst drops of the two levels add
+to at most 2.171 % (1.729 % at the top in top-signoff-12 and 0.442 % here),
+within the 2.4 % of the whole path, but the partition's share is missed and
+stays open.
 
 Every memory instance counts 3.5 mW for a ``fakeram_256x128`` and 2.0 mW for a
 ``fakeram_256x64`` in both cases, which is 16 mW in a partition and 68 mW in
@@ -868,9 +907,29 @@ the block. These figures are estimates, because the macros are abstract models
 without power data. With the memories equal in both cases, the sustained
 workload is the higher one, because it switches the datapath of all four
 partitions while an MBIST run switches only the controller, the collars and
-the clock tree. A project script confirms this by running the power analysis
-on the MBIST run as well. The top drop is first checked on the floorplan with
-the synthesized power, before routing.
+the clock tree.
+
+The top's power analysis counts each partition at the power of the
+partition's own workload run, whatever the top's activity, so the partition
+is also analysed on the MBIST run (make step ``mbist-power``). Every
+partition runs the same March elements at once, so one copy (``g_part[0]``)
+is simulated and its figure stands for all four. The powers on the layouts of
+release 1.0 are given below.
+
+=======================================  ===========  ==========
+Case                                     Partition    Block
+=======================================  ===========  ==========
+Sustained workload                       56.52 mW     245.34 mW
+MBIST, partitions at the workload power  56.52 mW     243.22 mW
+MBIST                                    45.53 mW     199.26 mW
+MBIST over workload                      0.806        0.812
+=======================================  ===========  ==========
+
+On the MBIST run the partition's drop is 0.377 % on VDD and 0.347 % on VSS
+with its pins fed over their whole length (``sic_part_mbist`` on
+part-route-9), below the 0.395 % and 0.364 % of the workload, so the
+workload sets the budget at both levels. The top drop is first checked on
+the floorplan with the synthesized power, before routing.
 
 10 Cells and Test Insertion
 ===========================
