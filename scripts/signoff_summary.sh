@@ -9,6 +9,7 @@
 set -u
 steps=build/signoff/steps
 failed=0
+open=0
 
 printf '%-20s %-6s %8s\n' step result seconds
 for name in "$@"; do
@@ -22,6 +23,10 @@ for name in "$@"; do
   if [ "$status" -ne 0 ]; then
     result=FAIL
     failed=$((failed + 1))
+  elif grep -q '^SIGNOFF OPEN' "$steps/$name.log" 2>/dev/null; then
+    # Items on the pending list fail but do not stop the run
+    result=OPEN
+    open=$((open + 1))
   fi
   printf '%-20s %-6s %8s\n' "$name" "$result" "$seconds"
 done
@@ -33,5 +38,5 @@ for level in sic_part muntjac_sic; do
   fi
 done
 
-echo "$failed of $# steps failed"
+echo "$failed of $# steps failed, $open open on the pending list"
 [ "$failed" -eq 0 ]
