@@ -35,7 +35,7 @@ cases:
 # PART_JOBS threads, once the partition is built.
 PART_STEPS    := signoff-part scan-shift-part ir-crossings-part
 TOP_STEPS     := signoff-top mbist-power flat-timing clock-report phys-report \
-                 chain-check scan-shift-top mbist-netlist reset-xsim
+                 chain-check scan-shift-top mbist-netlist reset-xsim crossings-check
 SIGNOFF_STEPS := $(PART_STEPS) $(TOP_STEPS)
 PART_JOBS     ?= 3
 FLAT_FILES    := build/muntjac_sic/6_final.v build/sic_part/6_final.v \
@@ -86,6 +86,17 @@ step-ir-crossings-part:
 	bash scripts/run_check.sh ir-crossings-part bash -c 'status=0; for copy in 0 1 2 3; do \
 	  $(SIGNOFF) run signoff/sic_part_crossings.toml -D copy=$$copy --only power,ir -j $(JOBS) || status=1; \
 	  done; exit $$status'
+
+# The partition's feed points at the top's crossings are committed
+# (signoff/sic_part_crossings_N.toml) and compared with those of the top
+# just built
+step-crossings-check:
+	bash scripts/run_check.sh crossings-check bash -c 'rm -rf build/crossings && mkdir -p build/crossings && \
+	  CROSSINGS_ODB=build/muntjac_sic/6_final.odb CROSSINGS_DIR=build/crossings \
+	  openroad -no_splash -exit scripts/part_crossings.tcl && status=0 && for copy in 0 1 2 3; do \
+	  diff <(grep "\"M6\"" signoff/sic_part_crossings_$$copy.toml) <(grep "\"M6\"" build/crossings/sic_part_crossings_$$copy.toml) \
+	  > /dev/null || { echo "FAIL: feed points of copy $$copy differ from the top just built"; status=1; }; \
+	  done; [ $$status -eq 0 ] && echo "PASS: feed points of the four copies match the top just built"; exit $$status'
 
 step-flat-timing:
 	bash scripts/run_check.sh flat-timing env FLAT_DIR=build/flat_timing bash scripts/flat_timing.sh $(FLAT_FILES)
@@ -138,6 +149,12 @@ picture-top: build/muntjac_sic/6_final.odb
 
 # The power mesh (M7 to M9) is left out, so that the partitions, memories,
 # top logic and pins show
+# Partition feed points at the top's crossings, written into signoff/
+.PHONY: crossings
+crossings: build/muntjac_sic/6_final.odb
+	CROSSINGS_ODB=$< CROSSINGS_DIR=signoff CROSSINGS_RUN='$(CROSSINGS_RUN)' \
+	  openroad -no_splash -exit scripts/part_crossings.tcl
+
 picture-top-floorplan: build/muntjac_sic/6_final.odb
 	$(call picture,$<,runs/img/muntjac_sic_floorplan.png,600,M7 M8 M9 V6 V7 V8)
 
