@@ -81,8 +81,10 @@ step-mbist-power: step-signoff-top
 	bash scripts/run_check.sh mbist-power bash scripts/mbist_power.sh
 
 # Partition IR drop fed only where the top's M7 straps cross its M6 pins,
-# once for each copy, since each copy lies differently under the straps
-step-ir-crossings-part:
+# once for each copy, since each copy lies differently under the straps.
+# It waits for the partition's sign-off, so that the partition branch keeps
+# to PART_JOBS threads beside the top's routing.
+step-ir-crossings-part: step-signoff-part
 	bash scripts/run_check.sh ir-crossings-part bash -c 'status=0; for copy in 0 1 2 3; do \
 	  $(SIGNOFF) run signoff/sic_part_crossings.toml -D copy=$$copy --only power,ir -j $(JOBS) || status=1; \
 	  done; exit $$status'
