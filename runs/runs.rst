@@ -535,4 +535,4 @@ the figure, and "not run" that the stage was not reached.
      - -
      - -
      - -
-     - 2026-12-26-lanes-2
+     - 2026-12-25-lanes-2

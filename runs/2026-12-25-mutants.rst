@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 2026-12-26-mutants.rst  Two surviving mutants of release 1.0
+.. 2026-12-25-mutants.rst  Two surviving mutants of release 1.0
 .. ===========================================================================
 
 ========================================

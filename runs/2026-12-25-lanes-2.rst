@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 2026-12-26-lanes-2.rst  The RTL bench at two lanes
+.. 2026-12-25-lanes-2.rst  The RTL bench at two lanes
 .. ===========================================================================
 
 ===========================
