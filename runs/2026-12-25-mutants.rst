@@ -1,26 +1,40 @@
 .. ===========================================================================
-.. 2026-12-25-mutants.rst  Two surviving mutants of release 1.0
+.. 2026-12-25-mutants.rst  Surviving mutants of release 1.0
 .. ===========================================================================
 
-========================================
-Surviving Mutants of the TAP and Credits
-========================================
+================================
+Surviving Mutants of Release 1.0
+================================
 
 1 Mutants
 =========
 
-Two of the seven top survivors of top-signoff-12 were taken up. The bench
-caught neither. The RTL and the draw are unchanged. The outcome of each is
-given below.
+Seven mutants survived at the top in top-signoff-12 and one in the
+partition in part-signoff-9. Each was read against the specification, and
+the bench was extended where a test from the specification could catch it.
+The RTL and the sign-off's draw are unchanged. The outcome of each is given
+below.
 
-======  =================================================  ====================================  =================================
-Draw    Place                                              Change                                Outcome
-======  =================================================  ====================================  =================================
-all 21  ``rtl/sic_tap.sv:155``, ``u_tap.address_word``     ``fails_valid[5]`` stuck at 1 in the  Caught by ``+test=mbist_stuck``
-                                                           fail address select
-all 26  ``rtl/sic_pass_ctrl.sv:399``,                      ``!rst_n || flush`` stuck at 0 in     Equivalent, proved by
-        ``g_part[0].u_part.pass_ctrl.credits``             the count's reset mux                 ``scripts/credit_mutant_proof.sh``
-======  =================================================  ====================================  =================================
+===========  =================================================  ====================================  ============================================
+Draw         Place                                              Change                                Outcome
+===========  =================================================  ====================================  ============================================
+all 21       ``rtl/sic_tap.sv:155``, ``u_tap.address_word``     ``fails_valid[5]`` stuck at 1 in the  Caught by ``+test=mbist_stuck`` (section 2)
+                                                                fail address select
+all 26       ``rtl/sic_pass_ctrl.sv:399``,                      ``!rst_n || flush`` stuck at 0 in     Equivalent, proved by
+             ``g_part[0].u_part.pass_ctrl.credits``             the count's reset mux                 ``scripts/credit_mutant_proof.sh``
+                                                                                                      (section 3)
+control 99   ``rtl/sic_seq.sv:538``, ``u_seq.start_bank``       ``queue_bank[0]`` stuck at 1          Caught by ``+test=workload`` (section 5)
+control 102  ``rtl/sic_merge.sv:153``                           ``u_merge.symbol_full`` stuck at 0    Caught by ``+test=backpressure``
+                                                                                                      (section 5)
+control 101  ``rtl/sic_dist.sv:144``, ``u_dist.holdoff``        bit 1 of ``holdoff - 2'd1``           Survives, read as equivalent (section 6)
+                                                                inverted
+part 101     ``rtl/sic_update.sv``                              ``start`` inverted                    Survives, read as equivalent at ``LANES`` 1
+                                                                                                      (section 6)
+all 20       ``rtl/sic_clock_gate.sv:12``, a merge clock gate   clock inverted at ``CLK``             Survives, no test from the ports
+                                                                                                      (section 7)
+control 103  ``rtl/sic_pass_ctrl.sv:320``,                      ``port_base[0]`` stuck at 0           Survives, no test from the ports
+             ``g_part[1].u_part.loader.read_enable``                                                  (section 7)
+===========  =================================================  ====================================  ============================================
 
 2 Fail Address While DONE Is Clear (all 21)
 ===========================================
@@ -160,12 +174,84 @@ print no ``FIGURE`` line, so the minimum and maximum of
 ``mbist_cycles`` stay at 18,450. The times before come from the release
 build's logs.
 
-5 Not Run
-=========
+5 Sequencer and Merge (control 99 and 102)
+==========================================
 
-The mutants check itself, coverage and the gate-level runs of the new
-``mbist_stuck`` sequence were not run here. Mutant 21 was caught by hand
-only, and mutant 26 stays a survivor in the sign-off's count, because the
-command has no list of proved mutants. No fault of the design was found.
-The other five survivors of the release (all 20, control 99 to 103) were
-not read.
+Mutant 99 starts the second bank of a symbol late. Admission is never
+early, so a check of the admission rule alone passes, but the sustained
+symbol period grows. The workload run now fails when the measured period
+exceeds the 2,880 cycles that the specification gives at one lane (section
+4.6). With the mutant the period is 2,945 cycles (``ERROR: symbol period
+2945 cycles, above the sustained 2880``). An admission case was also added
+to the slots run (``tests/cases/admission.txt``): seven full-rate slots
+whose schedule changes at every symbol, each first beat checked against the
+admission rule. It passes with a least margin of 26 cycles and does not
+catch 99.
+
+Mutant 102 lets the merge take symbols beyond its depth. The case
+``merge_hold`` of the backpressure run (``tests/cases/merge_hold.txt``) sends
+twelve small slots of differing ``NUM_RB`` and holds ``out_ready`` low until
+the sample port has been stalled for 2,000 cycles. The design stalls after
+96 beats (3 symbols). The mutant takes 132 beats, overwrites its symbol
+table and sends ``out_last`` early, on output beat 5 of symbol 0.
+
+The backpressure run also holds a core reset of the minimum 16 cycles while
+the reorder buffers are full and the output is held, then repeats the case.
+Run by hand with ``flushed`` also held, it failed, but the drawn mutant 26
+changes only the count and survives it, as the proof of section 3 expects.
+The message of commit 9cbf056 says that this case catches mutant 26, which
+is wrong for the drawn mutant. The case stays in as a check of reset under
+traffic.
+
+6 Hold-off and Update Start (control 101, partition 101)
+========================================================
+
+Mutant 101 changes ``holdoff`` only in the two cycles after a first beat. In
+both, ``admit_ok`` is already low, first because the admission is being
+registered and then because the sequencer's settle count is running, so no
+input reaches a difference. It survived by hand on the ``smp_last`` case,
+which includes a one-beat symbol, and on the slots, backpressure, subbands
+and workload runs. This is a reading of the RTL, not a proof.
+
+Partition mutant 101 changes ``factor`` in ``sic_update`` only if
+``update_step`` changes within about 20 to 29 cycles of the last issue of a
+resource block. At one lane the issues are 48 cycles apart, which a probe on
+a private copy of the RTL measured in every partition and every run. At two
+lanes (24 cycles) the mutant could be caught, but ``LANES`` is fixed at 1 in
+``sic_pkg`` and the bench cannot override it. This too is a reading, not a
+proof.
+
+7 Clock Gate and Buffer Reads (all 20, control 103)
+===================================================
+
+Mutant 20 inverts the clock of one merge clock gate. It changes
+``out_data`` only while ``out_valid`` is low, which the specification leaves
+undefined. Mutant 103 makes the loader read the symbol buffer twice as often
+(65,280 reads against 32,640) and delays its writes by a few cycles, and the
+queue cannot overflow (at most 6 of 8 beats). Checks bound inside the design
+catch both by hand: a clock-gate check that the gated clock rises only
+while ``clk`` is high, and a read count of the symbol buffers. The
+sign-off's design check rejects such checks as reaching inside the design
+(``bench/inside`` on ``bind ICGx1_ASAP7_75t_R`` and
+``bind fakeram_256x128``), so they were removed, and both mutants stay
+survivors without a better test. A read count kept in the memory model
+itself (``tb/models/fakeram_256x128.sv``) was not tried.
+
+8 Mutants Check
+===============
+
+``signoff run signoff/LEVEL.toml --only mutants`` ran on a clone of commit
+9cbf056, which holds the bench changes of sections 2 and 5, before the
+clean run of release 1.1. The results are given below.
+
+===========  ==========  ====================  ================  ==============  ===================
+Level        Time        All modules           Control           Release 1.0     Survivors
+===========  ==========  ====================  ================  ==============  ===================
+top          583 s       93.3 % (28 of 30)     90 % (18 of 20)   90 % / 80 %     20, 26, 101, 103
+partition    560 s       100 % (30 of 30)      95 % (19 of 20)   100 % / 95 %    101
+===========  ==========  ====================  ================  ==============  ===================
+
+The unmutated bench passed every run. No fault of the design was found.
+Mutant 26 counts as a survivor in the sign-off's figure, because the
+command keeps no list of proved mutants. Coverage and the gate-level runs of
+the new cases were run only in the clean run of release 1.1.
