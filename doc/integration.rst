@@ -393,6 +393,28 @@ A shift is made as follows.
 ``ring_clk`` edge among the capture pulses could corrupt the crossings of the
 register ring.
 
+In mode ``shift`` the sign-off times ``scan_en`` as a ``clk`` input at the
+10 ns shift period, with the 4.0 ns budget of the scan ports, to the SE pin
+of every scan flop, the test enable of every clock gate and the
+``scan_en`` pin of each partition. The tester must meet the figures below,
+which were read flat on the netlists and extraction of top-route-12 and
+part-route-9, because the partition's view shows its own enable tree up to
+66 ps early. They include the 30 ps setup and 8 ps hold uncertainty and the
+5 % derates, assume a BUFx4 driver with a sharp edge and ``clk`` and
+``ring_clk`` edges that coincide at the pins, and leave out the tester's
+own skew and jitter between ``scan_en`` and the clocks, which must be taken
+off the window.
+
+===================================================  ===============  ==============================
+Requirement at the pins                              Value            Set by
+===================================================  ===============  ==============================
+``scan_en`` settled before the first capture pulse   1.27 ns          partition scan flops, SS
+``scan_en`` settled before the next shift pulse      1.24 ns          partition scan flops, SS
+``scan_en`` held after the preceding ``clk`` edge    0.35 ns          top scan flops, SS
+Window for a change, after a ``clk`` edge            0.5 to 4.3 ns    at least 4.17 ns of setup and
+                                                                      56 ps of hold margin left
+===================================================  ===============  ==============================
+
 Every scan flop passes its inverted output (QN) to the next scan input, so
 each flop inverts. A flop at position ``p`` from ``scan_in`` holds the bit
 shifted in inverted ``p - 1`` times, and a chain of ``L`` flops shows at
