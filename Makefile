@@ -8,7 +8,7 @@ PART_CFG    := signoff/sic_part.toml
 TOP_CFG     := signoff/muntjac_sic.toml
 OUT         := build/signoff
 
-.PHONY: all ci ci-function ci-scripts ci-flow ci-early ci-early-runs signoff cases lanes-check reset-xsim
+.PHONY: all ci ci-function ci-scripts ci-flow ci-early ci-early-runs signoff cases lanes-check reset-xsim check-cases
 
 all: ci
 
@@ -183,8 +183,8 @@ handoff: signoff-build
 # ----------------------------------------------------------------------------
 
 # Steps of make ci, run side by side as far as the flow allows
-CI_STEPS := function-part function-top lanes-check reset-xsim part-gpl part-gpl-check top-synth \
-            early-part early-top
+CI_STEPS := function-part function-top lanes-check reset-xsim check-cases part-gpl part-gpl-check \
+            top-synth early-part early-top
 CI_LOGS  := build/ci
 
 # The signoff runs share JOBS threads. Beside the partition's synthesis and
@@ -258,6 +258,25 @@ lanes-check:
 
 reset-xsim:
 	bash scripts/reset_xsim.sh
+
+# Verdicts of project checks on inputs written to pass and to fail, with no
+# simulation or sign-off run: the MBIST netlist step's log verdict and the
+# MBIST power comparison
+check-cases:
+	@status=0; log=$$(mktemp); \
+	expect() { want=$$1; shift; "$$@" > $$log 2>&1; code=$$?; \
+	  if { [ $$want = pass ] && [ $$code -eq 0 ]; } || { [ $$want = fail ] && [ $$code -eq 1 ]; }; then \
+	    echo "as expected ($$want, exit $$code): $$*"; \
+	  else echo "NOT as expected ($$want, exit $$code): $$*"; tail -5 $$log; status=1; fi; }; \
+	expect pass bash scripts/mbist_netlist.sh --verdict tests/cases/mbist_verdict/pass; \
+	expect fail bash scripts/mbist_netlist.sh --verdict tests/cases/mbist_verdict/over_limit; \
+	expect fail bash scripts/mbist_netlist.sh --verdict tests/cases/mbist_verdict/no_figure; \
+	m=tests/cases/mbist_power_high; \
+	expect fail bash scripts/mbist_power.sh --no-run $$m/muntjac_sic $$m/muntjac_sic_mbist $$m/sic_part $$m/sic_part_mbist; \
+	rm -f $$log; exit $$status
+
+ci-check-cases:
+	$(call ci_step,check-cases,$(MAKE) --no-print-directory check-cases)
 
 ci-lanes-check:
 	$(call ci_step,lanes-check,bash scripts/check_lanes.sh)

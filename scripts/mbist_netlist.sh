@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 usage() {
     cat <<'EOF'
 usage: scripts/mbist_netlist.sh [--broken] TOP_NETLIST PART_NETLIST
+       scripts/mbist_netlist.sh --verdict RUN_DIR
 
 Simulates the top's final netlist with four copies of the partition's final
 netlist and the SRAM models, drives MBIST from the TAP pins alone and runs
@@ -21,6 +22,11 @@ fails the step.
 --broken runs tests/cases/mbist_netlist_broken.txt instead, whose expected
 memory is wrong, so the step must report FAIL.
 
+--verdict judges the run logs already in RUN_DIR/runs (NAME.log and
+NAME.status, as a run leaves them) by the same rules, without simulating.
+tests/cases/mbist_verdict/ holds one set of logs that passes and sets that
+must fail (a whole sequence over the limit, a figure left out).
+
 The simulator is Icarus, four-state, so that an unknown status bit fails.
 All runs share one build. WORK_DIR, JOBS (at most 3) and TIMEOUT (s) may be
 set.
@@ -32,6 +38,60 @@ fail() {
     echo "MBIST FAIL: $*"
     exit 1
 }
+
+# ----------------------------------------------------------------------------
+# Verdict of the runs in $work/runs named in names
+# ----------------------------------------------------------------------------
+
+judge() {
+    local failed=0 name log status seconds verdict cycles done_cycles
+    for name in "${names[@]}"; do
+        log="$work/runs/$name.log"
+        read -r status seconds <"$work/runs/$name.status" 2>/dev/null || { status=-1; seconds=0; }
+        [ -f "$log" ] || { echo "run $name left no log"; status=-1; }
+        grep -E "^(MBIST|FIGURE)" "$log" 2>/dev/null | grep -v ': status .* at [0-9]* clk cycles$'
+        verdict=PASS
+        if [ "$status" -eq 124 ]; then
+            echo "run $name timed out after $time_limit s"
+            verdict=FAIL
+        elif ! grep -qx "MBIST PASS $name" "$log" 2>/dev/null || [ "$status" -ne 0 ]; then
+            verdict=FAIL
+        fi
+        cycles=$(awk '$1 == "FIGURE" && $2 == "mbist_netlist_cycles" { print $3 }' "$log" 2>/dev/null)
+        done_cycles=$(awk '$1 == "FIGURE" && $2 == "mbist_netlist_done_cycles" { print $3 }' "$log" 2>/dev/null)
+        if ! [[ "$cycles" =~ ^[0-9]+$ ]]; then
+            echo "run $name gave no whole-sequence cycle count"
+            verdict=FAIL
+        elif [ "$cycles" -gt $cycle_limit ]; then
+            echo "run $name took $cycles clk cycles for the whole TAP sequence, limit $cycle_limit"
+            verdict=FAIL
+        fi
+        if ! [[ "$done_cycles" =~ ^[0-9]+$ ]]; then
+            echo "run $name gave no start-to-done cycle count"
+            verdict=FAIL
+        fi
+        echo "run $name: $verdict, $seconds s, simulator exit $status"
+        [ "$verdict" = PASS ] || failed=$((failed + 1))
+    done
+    [ $failed -eq 0 ] || fail "$failed of ${#names[@]} runs failed (logs in $work/runs)"
+}
+
+time_limit="${TIMEOUT:-3600}"
+cycle_limit=40000
+
+if [ "${1:-}" = "--verdict" ]; then
+    [ $# -eq 2 ] || usage
+    work=$2
+    [ -d "$work/runs" ] || fail "$work/runs not found"
+    names=()
+    for status_file in "$work"/runs/*.status; do
+        [ -f "$status_file" ] && names+=("$(basename "$status_file" .status)")
+    done
+    [ ${#names[@]} -gt 0 ] || fail "$work/runs holds no run"
+    judge
+    echo "MBIST PASS: ${#names[@]} runs judged in $work"
+    exit 0
+fi
 
 cases=tests/cases/mbist_netlist.txt
 if [ "${1:-}" = "--broken" ]; then
@@ -45,8 +105,6 @@ part_netlist=$2
 work="${WORK_DIR:-build/mbist_netlist/run}"
 jobs="${JOBS:-3}"
 [ "$jobs" -gt 3 ] && jobs=3
-time_limit="${TIMEOUT:-3600}"
-cycle_limit=40000
 export TMPDIR=/tmp
 
 # ----------------------------------------------------------------------------
@@ -129,34 +187,5 @@ wait
 # Verdict
 # ----------------------------------------------------------------------------
 
-failed=0
-for name in "${names[@]}"; do
-    log="$work/runs/$name.log"
-    read -r status seconds <"$work/runs/$name.status" 2>/dev/null || { status=-1; seconds=0; }
-    grep -E "^(MBIST|FIGURE)" "$log" | grep -v ': status .* at [0-9]* clk cycles$'
-    verdict=PASS
-    if [ "$status" -eq 124 ]; then
-        echo "run $name timed out after $time_limit s"
-        verdict=FAIL
-    elif ! grep -qx "MBIST PASS $name" "$log" || [ "$status" -ne 0 ]; then
-        verdict=FAIL
-    fi
-    cycles=$(awk '$1 == "FIGURE" && $2 == "mbist_netlist_cycles" { print $3 }' "$log")
-    done_cycles=$(awk '$1 == "FIGURE" && $2 == "mbist_netlist_done_cycles" { print $3 }' "$log")
-    if ! [[ "$cycles" =~ ^[0-9]+$ ]]; then
-        echo "run $name gave no whole-sequence cycle count"
-        verdict=FAIL
-    elif [ "$cycles" -gt $cycle_limit ]; then
-        echo "run $name took $cycles clk cycles for the whole TAP sequence, limit $cycle_limit"
-        verdict=FAIL
-    fi
-    if ! [[ "$done_cycles" =~ ^[0-9]+$ ]]; then
-        echo "run $name gave no start-to-done cycle count"
-        verdict=FAIL
-    fi
-    echo "run $name: $verdict, $seconds s, simulator exit $status"
-    [ "$verdict" = PASS ] || failed=$((failed + 1))
-done
-
-[ $failed -eq 0 ] || fail "$failed of ${#names[@]} runs failed (logs in $work/runs)"
+judge
 echo "MBIST PASS: ${#names[@]} runs of $cases on the final netlists"
