@@ -23,8 +23,10 @@ for name in "$@"; do
   if [ "$status" -ne 0 ]; then
     result=FAIL
     failed=$((failed + 1))
-  elif grep -q '^SIGNOFF OPEN' "$steps/$name.log" 2>/dev/null; then
-    # Items on the pending list fail but do not stop the run
+  elif grep -qE '^(SIGNOFF OPEN|OPEN )' "$steps/$name.log" 2>/dev/null; then
+    # Items on the pending list fail but do not stop the run. A run limited
+    # by --only ends SIGNOFF PARTIAL even then, so a check marked OPEN counts
+    # too.
     result=OPEN
     open=$((open + 1))
   fi
