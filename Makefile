@@ -8,7 +8,7 @@ PART_CFG    := signoff/sic_part.toml
 TOP_CFG     := signoff/muntjac_sic.toml
 OUT         := build/signoff
 
-.PHONY: all ci ci-function ci-scripts ci-flow ci-early ci-early-runs signoff cases lanes-check reset-xsim check-cases
+.PHONY: all ci ci-function ci-scripts ci-flow ci-early ci-early-runs signoff cases lanes-check reset-xsim check-cases scan-en-timing
 
 all: ci
 
@@ -132,6 +132,15 @@ step-mbist-netlist:
 
 step-reset-xsim:
 	bash scripts/run_check.sh reset-xsim bash scripts/reset_xsim.sh
+
+# Scan-enable timing at the pins for the tester (integration notes, section
+# 9), read flat at both corners; figures only, no verdict
+scan-en-timing:
+	@mkdir -p build/scan_en_timing; status=0; for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_TOP_NETLIST=build/muntjac_sic/6_final.v FLAT_PART_NETLIST=build/sic_part/6_final.v \
+	  FLAT_TOP_SPEF=build/muntjac_sic/6_final.spef FLAT_PART_SPEF=build/sic_part/6_final.spef \
+	  sta -no_splash -exit scripts/scan_en_timing.tcl > build/scan_en_timing/$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FIGURE|FAIL|SDC)" build/scan_en_timing/$$corner.log | sed "s/^/$$corner: /"; done; exit $$status
 
 # Layout pictures for the run records (runs/img), drawn from the databases
 picture = PICTURE_ODB=$(1) PICTURE=$(2) PICTURE_WIDTH=$(3) PICTURE_HIDE_LAYERS='$(4)' QT_QPA_PLATFORM=offscreen \
