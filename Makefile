@@ -158,16 +158,17 @@ picture-top-grt: build/muntjac_sic/5_1_grt.odb
 picture-top: build/muntjac_sic/6_final.odb
 	$(call picture,$<,runs/img/muntjac_sic_routed.png,600)
 
-# The power mesh (M7 to M9) is left out, so that the partitions, memories,
-# top logic and pins show
 # Partition feed points at the top's crossings, written into signoff/
 .PHONY: crossings
 crossings: build/muntjac_sic/6_final.odb
 	CROSSINGS_ODB=$< CROSSINGS_DIR=signoff CROSSINGS_RUN='$(CROSSINGS_RUN)' \
 	  openroad -no_splash -exit scripts/part_crossings.tcl
 
+# The floorplan is drawn with M1 to M3 only: the straps of M4 to M9 cover
+# the strips, so that the partitions, the staging memories and the top's
+# cells and wiring show
 picture-top-floorplan: build/muntjac_sic/6_final.odb
-	$(call picture,$<,runs/img/muntjac_sic_floorplan.png,600,M7 M8 M9 V6 V7 V8)
+	$(call picture,$<,runs/img/muntjac_sic_floorplan.png,600,M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8)
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -340,14 +340,15 @@ partition to about 12,500, so one lane (about 40,000 cells) is nearer than two
 The first estimate was 25,000 cells a partition and 14,000 at the top. At
 ``LANES`` 1 the flow's synthesis gives the counts below (standard cells,
 macros excluded, from the Yosys statistics of the synthesis that the routed
-layouts of release 1.0, part-route-9 and top-route-12, were built from). These are the
-corrected planned sizes of both levels.
+layouts of release 1.1, part-route-10 and top-route-13, were built from; release
+1.0's synthesis gave the same counts). These are the corrected planned sizes
+of both levels.
 
 =================  ========  ===========  ======  =====================  ==========================
 Level              Estimate  Synthesized  Flops   Buffers and inverters  Placed after routing
 =================  ========  ===========  ======  =====================  ==========================
-``sic_part``       25,000    53,345       8,493   13,265                 57,593 (part-signoff-9)
-``muntjac_sic``    14,000    20,155       7,488   4,019                  28,540 (top-signoff-12)
+``sic_part``       25,000    53,345       8,493   13,265                 57,593 (part-route-10)
+``muntjac_sic``    14,000    20,155       7,488   4,019                  28,633 (top-route-13)
 =================  ========  ===========  ======  =====================  ==========================
 
 The partition is made up as follows. The lane counts are those of its one
@@ -877,7 +878,10 @@ which are read from the top's routed database. The end of a pin lies up to
 
 The drops at the workload power (56.52 mW) on the layouts of release 1.0 are
 listed below, with the crossings of top-route-12 on the partition of
-part-route-9.
+part-route-9. Release 1.1 gave the same four figures (step
+``ir-crossings-part`` of its clean run): its partition, part-route-10, has
+the same netlist, and the crossings of top-route-13 equal those of
+top-route-12 (step ``crossings-check``).
 
 =====================  ======================  =========  =========  ==========================
 Feed points            Copy                    VDD        VSS        Run
@@ -914,16 +918,17 @@ partition's own workload run, whatever the top's activity, so the partition
 is also analysed on the MBIST run (make step ``mbist-power``). Every
 partition runs the same March elements at once, so one copy (``g_part[0]``)
 is simulated and its figure stands for all four. The powers on the layouts of
-release 1.0 are given below.
+releases 1.0 and 1.1 are given below (the partition's figures are the same
+in both).
 
-=======================================  ===========  ==========
-Case                                     Partition    Block
-=======================================  ===========  ==========
-Sustained workload                       56.52 mW     245.34 mW
-MBIST, partitions at the workload power  56.52 mW     243.22 mW
-MBIST                                    45.53 mW     199.26 mW
-MBIST over workload                      0.806        0.812
-=======================================  ===========  ==========
+=======================================  ===========  ===============  ===============
+Case                                     Partition    Block, 1.0       Block, 1.1
+=======================================  ===========  ===============  ===============
+Sustained workload                       56.52 mW     245.34 mW        245.41 mW
+MBIST, partitions at the workload power  56.52 mW     243.22 mW        243.30 mW
+MBIST                                    45.53 mW     199.26 mW        199.35 mW
+MBIST over workload                      0.806        0.812            0.812
+=======================================  ===========  ===============  ===============
 
 On the MBIST run the partition's drop is 0.377 % on VDD and 0.347 % on VSS
 with its pins fed over their whole length (``sic_part_mbist`` on

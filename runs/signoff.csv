@@ -3,22 +3,22 @@ muntjac_sic,bench_lanes,1
 muntjac_sic,bench_latency_cycles,2571
 muntjac_sic,bench_mbist_cycles,18450
 muntjac_sic,bench_symbol_cycles,2880
-muntjac_sic,cell_area_um2,5011.07
+muntjac_sic,cell_area_um2,5023.86
 muntjac_sic,core_area_um2,154491
 muntjac_sic,die_area_um2,156370
 muntjac_sic,die_aspect_ratio,1.6
 muntjac_sic,excepted_endpoints,13276
-muntjac_sic,exceptions,23
-muntjac_sic,hold_slack_ns,0.00545
+muntjac_sic,exceptions,22
+muntjac_sic,hold_slack_ns,0.006591
 muntjac_sic,latency_excess_cycles,-329
 muntjac_sic,max_delays_ns,1
 muntjac_sic,period_ns,1
-muntjac_sic,power_mw,245.338
-muntjac_sic,setup_slack_ns,0.003355
+muntjac_sic,power_mw,245.413
+muntjac_sic,setup_slack_ns,0.003655
 muntjac_sic,symbol_period_excess_cycles,0
 muntjac_sic,synth_cells,20155
-muntjac_sic,timed_endpoints,58942
-muntjac_sic,wire_length_um,376822
+muntjac_sic,timed_endpoints,66383
+muntjac_sic,wire_length_um,377061
 sic_part,bench_lanes,1
 sic_part,bench_latency_cycles,2571
 sic_part,bench_mbist_cycles,18450
