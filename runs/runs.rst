@@ -536,3 +536,57 @@ the figure, and "not run" that the stage was not reached.
      - -
      - -
      - 2026-12-25-lanes-2
+   * - part-route-10
+     - partition from synthesis to GDS in the clean ``make signoff`` of release 1.1 (b3d0a98), 8 threads, detailed routing 25 min; final netlist byte-identical to part-route-9
+     - +19.1 (sign-off)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-26-release-1.1
+   * - part-signoff-10
+     - sign-off of part-route-10 (``--record``): SIGNOFF PASS, 27 passed, figures equal to part-signoff-9's; ``ir-crossings-part`` on its four copies: VDD 0.403 to 0.442 %, VSS 0.387 to 0.433 % against 0.4 % (open, pending)
+     - +19.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-26-release-1.1
+   * - release-part-3
+     - ``signoff run signoff/sic_part.toml --release`` on part-route-10, lock and record compared: SIGNOFF PASS, 29 passed
+     - +19.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-26-release-1.1
+   * - top-route-13
+     - top from synthesis to GDS in the clean ``make signoff`` of release 1.1 (b3d0a98), 12 threads, detailed routing 1 h 46 min; regions balanced on one basis with the partitions and offsets from top-route-12; flat skew 96.0 / 62.9 ps, insertion 546.5 / 346.0 ps
+     - +3.7 (extraction, 1 ECO swap)
+     - 0
+     - +4.7 (extraction)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die, 28,633 placed cells (phys-report)
+     - 2026-12-26-release-1.1
+   * - top-signoff-13
+     - sign-off of top-route-13 (``--record``): SIGNOFF PASS, 29 passed, ``scan_en`` timed in ``shift``; 12 of 13 steps of ``make signoff`` pass and ``ir-crossings-part`` is open; flat setup +15.9 ps, hold +5.2 ps, flat skew 96.0 / 62.9 ps; MBIST whole sequence 18,440 cycles on the final netlists
+     - +3.7 (sign-off, routed)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-26-release-1.1
+   * - release-top-2
+     - ``signoff run signoff/muntjac_sic.toml --release`` on top-route-13, lock, record and levels compared: SIGNOFF PASS, 31 passed
+     - +3.7
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-26-release-1.1

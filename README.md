@@ -10,94 +10,155 @@ each, 5 SRAMs each) and a top (`muntjac_sic`, 2 SRAMs) with sample
 distribution, pass sequencer, output merge, register ring, IEEE 1149.1 TAP and
 MBIST controller.
 
-![Routed top muntjac_sic with its four partitions, top-route-12 (power mesh on M8 and M9 in front)](runs/img/muntjac_sic_routed.png)
+![Floorplan of the routed top muntjac_sic (top-route-13), drawn with M1 to M3 only: the four partitions in a row (their SRAMs lie inside the abstracts and are not drawn), the top's two staging SRAMs at the lower west, and the top's cells and wiring in the west column and the north and south strips](runs/img/muntjac_sic_floorplan.png)
 
-## Release 1.0
+## Targets and results
 
-Release 1.0 is commit ddfab12. One `make signoff` in a fresh clone of that
-commit, with an empty build folder, rebuilt both levels from the RTL and ran
-every sign-off step in 3 h 38 min (runs part-route-9, top-route-12,
-part-signoff-9, top-signoff-12; record `runs/2026-12-25-release-1.0.rst`):
+Each figure names the run that produced it (run records in `runs/`). The
+runs are those of release 1.1: part-route-10 and top-route-13 from one
+clean `make signoff`, signed off as part-signoff-10 and top-signoff-13.
 
-- **SIGNOFF PASS sic_part** (27 checks passed) and **SIGNOFF PASS
-  muntjac_sic** (29 checks passed), with `signoff/pending` empty.
-- The release runs, `signoff run signoff/LEVEL.toml --release`, each
-  with the locked limits and the recorded figures compared: **SIGNOFF PASS
-  sic_part** (29 passed, release-part-2) and **SIGNOFF PASS muntjac_sic**
-  (31 passed, release-top-1, the partition's release record read by
-  `levels`).
-- All 11 steps of `make signoff` pass: flat timing of the whole block
-  (setup +5.2 ps, hold +5.2 ps), flat clock insertion and skew (565.4 ps
-  and 97.8 ps slow), MBIST from the TAP pins on the whole final netlist
-  (9,840 cycles, three stuck bits named), scan shift through every chain of
-  both levels, the four-state reset simulation, chain balance, utilization
-  and Vt mix, and the MBIST run's power against the workload's.
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-10, top-signoff-13, `+test=workload` |
+| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-10, top-signoff-13 |
+| MBIST from the TAP pins, all 22 memories, whole TAP sequence | 40,000 core cycles | 18,450 (RTL bench); 18,440 on the whole final netlist (9,040 from start to done), 3 stuck bits named with their addresses | top-signoff-13, `+test=mbist`; top-route-13 (`mbist-netlist`) |
+| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-13, part-signoff-10 |
+| Mutants, all modules | 85 % | top 93.3 %, partition 100 % | top-signoff-13, part-signoff-10 |
+| Mutants, control logic | 70 % | top 90 %, partition 95 % | top-signoff-13, part-signoff-10 |
+| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-10, top-signoff-13 |
+| Partition cells | about 25,000 | 53,345 synthesized, 57,593 placed after routing | part-signoff-10 |
+| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.0 % routed (`phys-report`: at most 54 %, passes) | part-route-10 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-13 |
+| Partition setup WNS, SS / TT / FF | 0 | +19.1 / +255.7 / +316.4 ps in `func`, `capture`, `mbist`; +3.84 ns in `shift`; TNS 0 | part-signoff-10 |
+| Partition hold WNS, SS / TT / FF | 0 | +20.2 / +13.2 / +5.1 ps in every mode; TNS 0 | part-signoff-10 |
+| Partition mean insertion, slow / fast | 350 ps | 285.9 / 181.7 ps (views); port skew 16.2 ps at SS | part-route-10, part-signoff-10 |
+| Partition IR drop, fed over its pins | 0.4 % | VDD 0.395 %, VSS 0.364 % | part-signoff-10 |
+| Partition IR drop, fed at the top's crossings | 0.4 % | VDD 0.403 to 0.442 %, VSS 0.387 to 0.433 % over the four copies: **open** | top-route-13 (`ir-crossings-part`) |
+| Partition power, workload / MBIST | workload the higher | 56.52 / 45.53 mW | part-signoff-10, `mbist-power` |
+| SLVT share | at most 32 % | 0.6 % partition, 1.3 % top, 0.7 % whole block (by count) | part-route-10, top-route-13 (`phys-report`) |
+| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-10 |
+| Top setup WNS, SS / TT / FF | 0 | +3.7 / +124.4 / +192.7 ps in `func`, `capture`, `mbist`; +15.5 ps SS in `shift` (`scan_en` timed); TNS 0 | top-signoff-13 |
+| Top hold WNS, SS / TT / FF | 0 | +21.5 / +11.7 / +6.6 ps in `func`, `capture`, `mbist` (+7.3 ps FF in `shift`); TNS 0 | top-signoff-13 |
+| Flat timing, both levels | 0 | setup +15.9 ps slow, hold +5.2 ps fast in `func`, `capture`, `mbist`; `shift` +362.6 / +5.2 ps; TNS 0 | top-route-13 (`flat-timing`) |
+| Insertion, clk to every flop and macro | 595 ps | 546.5 ps slow, 346.0 ps fast; skew 96.0 ps slow, 62.9 ps fast (limit 100); lockup latches apart | top-route-13 (`clock-report`) |
+| Top port skew, SS / TT / FF | 50 ps | 39.3 / 16.3 / 15.0 ps | top-signoff-13 |
+| Top clock-pin slew, TT | 60 ps | 44.5 ps, 0 of 7,506 pins over | top-signoff-13 |
+| Top slew | 320 ps | 290.8 ps at SS, 0 pins over | top-signoff-13 |
+| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-13 |
+| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-13 |
+| Power, block, workload / MBIST | workload the higher | 245.41 / 243.30 as the top counts (0.991); 199.35 with the partitions at their MBIST power mW | top-signoff-13, `mbist-power` |
+| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-13 |
+| DRC, both levels | 0 | 0 | part-signoff-10, top-signoff-13 |
+
+`LANES` is 1: the first synthesis put the partition at 34,494 cells at one
+lane and 47,883 at two, and the rule of the specification (section 4.7) takes
+the lane count nearest to 25,000 cells.
+
+## Release 1.1
+
+Release 1.1 is commit b3d0a98, which the clean run below built, with the
+project checks and documents of the commits after it. It answers the
+findings on the hand-off of release 1.0: `scan_en` is timed in the top's
+`shift` mode, MBIST power is compared per partition and the partition's
+drop is measured with its feed at the top's crossings, every surviving mutant has a test or a written reading,
+both MBIST benches count the same whole TAP sequence, the hand-off views
+carry output load limits and a `shift` view, the review table is stated at
+one lane, the top's clock regions are balanced on one basis with the
+partitions, and the scripts keep no run history. The record is
+`runs/2026-12-26-release-1.1.rst`; its section 2 gives each change with its
+commit.
+
+One `make signoff` in a fresh clone of b3d0a98 with an empty build folder
+rebuilt both levels from the RTL and ran all 13 steps in 3 h 52 min (runs
+part-route-10, top-route-13, part-signoff-10, top-signoff-13). The commits
+after b3d0a98 change no flow, constraint or RTL file: they change project
+checks (the MBIST netlist step's verdict, callable on written logs with
+`--verdict`; `make check-cases`; the summary's reading of OPEN steps;
+`make scan-en-timing`; the floorplan picture's layers) and documents. The
+changed checks were run again on the clean run's layouts (record, section 3).
+
+- **SIGNOFF PASS sic_part** (27 passed, part-signoff-10) and **SIGNOFF PASS
+  muntjac_sic** (29 passed, top-signoff-13).
+- Release runs with the locked limits and the recorded figures compared:
+  **SIGNOFF PASS sic_part** (29 passed, release-part-3) and **SIGNOFF PASS
+  muntjac_sic** (31 passed, release-top-2, the partition's release record
+  read by `levels`).
+- 12 of the 13 steps of `make signoff` pass; `ir-crossings-part` is OPEN
+  (below). The summary of b3d0a98 printed PASS for it, because its runs are
+  limited by `--only` and sign-off then ends them `SIGNOFF PARTIAL`; the
+  summary now counts a step whose log holds an OPEN check as OPEN.
+- The partition's netlist is byte-identical to release 1.0's (part-route-9)
+  and so are its figures. The top is rebuilt with its clock regions
+  balanced at the partitions' basis: flat skew 96.0 / 62.9 ps (was 97.8 /
+  72.4), insertion 546.5 / 346.0 ps (was 565.4 / 354.5), flat setup
+  +15.9 ps (was +5.2).
 
 What is signed off: the partition `sic_part` and the top `muntjac_sic` with
 four copies of it, at 1.0 GHz in ASAP7, in the modes `func`, `shift`,
 `capture` and `mbist` at the SS, TT and FF corners. The SRAMs are the
 platform's abstract models (`fakeram`), typical-only in timing and without
-power data, so every
-figure on a path or a supply through them is an estimate (see
-`doc/integration.rst`).
+power data, so every figure on a path or a supply through them is an
+estimate (see `doc/integration.rst`).
 
-What stays open: the slow flat clock skew (97.8 ps) is 2.2 ps inside its
-limit of 100 ps and above the aim of 85 ps; the utilization of the
-partition passes at 54.0 % with little room (53.97 %); seven mutants
-survive at the top and one in the partition, above the bars but without a
-better test yet (listed in the release record); a checkout whose
-files were dated after a copied build was once seen to resynthesize the
-partition although its stamps matched, and the cause is not traced.
+What stays open:
 
-Hand-off views: `make handoff` writes them from the built layouts into
-`build/handoff/muntjac_sic/` and `build/handoff/sic_part/` (GDS, LEF,
-Liberty at slow, typical and fast, final netlist, SPEF (one extraction,
-which every corner takes), SDC per mode, scan chain description) with `build/handoff/MANIFEST`; the manifest
-of release 1.0 is `runs/2026-12-25-handoff-manifest.txt`.
+- The partition's drop with its feed only where the top's M7 straps cross
+  its M6 pins is over its 0.4 % share: VDD 0.434 / 0.442 / 0.403 / 0.439 %
+  and VSS 0.406 / 0.433 / 0.387 / 0.409 % in copies 0 to 3
+  (`ir-crossings-part`, `signoff/pending` row `sic_part_crossings:ir`).
+  The whole path stays within its 2.4 % (at most 2.171 %). The fix is a
+  strap or pin change at the partition's edge, which rebuilds both levels.
+- The flat clock skew at the slow corner, 96.0 ps, is inside its limit of
+  100 ps and above the aim of 85 ps: partitions 2 and 3 take their clock
+  15.7 ps after 0 and 1, and each partition spreads its sinks over 55.5 ps.
+  The top's port skew of `clk` at SS rose from 14.8 to 39.3 ps (limit 50).
+- Four mutants survive at the top (all 20 and 26, control 101 and 103) and
+  one in the partition (control 101), above the bars: 26 is proved
+  equivalent by `scripts/credit_mutant_proof.sh`, which sign-off does not
+  read; both 101 are read as equivalent without a proof; 20 and 103 are
+  caught only by bound assertions, which sign-off's design check refuses
+  (run record `runs/2026-12-25-mutants.rst`).
+- The utilization of the partition passes at 54.0 % with little room
+  (53.97 %).
+- A checkout whose files were dated after a copied build was once seen to
+  resynthesize the partition although its stamps matched; the cause is not
+  traced, and a clean checkout is not affected.
 
-Only documents and the run labels of the hand-off's manifest
-(`handoff.mk`) changed after the run; the flow, constraints, RTL and check
-scripts did not.
+What changed since release 1.0, item by item:
 
-## Targets and results
+| Item | Release 1.0 | Release 1.1 |
+|---|---|---|
+| `scan_en` in the top's `shift` mode | held at 1 by case analysis, untimed | timed as a `clk` input at the 10 ns shift period to every SE pin, clock-gate test enable and partition `scan_en` pin; shift setup +15.5 ps SS and hold +7.3 ps FF over all paths (top-signoff-13); tester figures in integration notes section 9 (settle 1.28 ns falling, 1.24 ns rising, hold 0.34 ns) |
+| MBIST power | whole block only (243.22 against 245.34 mW) | each partition too: 45.53 against 56.52 mW (0.806); block 243.30 against 245.41 mW as the top counts, 199.35 with the partitions at MBIST (`mbist-power`) |
+| Partition drop, feed at the top's crossings | not counted by either level | measured per copy: **open**, see above |
+| Surviving mutants | 7 top, 1 partition | 4 top, 1 partition; each caught, proved or read (record `runs/2026-12-25-mutants.rst`) |
+| MBIST cycle figures | 18,450 (RTL, whole sequence) beside 9,840 (netlist, start to done) | whole sequence on both: 18,450 RTL, 18,440 netlist (the 10 cycles are the TCK period), 9,040 netlist start to done |
+| Hand-off views | scalar input arcs, no output load limits, no `shift` view | every output with `max_capacitance`, `shift` views, boundary closed flat with per-port limits (integration notes sections 2 and 5) |
+| Review table | stated at two lanes | stated at one lane as built; two lanes run once (`runs/2026-12-25-lanes-2.rst`) |
+| Flat clock skew, slow / fast | 97.8 / 72.4 ps | 96.0 / 62.9 ps |
+| Flat insertion, slow / fast | 565.4 / 354.5 ps | 546.5 / 346.0 ps |
+| Flat setup slow / hold fast | +5.2 / +5.2 ps | +15.9 / +5.2 ps |
+| Top setup / hold WNS | +3.4 / +5.5 ps | +3.7 / +6.6 ps |
+| Top port skew of `clk`, SS / TT / FF | 14.8 / 25.0 / 37.0 ps | 39.3 / 16.3 / 15.0 ps |
 
-Each figure names the run that produced it (run records in `runs/`).
+Hand-off: `make handoff HANDOFF_RUN_muntjac_sic=top-route-13
+HANDOFF_RUN_sic_part=part-route-10` in the clean run's checkout wrote 38
+files into `build/handoff/`, each level's GDS with a sign-off record that
+says PASS on it; the MANIFEST is `runs/2026-12-26-handoff-manifest.txt`
+(its "local changes" are the sign-off record `runs/signoff.csv` that `make
+signoff` had just written). These run labels are now the defaults of
+`handoff.mk`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-9, top-signoff-12, `+test=workload` |
-| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-9, top-signoff-12 |
-| MBIST from the TAP pins, all 22 memories | 40,000 core cycles | 18,450 (RTL bench); 9,840 start to done on the whole final netlist, 3 stuck bits named with their addresses | top-signoff-12, `+test=mbist`; top-route-12 (`mbist-netlist`) |
-| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-12, part-signoff-9 |
-| Mutants, all modules | 85 % | top 90 %, partition 100 % | top-signoff-12, part-signoff-9 |
-| Mutants, control logic | 70 % | top 80 %, partition 95 % | top-signoff-12, part-signoff-9 |
-| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-9, top-signoff-12 |
-| Partition cells | about 25,000 | 53,345 synthesized, 57,593 placed after routing | part-signoff-9 |
-| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.0 % routed (`phys-report`: at most 54 %, passes) | part-route-9 |
-| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-12 |
-| Partition setup WNS, SS / TT / FF | 0 | +19.1 / +255.7 / +316.4 ps in `func`, `capture`, `mbist`; +3.84 ns in `shift`; TNS 0 | part-signoff-9 |
-| Partition hold WNS, SS / TT / FF | 0 | +20.2 / +13.2 / +5.1 ps in every mode; TNS 0 | part-signoff-9 |
-| Partition mean insertion, slow / fast | 350 ps | 285.9 / 181.7 ps (views); port skew 16.2 ps at SS | part-route-9, part-signoff-9 |
-| Partition IR drop | 0.4 % | VDD 0.395 %, VSS 0.364 % | part-signoff-9 |
-| Partition power, workload | | 56.52 mW | part-signoff-9 |
-| SLVT share | at most 32 % | 0.6 % partition, 1.4 % top, 0.7 % whole block (by count) | part-route-9, top-route-12 (`phys-report`) |
-| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-9 |
-| Top setup WNS, SS / TT / FF | 0 | +3.4 / +121.6 / +189.5 ps in `func`, `capture`, `mbist`; +21.8 ps SS in `shift`; TNS 0 | top-signoff-12 |
-| Top hold WNS, SS / TT / FF | 0 | +21.4 / +13.9 / +5.5 ps in `func`, `capture`, `mbist` (+6.8 ps FF in `shift`); TNS 0 | top-signoff-12 |
-| Flat timing, both levels | 0 | setup +5.2 ps slow, hold +5.2 ps fast in `func`, `capture`, `mbist`; `shift` +368.3 / +7.7 ps; TNS 0 | top-route-12 (`flat-timing`) |
-| Insertion, clk to every flop and macro | 595 ps | 565.4 ps slow, 354.5 ps fast; skew 97.8 ps slow, 72.4 ps fast (limit 100); lockup latches apart | top-route-12 (`clock-report`) |
-| Top port skew, SS / TT / FF | 50 ps | 14.8 / 25.0 / 37.0 ps | top-signoff-12 |
-| Top clock-pin slew, TT | 60 ps | 46.1 ps, 0 of 7,506 pins over | top-signoff-12 |
-| Top slew | 320 ps | 287.8 ps at SS, 0 pins over | top-signoff-12 |
-| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-12 |
-| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-12 |
-| Power, MBIST run against workload | workload the higher | 243.22 against 245.34 mW (0.991) | top-signoff-12, `mbist-power` |
-| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-12 |
-| DRC, both levels | 0 | 0 | part-signoff-9, top-signoff-12 |
+## Release 1.0
 
-`LANES` is 1: the first synthesis put the partition at 34,494 cells at one
-lane and 47,883 at two, and the rule of the specification (section 4.7) takes
-the lane count nearest to 25,000 cells.
+Release 1.0 is commit ddfab12, signed off at both levels from one clean
+`make signoff` (part-signoff-9, top-signoff-12; release runs release-part-2
+and release-top-1, each SIGNOFF PASS; record `runs/2026-12-25-release-1.0.rst`,
+hand-off manifest `runs/2026-12-25-handoff-manifest.txt`). It stays
+buildable from its commit. Release 1.1 rebuilds its partition byte for byte
+(the final netlist of part-route-10 equals part-route-9's); the top differs
+in its clock tree and everything built after it.
 
 ## RTL freeze
 
@@ -123,76 +184,87 @@ after placement, with no RTL change.
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`); the bit-exact
-reference model (`model/`); the full RTL (`rtl/`); the bench with twelve runs
-at both levels, with coverage and mutants above their bars; both levels from
+reference model (`model/`); the full RTL (`rtl/`); the bench with its runs at
+both levels, with coverage and mutants above their bars; both levels from
 RTL to GDS by one `make signoff` from a clean checkout, each SIGNOFF PASS
-(part-signoff-9, top-signoff-12); the project checks of what `signoff` does
+(part-signoff-10, top-signoff-13); the project checks of what `signoff` does
 not measure (`scripts/`): scan shift through every chain, MBIST from the TAP
 pins on the whole final netlist, four-state reset simulation, flat timing,
-flat clock insertion and skew, utilization, Vt mix and chain balance; the
-hand-off views (`make handoff`); the RTL freeze; release 1.0.
+flat clock insertion and skew, utilization, Vt mix, chain balance, MBIST
+power per partition and the partition's drop at the top's crossings; the
+hand-off views (`make handoff`); the RTL freeze; releases 1.0 and 1.1.
 
-Open: the regions of the top's register tree are balanced on global routing
-with offsets measured from the routed extraction of top-route-7, and the
-flat clock report passes at 97.8 ps at the slow corner, 2.2 ps inside its
-limit of 100 and above the aim of 85. The route ECO swaps thresholds only,
-and buffering on the routed top is not part of the flow. The utilization of
-the partition passes at 54.0 % with little room (53.97 %). A checkout whose
-files were dated after an existing copy of the build was seen to
-resynthesize the partition, although its stamps matched; the cause is not
-traced (a copy with the files dated back before the build did not, and a
-clean checkout with an empty build is not affected).
+Open: the items listed under release 1.1 above. The route ECO swaps
+thresholds only, and buffering on the routed top is not part of the flow.
 
 ## Tools and test command
 
 The project needs the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the asap7 platform in
-`$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and
-Python 3. The test command, which `.ci/run` calls, is:
+`$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA (`sta`), Verilator,
+Icarus Verilog and Python 3. The test command, which `.ci/run` calls, is:
 
     make ci
 
 It runs the bench, coverage and (at the top) mutants at both levels through
 `signoff`, the lane elaboration check, the four-state reset simulation, the
-partition flow through global placement with its constraint and floorplan
-checks, and `signoff run --early` on each level. The steps run side by side
-where the flow allows, and each writes its own log in `build/ci/`. A failing
-step prints the end of its log and fails the run, which ends with a table of
-the steps and their times. The signoff runs share the `JOBS` threads (8 by
-default), most of them for the top's mutants. A rehearsal of `.ci/run` from a fresh clone of fe7c77d (the release
-run's flow, constraints and scripts; later commits change documents only)
-with an empty HOME exited 0 in 13 min 32 s at the default 8 threads, beside
-the top's release run at 8 threads.
+verdict cases of the project checks (`make check-cases`: MBIST logs over the
+cycle limit or without their figure, a partition whose MBIST power exceeds
+its workload's, each of which must fail), the partition flow through global
+placement with its constraint and floorplan checks, and `signoff run
+--early` on each level. The steps run side by side where the flow allows,
+and each writes its own log in `build/ci/`. A failing step prints the end
+of its log and fails the run, which ends with a table of the steps and
+their times. The signoff runs share the `JOBS` threads (8 by default), most
+of them for the top's mutants. A rehearsal of `.ci/run` from a fresh clone
+of 28f6a45 with an empty HOME gave CI PASS, 10 steps in 638 s at the
+default 8 threads, beside the partition's flow of the release run; later
+commits add a Makefile target and change scripts that CI does not call,
+and documents.
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
 each with `--record`, and then the project's own checks, each kept with its
-verdict under `build/signoff/steps/`. Where `signoff` measures a figure, the
-project's scripts do not measure it again; they cover what it leaves out.
+verdict under `build/signoff/steps/`. The partition's steps run beside the
+top's flow. Where `signoff` measures a figure, the project's scripts do not
+measure it again; they cover what it leaves out. The summary at the end
+lists each of the 13 steps as PASS, FAIL or OPEN (a check on
+`signoff/pending` failed) and fails if any step failed or is missing.
 
 | Step | Script | Checks |
 |---|---|---|
+| `signoff-part`, `signoff-top` | `signoff run signoff/LEVEL.toml --record` | Every sign-off check of each level |
 | `flat-timing` | `scripts/flat_timing.sh` | Setup and hold across both levels, every mode, slow and fast |
 | `clock-report` | `scripts/clock_report.tcl` | Insertion from `clk` to every flop and SRAM, 595 ps; 350 ps inside a partition; skew 100 ps over flops and macros (lockup latches listed apart) |
 | `phys-report` | `scripts/phys_report.tcl` | Outlines, utilization, die ratio, SLVT share |
 | `chain-check` | `scripts/chain_check.py` | 16 chains within 1 %, lockup latches, chain ends |
 | `scan-shift-part`, `scan-shift-top` | `scripts/scan_shift.sh` | A pattern through every chain of the final netlist |
 | `reset-xsim` | `scripts/reset_xsim.sh` | Four-state reset simulation |
-| `mbist-netlist` | `scripts/mbist_netlist.sh` | MBIST from the TAP pins on the whole final netlist, 40,000 cycles, three stuck bits named |
-| `mbist-power` | `scripts/mbist_power.sh` | MBIST run power against the workload's |
+| `mbist-netlist` | `scripts/mbist_netlist.sh` | MBIST from the TAP pins on the whole final netlist: the whole TAP sequence within 40,000 cycles, three stuck bits named |
+| `mbist-power` | `scripts/mbist_power.sh` | MBIST run power against the workload's, for the block and each partition |
+| `ir-crossings-part` | `signoff run signoff/sic_part_crossings.toml -D copy=N --only power,ir` | Partition drop with its feed only where the top's M7 straps cross its M6 pins, each copy |
+| `crossings-check` | `scripts/part_crossings.tcl` | The committed feed points of each copy against the top just built |
 
-`make pictures` draws the layout pictures of `runs/img/` from the routed
-partition and the top's global-routed and routed databases
-(`scripts/layout_picture.tcl`).
+The sign-off's `ir` check fails in `ir-crossings-part` while its item is on
+`signoff/pending`, and sign-off then ends `SIGNOFF PARTIAL` (the run is
+limited by `--only`); the summary counts the step as OPEN.
 
-`make handoff` collects the GDS, netlists, parasitics, constraints, chain
-descriptions and the LEF and Liberty views of both levels in
-`build/handoff/`, with a MANIFEST of sizes, SHA-1 and runs. For release 1.0
-it was run in the clean run's checkout on its layouts (top-route-12,
-part-route-9): 32 files, each level's GDS with a sign-off record that says
-PASS on it, the MANIFEST copied in `runs/2026-12-25-handoff-manifest.txt`
-(its "local changes" are the sign-off record `runs/signoff.csv` that
-`make signoff` had just written).
+Other targets, outside `make signoff`:
+
+- `make pictures` draws the layout pictures of `runs/img/` from the routed
+  partition and the top's global-routed and routed databases, and the
+  floorplan picture above (`scripts/layout_picture.tcl`).
+- `make crossings` writes the partition's feed points at the top's
+  crossings (`signoff/sic_part_crossings_N.toml`) from the top just built.
+- `make scan-en-timing` reads the tester's scan-enable figures at the pins
+  (integration notes, section 9).
+- `make handoff` collects the GDS, netlists, parasitics, constraints per
+  mode, chain descriptions and the LEF and Liberty views of both levels
+  (`func` and `shift`, each output with a `max_capacitance`, each data
+  input with a 320 ps `max_transition`) in `build/handoff/`, with a
+  MANIFEST of sizes, SHA-1 and runs. For release 1.1 it was run on the
+  clean run's layouts (see above); the manifests of both releases are in
+  `runs/`.
 
 ## Layout of the repository
 
