@@ -407,7 +407,8 @@ Hand-off
 CI
   ``.ci/run`` from a fresh clone of 28f6a45 with an empty HOME: CI PASS, 10
   steps in 638 s (the new step ``check-cases`` among them), beside the
-  partition's flow.
+  partition's flow. Again from a fresh clone of 555900e, which holds this
+  record and the README of release 1.1: CI PASS, 10 steps in 637 s.
 
 8 History Moved Out of the Scripts
 ==================================

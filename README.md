@@ -217,10 +217,9 @@ and each writes its own log in `build/ci/`. A failing step prints the end
 of its log and fails the run, which ends with a table of the steps and
 their times. The signoff runs share the `JOBS` threads (8 by default), most
 of them for the top's mutants. A rehearsal of `.ci/run` from a fresh clone
-of 28f6a45 with an empty HOME gave CI PASS, 10 steps in 638 s at the
-default 8 threads, beside the partition's flow of the release run; later
-commits add a Makefile target and change scripts that CI does not call,
-and documents.
+of 555900e (release 1.1 with its documents) with an empty HOME gave CI
+PASS, 10 steps in 637 s at the default 8 threads, on an idle machine; one
+of 28f6a45 beside the partition's flow of the release run gave 638 s.
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
