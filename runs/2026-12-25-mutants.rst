@@ -26,8 +26,9 @@ all 26       ``rtl/sic_pass_ctrl.sv:399``,                      ``!rst_n || flus
 control 99   ``rtl/sic_seq.sv:538``, ``u_seq.start_bank``       ``queue_bank[0]`` stuck at 1          Caught by ``+test=workload`` (section 5)
 control 102  ``rtl/sic_merge.sv:153``                           ``u_merge.symbol_full`` stuck at 0    Caught by ``+test=backpressure``
                                                                                                       (section 5)
-control 101  ``rtl/sic_dist.sv:144``, ``u_dist.holdoff``        bit 1 of ``holdoff - 2'd1``           Survives, read as equivalent (section 6)
-                                                                inverted
+control 101  ``rtl/sic_dist.sv:144``, ``u_dist.holdoff``        bit 1 of ``holdoff - 2'd1``           Equivalent, proved by
+                                                                inverted                              ``scripts/holdoff_mutant_proof.sh``
+                                                                                                      (section 6)
 part 101     ``rtl/sic_update.sv``                              ``start`` inverted                    Survives, read as equivalent at ``LANES`` 1
                                                                                                       (section 6)
 all 20       ``rtl/sic_clock_gate.sv:12``, a merge clock gate   clock inverted at ``CLK``             Survives, no test from the ports
@@ -211,14 +212,29 @@ both, ``admit_ok`` is already low, first because the admission is being
 registered and then because the sequencer's settle count is running, so no
 input reaches a difference. It survived by hand on the ``smp_last`` case,
 which includes a one-beat symbol, and on the slots, backpressure, subbands
-and workload runs. This is a reading of the RTL, not a proof.
+and workload runs.
+
+``scripts/holdoff_mutant_proof.sh`` proves it. It puts the mutant's count
+beside the original's in a copy of ``sic_dist``, joins that copy to
+``sic_seq`` as the top joins them, with every other input of both free, and
+proves by k-induction (depth 4, Yices) that from the first reset on the
+ready decision of the two counts is equal in every cycle, and that the
+mutant's count is the original's or 0 where the original's is 1 or 2. The
+script first checks that the count reaches the module only through
+``admit_now`` and ``admit_now`` only through the ready decision, and that
+the model holds the shadow's three checks, so that the proof cannot be
+empty (a copy of the script with a pattern that drops them fails there).
+Its broken variant (``VARIANT=broken``, the mutant's count cleared at a
+first beat) fails: the induction is not proved, and a bounded run of 40
+cycles from reset reaches a different ready decision at cycle 4. The proof
+covers every behaviour of the free inputs, so it holds in the top as well.
 
 Partition mutant 101 changes ``factor`` in ``sic_update`` only if
 ``update_step`` changes within about 20 to 29 cycles of the last issue of a
 resource block. At one lane the issues are 48 cycles apart, which a probe on
 a private copy of the RTL measured in every partition and every run. At two
 lanes (24 cycles) the mutant could be caught, but ``LANES`` is fixed at 1 in
-``sic_pkg`` and the bench cannot override it. This too is a reading, not a
+``sic_pkg`` and the bench cannot override it. This is a reading, not a
 proof.
 
 7 Clock Gate and Buffer Reads (all 20, control 103)

@@ -45,6 +45,8 @@ project checks and documents:
   log is OPEN (section 3).
 - 3dee094: ``scripts/scan_en_timing.tcl`` (``make scan-en-timing``) reads
   the tester's scan-enable figures.
+- ``scripts/holdoff_mutant_proof.sh`` proves the top's mutant 101
+  equivalent (run record ``2026-12-25-mutants``, section 6).
 - The floorplan picture is drawn with M1 to M3 only (``make pictures``),
   and the hand-off's run labels name the release 1.1 runs (``handoff.mk``).
 - This record, the README, the integration notes, the specification's and
@@ -107,9 +109,11 @@ Mutants (aef579d, 9e1fc48, 9cbf056, 681bada)
   caught by ``mbist_stuck`` reads while ``DONE`` is clear, control 99 by the
   symbol period check of ``workload``, control 102 by the ``merge_hold``
   case of ``backpressure``; all 26 is proved equivalent by
-  ``scripts/credit_mutant_proof.sh`` (k-induction, whose broken variant
-  fails); control 101 and partition 101 are read as equivalent (a reading,
-  not a proof); all 20 and control 103 still survive, since the checks that
+  ``scripts/credit_mutant_proof.sh`` and control 101 by
+  ``scripts/holdoff_mutant_proof.sh`` (k-induction, each with a broken
+  variant that fails; the second script came after the clean run and
+  changes no file that the run read); partition 101 is read as equivalent
+  (a reading, not a proof); all 20 and control 103 still survive, since the checks that
   catch them by hand are bound assertions, which sign-off's design check
   refuses. The message of commit 9cbf056 says that its test kills mutant
   26; it does not, and the mutant record corrects it.
@@ -494,10 +498,11 @@ and their hazards; the runs are kept here.
   5 counts from that mean and is unchanged.
 - Four mutants survive at the top (all 20, all 26, control 101, control
   103) and one in the partition (control 101), above the bars. Mutant 26
-  is proved equivalent by ``scripts/credit_mutant_proof.sh``, which
-  sign-off does not read; 101 (both) are read as equivalent without a
-  proof; 20 and 103 are caught only by bound assertions, which sign-off's
-  design check refuses (run record ``2026-12-25-mutants``).
+  and the top's 101 are proved equivalent by
+  ``scripts/credit_mutant_proof.sh`` and ``scripts/holdoff_mutant_proof.sh``,
+  which sign-off does not read; the partition's 101 is read as equivalent
+  without a proof; 20 and 103 are caught only by bound assertions, which
+  sign-off's design check refuses (run record ``2026-12-25-mutants``).
 - The worst setup path of the top in ``func`` (+3.7 ps at SS) runs from a
   partition's ``scan_out`` into the lockup latch of chain 8, as in release
   1.0 (chain 4 there).

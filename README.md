@@ -75,7 +75,8 @@ part-route-10, top-route-13, part-signoff-10, top-signoff-13). The commits
 after b3d0a98 change no flow, constraint or RTL file: they change project
 checks (the MBIST netlist step's verdict, callable on written logs with
 `--verdict`; `make check-cases`; the summary's reading of OPEN steps;
-`make scan-en-timing`; the floorplan picture's layers) and documents. The
+`make scan-en-timing`; the floorplan picture's layers; the proof of the
+top's mutant 101) and documents. The
 changed checks were run again on the clean run's layouts (record, section 3).
 
 - **SIGNOFF PASS sic_part** (27 passed, part-signoff-10) and **SIGNOFF PASS
@@ -114,11 +115,13 @@ What stays open:
   15.7 ps after 0 and 1, and each partition spreads its sinks over 55.5 ps.
   The top's port skew of `clk` at SS rose from 14.8 to 39.3 ps (limit 50).
 - Four mutants survive at the top (all 20 and 26, control 101 and 103) and
-  one in the partition (control 101), above the bars: 26 is proved
-  equivalent by `scripts/credit_mutant_proof.sh`, which sign-off does not
-  read; both 101 are read as equivalent without a proof; 20 and 103 are
-  caught only by bound assertions, which sign-off's design check refuses
-  (run record `runs/2026-12-25-mutants.rst`).
+  one in the partition (control 101), above the bars: 26 and the top's 101
+  are proved equivalent by `scripts/credit_mutant_proof.sh` and
+  `scripts/holdoff_mutant_proof.sh` (k-induction; each script's broken
+  variant fails), which sign-off does not read; the partition's 101 is read
+  as equivalent without a proof; 20 and 103 are caught only by bound
+  assertions, which sign-off's design check refuses (run record
+  `runs/2026-12-25-mutants.rst`).
 - The utilization of the partition passes at 54.0 % with little room
   (53.97 %).
 - A checkout whose files were dated after a copied build was once seen to
@@ -132,7 +135,7 @@ What changed since release 1.0, item by item:
 | `scan_en` in the top's `shift` mode | held at 1 by case analysis, untimed | timed as a `clk` input at the 10 ns shift period to every SE pin, clock-gate test enable and partition `scan_en` pin; shift setup +15.5 ps SS and hold +7.3 ps FF over all paths (top-signoff-13); tester figures in integration notes section 9 (settle 1.28 ns falling, 1.24 ns rising, hold 0.34 ns) |
 | MBIST power | whole block only (243.22 against 245.34 mW) | each partition too: 45.53 against 56.52 mW (0.806); block 243.30 against 245.41 mW as the top counts, 199.35 with the partitions at MBIST (`mbist-power`) |
 | Partition drop, feed at the top's crossings | not counted by either level | measured per copy: **open**, see above |
-| Surviving mutants | 7 top, 1 partition | 4 top, 1 partition; each caught, proved or read (record `runs/2026-12-25-mutants.rst`) |
+| Surviving mutants | 7 top, 1 partition | 4 top, 1 partition in sign-off; of these, 2 proved equivalent outside it, 1 read as equivalent, 2 caught only by refused bound checks (record `runs/2026-12-25-mutants.rst`) |
 | MBIST cycle figures | 18,450 (RTL, whole sequence) beside 9,840 (netlist, start to done) | whole sequence on both: 18,450 RTL, 18,440 netlist (the 10 cycles are the TCK period), 9,040 netlist start to done |
 | Hand-off views | scalar input arcs, no output load limits, no `shift` view | every output with `max_capacitance`, `shift` views, boundary closed flat with per-port limits (integration notes sections 2 and 5) |
 | Review table | stated at two lanes | stated at one lane as built; two lanes run once (`runs/2026-12-25-lanes-2.rst`) |
