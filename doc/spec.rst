@@ -156,7 +156,8 @@ A lane takes one port of one subcarrier a cycle. At one lane a pass reads
 macro A for ports 0 and 1 and then macro B for ports 2 and 3, so a subcarrier
 takes 4 cycles, an RB 48 cycles and a pass ``48 x RBs`` cycles. At two lanes
 the lanes take ports 0 and 1 in one cycle and ports 2 and 3 in the next, so
-``RB_CYCLES``, the cycles of one RB, is ``48 / LANES``.
+``RB_CYCLES``, the cycles of one RB, is ``48 / LANES``. At either lane count a
+pass reads each macro of its bank once for every subcarrier of its RBs.
 
 Pass 1 of a symbol may run while its bank is still being loaded. The loader
 splits each beat into its A and B halves and queues each half for its macro.

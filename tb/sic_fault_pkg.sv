@@ -68,6 +68,20 @@ package sic_fault_pkg;
     return path_name.substr(path_length - name_length, path_length - 1) == selected;
   endfunction
 
+  // Symbol-buffer reads of each partition, counted by the memory models and
+  // cleared by the testbench
+  int    buffer_reads[4];
+
+  // Partition of a model instance from its path, -1 outside the partitions
+  function automatic int buffer_part(string path);
+    string key;
+    key = path_key(path);
+    for (int i = 0; i + 8 < key.len(); i++)
+      if (key.substr(i, i + 6) == "g_part[" && key[i + 8] == "]" && key[i + 7] >= "0" && key[i + 7] <= "3")
+        return key[i + 7] - "0";
+    return -1;
+  endfunction
+
   // Count a read that returned the forced bit, then arm the other cell
   function automatic void stuck_note(string path);
     int address;

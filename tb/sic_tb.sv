@@ -233,6 +233,12 @@ module sic_tb;
     int           rbs;
   } admit_t;
 
+  typedef struct {
+    logic [3:0]   alts;
+    int           part;
+    int           reads;
+  } reads_t;
+
   string        case_name      = "";
   ring_event_t  ring_events[$];
   coef_event_t  coef_events[$];
@@ -242,6 +248,7 @@ module sic_tb;
   int           alt_count      = 1;
   realtime      smp_times[];
   admit_t       admits[$];
+  reads_t       buffer_reads[$];
 
   task automatic load_case(input string name);
     int    fd;
@@ -253,9 +260,11 @@ module sic_tb;
     beat_t       beat;
     expect_t     expected;
     admit_t      admit;
+    reads_t      reads;
 
     ring_events.delete();
     admits.delete();
+    buffer_reads.delete();
     coef_events.delete();
     beats.delete();
     expects.delete();
@@ -300,6 +309,11 @@ module sic_tb;
         "A": begin
           fields = $sscanf(line, "A %d %d %d", admit.beat, admit.ahead, admit.rbs);
           admits.push_back(admit);
+          fields -= 3;
+        end
+        "B": begin
+          fields = $sscanf(line, "B %h %d %d", reads.alts, reads.part, reads.reads);
+          buffer_reads.push_back(reads);
           fields -= 3;
         end
         default:
@@ -587,6 +601,7 @@ module sic_tb;
     if (case_active)
       tb_fatal($sformatf("case %s started while case %s still runs", name, case_name));
     load_case(name);
+    sic_fault_pkg::buffer_reads = '{default: 0};
     smp_accepted = 0;
     coef_accepted = 0;
     ring_done = 0;
@@ -646,6 +661,37 @@ module sic_tb;
       tb_fail($sformatf("case %s: output differs from beat %0d on, %0d beats in all", case_name, first_mismatch,
                         mismatches));
     check_admissions();
+    check_buffer_reads();
+  endtask
+
+  // The symbol-buffer reads of every partition must equal those of one
+  // alternative that the output still matches
+  task automatic check_buffer_reads();
+    bit    matched;
+    string counts;
+    if (buffer_reads.size() == 0)
+      return;
+    counts = $sformatf("%0d %0d %0d %0d", sic_fault_pkg::buffer_reads[0], sic_fault_pkg::buffer_reads[1],
+                       sic_fault_pkg::buffer_reads[2], sic_fault_pkg::buffer_reads[3]);
+    for (int a = 0; a < alt_count; a++) begin
+      if (!alt_alive[a])
+        continue;
+      matched = 1'b1;
+      foreach (buffer_reads[i])
+        if (buffer_reads[i].alts[a] && sic_fault_pkg::buffer_reads[buffer_reads[i].part] != buffer_reads[i].reads)
+          matched = 1'b0;
+      if (matched) begin
+        $display("case %s: symbol-buffer reads %s in partitions 0 to 3, as specified", case_name, counts);
+        return;
+      end
+    end
+    foreach (buffer_reads[i])
+      if (buffer_reads[i].alts[alt_followed] && sic_fault_pkg::buffer_reads[buffer_reads[i].part] != buffer_reads[i].reads)
+        tb_fail($sformatf("case %s: partition %0d read its symbol buffer %0d times, expected %0d", case_name,
+                          buffer_reads[i].part, sic_fault_pkg::buffer_reads[buffer_reads[i].part], buffer_reads[i].reads));
+    if (alt_alive == 0)
+      tb_fail($sformatf("case %s: symbol-buffer reads %s not judged, since the output matched no alternative",
+                        case_name, counts));
   endtask
 
   // A symbol in flight has its whole schedule left when its first beat is

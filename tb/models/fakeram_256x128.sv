@@ -16,8 +16,12 @@ module fakeram_256x128 (
   logic [127:0] mem [0:255];
   logic [127:0] word;
   string         path;
+  int            part;
 
-  initial path = $sformatf("%m");
+  initial begin
+    path = $sformatf("%m");
+    part = buffer_part(path);
+  end
 
   // Access
   always @(posedge clk) begin
@@ -30,6 +34,8 @@ module fakeram_256x128 (
       rd_out <= word;
       if (we_in)
         mem[addr_in] <= wd_in;
+      else if (part >= 0)
+        buffer_reads[part]++;
     end else if (ce_in !== 1'b0) begin
       // An unknown enable, write or address can hit any word, so a four-state
       // run sees the whole array and the read port go unknown.
