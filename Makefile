@@ -8,7 +8,7 @@ PART_CFG    := signoff/sic_part.toml
 TOP_CFG     := signoff/muntjac_sic.toml
 OUT         := build/signoff
 
-.PHONY: all ci ci-function ci-scripts ci-flow ci-early ci-early-runs signoff cases lanes-check reset-xsim check-cases scan-en-timing
+.PHONY: all ci ci-function ci-scripts ci-flow ci-early ci-early-runs signoff cases lanes-check reset-xsim check-cases check-bound mutant-proofs scan-en-timing
 
 all: ci
 
@@ -193,7 +193,7 @@ handoff: signoff-build
 # ----------------------------------------------------------------------------
 
 # Steps of make ci, run side by side as far as the flow allows
-CI_STEPS := function-part function-top lanes-check reset-xsim check-cases part-gpl part-gpl-check \
+CI_STEPS := function-part function-top lanes-check reset-xsim check-cases check-bound mutant-proofs part-gpl part-gpl-check \
             top-synth early-part early-top
 CI_LOGS  := build/ci
 
@@ -285,8 +285,32 @@ check-cases:
 	expect fail bash scripts/mbist_power.sh --no-run $$m/muntjac_sic $$m/muntjac_sic_mbist $$m/sic_part $$m/sic_part_mbist; \
 	rm -f $$log; exit $$status
 
+# Clock gate checks bound into the sign-off testbench, run on the design and
+# on one mutant. They stay outside sign-off, whose design check refuses a
+# testbench that binds inside the design.
+check-bound:
+	bash scripts/bound_checks.sh
+
 ci-check-cases:
 	$(call ci_step,check-cases,$(MAKE) --no-print-directory check-cases)
+
+# Equivalence proofs of surviving mutants. Each broken variant must fail,
+# so that a proof is known to be able to fail.
+mutant-proofs:
+	@mkdir -p build; status=0; for proof in credit holdoff update; do \
+	  for variant in release broken; do \
+	    VARIANT=$$variant bash scripts/$${proof}_mutant_proof.sh > build/$${proof}_$$variant.log 2>&1; code=$$?; \
+	    if { [ $$variant = release ] && [ $$code -eq 0 ]; } || { [ $$variant = broken ] && [ $$code -eq 1 ]; }; then \
+	      echo "as expected (exit $$code): $$proof $$variant: $$(tail -1 build/$${proof}_$$variant.log)"; \
+	    else echo "NOT as expected (exit $$code): $$proof $$variant"; tail -5 build/$${proof}_$$variant.log; status=1; fi; \
+	  done; \
+	done; exit $$status
+
+ci-mutant-proofs:
+	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory mutant-proofs)
+
+ci-check-bound:
+	$(call ci_step,check-bound,bash scripts/bound_checks.sh)
 
 ci-lanes-check:
 	$(call ci_step,lanes-check,bash scripts/check_lanes.sh)
