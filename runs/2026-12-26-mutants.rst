@@ -170,8 +170,10 @@ fail.
 ===============
 
 ``signoff run signoff/LEVEL.toml --only mutants`` ran at both levels on
-commit 92d93fe, with the read count in the bench, before its clean run.
-The results are given below.
+the tree of commit 92d93fe, with the read count in the bench, before its
+clean run. The sign-off runs of that clean run (top-signoff-14 and
+part-signoff-11) gave the same scores and survivors. The results are given
+below.
 
 ===========  ======  ====================  ================  ===================  =========================
 Level        Time    All modules           Control           Before (b3d0a98)     Survivors

@@ -9,6 +9,11 @@ The Clean ``make signoff`` of Release 1.1
 1 Runs
 ======
 
+This is the record of the release's first build. After it, the bench gained
+the symbol-buffer read count (92d93fe), and release 1.1 was built again
+from that commit with the same netlists (run record
+``2026-12-26-release-1.1-rebuild``).
+
 One ``make signoff`` in a fresh clone of commit b3d0a98, with an empty build
 folder, on this machine at the pinned thread counts (partition 8, top 12,
 sign-off 3 for the partition and 8 for the top). It started at 23:19 on
@@ -503,6 +508,8 @@ and their hazards; the runs are kept here.
   which sign-off does not read; the partition's 101 is read as equivalent
   without a proof; 20 and 103 are caught only by bound assertions, which
   sign-off's design check refuses (run record ``2026-12-25-mutants``).
+  After this build, 103 was caught in sign-off, 20 by ``make check-bound``,
+  and the partition's 101 proved (run record ``2026-12-26-mutants``).
 - The worst setup path of the top in ``func`` (+3.7 ps at SS) runs from a
   partition's ``scan_out`` into the lockup latch of chain 8, as in release
   1.0 (chain 4 there).

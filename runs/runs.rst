@@ -590,3 +590,66 @@ the figure, and "not run" that the stage was not reached.
      - 0
      - 500.2 x 312.6 um die
      - 2026-12-26-release-1.1
+   * - mutants-1.1
+     - ``--only mutants`` at both levels on 92d93fe (symbol-buffer read count in the bench): top 93.3 % and 95 % (control 103 caught by ``subbands``), partition 100 % and 95 %; survivors 20, 26 and 101 at the top and 101 in the partition are answered outside sign-off (``make check-bound``, ``make mutant-proofs``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-26-mutants
+   * - part-route-11
+     - partition from synthesis to GDS in the second clean ``make signoff`` of release 1.1 (92d93fe), 8 threads; final netlist and views byte-identical to part-route-10, GDS equal but for time stamps
+     - +19.1 (sign-off)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-26-release-1.1-rebuild
+   * - part-signoff-11
+     - sign-off of part-route-11 (``--record``): SIGNOFF PASS, 27 passed, every figure equal to part-signoff-10's; ``ir-crossings-part`` as before (open, pending)
+     - +19.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-26-release-1.1-rebuild
+   * - release-part-4
+     - ``signoff run signoff/sic_part.toml --release`` on part-route-11, lock and record compared: SIGNOFF PASS, 29 passed
+     - +19.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 54.0 %
+     - 2026-12-26-release-1.1-rebuild
+   * - top-route-14
+     - top from synthesis to GDS in the second clean ``make signoff`` of release 1.1 (92d93fe), 12 threads; final netlist byte-identical to top-route-13, GDS and SPEF equal but for time stamps
+     - +3.7 (extraction, 1 ECO swap)
+     - 0
+     - +4.7 (extraction)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die, 28,633 placed cells (phys-report)
+     - 2026-12-26-release-1.1-rebuild
+   * - top-signoff-14
+     - sign-off of top-route-14 (``--record``): SIGNOFF PASS, 29 passed, figures equal to top-signoff-13's but the control mutant score (95 %); 12 of 13 steps of ``make signoff`` pass and ``ir-crossings-part`` is open; whole run 4 h 25 min
+     - +3.7 (sign-off, routed)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-26-release-1.1-rebuild
+   * - release-top-3
+     - ``signoff run signoff/muntjac_sic.toml --release`` on top-route-14, lock, record and levels compared: SIGNOFF PASS, 31 passed
+     - +3.7
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-26-release-1.1-rebuild

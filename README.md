@@ -10,46 +10,49 @@ each, 5 SRAMs each) and a top (`muntjac_sic`, 2 SRAMs) with sample
 distribution, pass sequencer, output merge, register ring, IEEE 1149.1 TAP and
 MBIST controller.
 
-![Floorplan of the routed top muntjac_sic (top-route-13), drawn with M1 to M3 only: the four partitions in a row (their SRAMs lie inside the abstracts and are not drawn), the top's two staging SRAMs at the lower west, and the top's cells and wiring in the west column and the north and south strips](runs/img/muntjac_sic_floorplan.png)
+![Floorplan of the routed top muntjac_sic (top-route-13, the same layout as top-route-14), drawn with M1 to M3 only: the four partitions in a row (their SRAMs lie inside the abstracts and are not drawn), the top's two staging SRAMs at the lower west, and the top's cells and wiring in the west column and the north and south strips](runs/img/muntjac_sic_floorplan.png)
 
 ## Targets and results
 
 Each figure names the run that produced it (run records in `runs/`). The
-runs are those of release 1.1: part-route-10 and top-route-13 from one
-clean `make signoff`, signed off as part-signoff-10 and top-signoff-13.
+runs are those of release 1.1: part-route-11 and top-route-14 from one
+clean `make signoff`, signed off as part-signoff-11 and top-signoff-14.
+Their netlists and views are byte-identical to those of the release's first
+build (part-route-10, top-route-13), and the GDS files differ only in their
+time stamps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-10, top-signoff-13, `+test=workload` |
-| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-10, top-signoff-13 |
-| MBIST from the TAP pins, all 22 memories, whole TAP sequence | 40,000 core cycles | 18,450 (RTL bench); 18,440 on the whole final netlist (9,040 from start to done), 3 stuck bits named with their addresses | top-signoff-13, `+test=mbist`; top-route-13 (`mbist-netlist`) |
-| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-13, part-signoff-10 |
-| Mutants, all modules | 85 % | top 93.3 %, partition 100 % | top-signoff-13, part-signoff-10 |
-| Mutants, control logic | 70 % | top 90 %, partition 95 % | top-signoff-13, part-signoff-10 |
-| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-10, top-signoff-13 |
-| Partition cells | about 25,000 | 53,345 synthesized, 57,593 placed after routing | part-signoff-10 |
-| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.0 % routed (`phys-report`: at most 54 %, passes) | part-route-10 |
-| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-13 |
-| Partition setup WNS, SS / TT / FF | 0 | +19.1 / +255.7 / +316.4 ps in `func`, `capture`, `mbist`; +3.84 ns in `shift`; TNS 0 | part-signoff-10 |
-| Partition hold WNS, SS / TT / FF | 0 | +20.2 / +13.2 / +5.1 ps in every mode; TNS 0 | part-signoff-10 |
-| Partition mean insertion, slow / fast | 350 ps | 285.9 / 181.7 ps (views); port skew 16.2 ps at SS | part-route-10, part-signoff-10 |
-| Partition IR drop, fed over its pins | 0.4 % | VDD 0.395 %, VSS 0.364 % | part-signoff-10 |
-| Partition IR drop, fed at the top's crossings | 0.4 % | VDD 0.403 to 0.442 %, VSS 0.387 to 0.433 % over the four copies: **open** | top-route-13 (`ir-crossings-part`) |
-| Partition power, workload / MBIST | workload the higher | 56.52 / 45.53 mW | part-signoff-10, `mbist-power` |
-| SLVT share | at most 32 % | 0.6 % partition, 1.3 % top, 0.7 % whole block (by count) | part-route-10, top-route-13 (`phys-report`) |
-| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-10 |
-| Top setup WNS, SS / TT / FF | 0 | +3.7 / +124.4 / +192.7 ps in `func`, `capture`, `mbist`; +15.5 ps SS in `shift` (`scan_en` timed); TNS 0 | top-signoff-13 |
-| Top hold WNS, SS / TT / FF | 0 | +21.5 / +11.7 / +6.6 ps in `func`, `capture`, `mbist` (+7.3 ps FF in `shift`); TNS 0 | top-signoff-13 |
-| Flat timing, both levels | 0 | setup +15.9 ps slow, hold +5.2 ps fast in `func`, `capture`, `mbist`; `shift` +362.6 / +5.2 ps; TNS 0 | top-route-13 (`flat-timing`) |
-| Insertion, clk to every flop and macro | 595 ps | 546.5 ps slow, 346.0 ps fast; skew 96.0 ps slow, 62.9 ps fast (limit 100); lockup latches apart | top-route-13 (`clock-report`) |
-| Top port skew, SS / TT / FF | 50 ps | 39.3 / 16.3 / 15.0 ps | top-signoff-13 |
-| Top clock-pin slew, TT | 60 ps | 44.5 ps, 0 of 7,506 pins over | top-signoff-13 |
-| Top slew | 320 ps | 290.8 ps at SS, 0 pins over | top-signoff-13 |
-| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-13 |
-| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-13 |
-| Power, block, workload / MBIST | workload the higher | 245.41 / 243.30 as the top counts (0.991); 199.35 with the partitions at their MBIST power mW | top-signoff-13, `mbist-power` |
-| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-13 |
-| DRC, both levels | 0 | 0 | part-signoff-10, top-signoff-13 |
+| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-11, top-signoff-14, `+test=workload` |
+| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-11, top-signoff-14 |
+| MBIST from the TAP pins, all 22 memories, whole TAP sequence | 40,000 core cycles | 18,450 (RTL bench); 18,440 on the whole final netlist (9,040 from start to done), 3 stuck bits named with their addresses | top-signoff-14, `+test=mbist`; top-route-14 (`mbist-netlist`) |
+| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-14, part-signoff-11 |
+| Mutants, all modules | 85 % | top 93.3 %, partition 100 % | top-signoff-14, part-signoff-11 |
+| Mutants, control logic | 70 % | top 95 %, partition 95 % | top-signoff-14, part-signoff-11 |
+| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-11, top-signoff-14 |
+| Partition cells | about 25,000 | 53,345 synthesized, 57,593 placed after routing | part-signoff-11 |
+| Partition outline | 54 % routed | 103.356 x 274.320 um, 54.0 % routed (`phys-report`: at most 54 %, passes) | part-route-11 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-14 |
+| Partition setup WNS, SS / TT / FF | 0 | +19.1 / +255.7 / +316.4 ps in `func`, `capture`, `mbist`; +3.84 ns in `shift`; TNS 0 | part-signoff-11 |
+| Partition hold WNS, SS / TT / FF | 0 | +20.2 / +13.2 / +5.1 ps in every mode; TNS 0 | part-signoff-11 |
+| Partition mean insertion, slow / fast | 350 ps | 285.9 / 181.7 ps (views); port skew 16.2 ps at SS | part-route-11, part-signoff-11 |
+| Partition IR drop, fed over its pins | 0.4 % | VDD 0.395 %, VSS 0.364 % | part-signoff-11 |
+| Partition IR drop, fed at the top's crossings | 0.4 % | VDD 0.403 to 0.442 %, VSS 0.387 to 0.433 % over the four copies: **open** | top-route-14 (`ir-crossings-part`) |
+| Partition power, workload / MBIST | workload the higher | 56.52 / 45.53 mW | part-signoff-11, `mbist-power` |
+| SLVT share | at most 32 % | 0.6 % partition, 1.3 % top, 0.7 % whole block (by count) | part-route-11, top-route-14 (`phys-report`) |
+| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-11 |
+| Top setup WNS, SS / TT / FF | 0 | +3.7 / +124.4 / +192.7 ps in `func`, `capture`, `mbist`; +15.5 ps SS in `shift` (`scan_en` timed); TNS 0 | top-signoff-14 |
+| Top hold WNS, SS / TT / FF | 0 | +21.5 / +11.7 / +6.6 ps in `func`, `capture`, `mbist` (+7.3 ps FF in `shift`); TNS 0 | top-signoff-14 |
+| Flat timing, both levels | 0 | setup +15.9 ps slow, hold +5.2 ps fast in `func`, `capture`, `mbist`; `shift` +362.6 / +5.2 ps; TNS 0 | top-route-14 (`flat-timing`) |
+| Insertion, clk to every flop and macro | 595 ps | 546.5 ps slow, 346.0 ps fast; skew 96.0 ps slow, 62.9 ps fast (limit 100); lockup latches apart | top-route-14 (`clock-report`) |
+| Top port skew, SS / TT / FF | 50 ps | 39.3 / 16.3 / 15.0 ps | top-signoff-14 |
+| Top clock-pin slew, TT | 60 ps | 44.5 ps, 0 of 7,506 pins over | top-signoff-14 |
+| Top slew | 320 ps | 290.8 ps at SS, 0 pins over | top-signoff-14 |
+| Top IR drop | 2.0 % | VDD 1.61 %, VSS 1.73 % | top-signoff-14 |
+| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-14 |
+| Power, block, workload / MBIST | workload the higher | 245.41 / 243.30 as the top counts (0.991); 199.35 with the partitions at their MBIST power mW | top-signoff-14, `mbist-power` |
+| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-14 |
+| DRC, both levels | 0 | 0 | part-signoff-11, top-signoff-14 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
@@ -57,11 +60,11 @@ the lane count nearest to 25,000 cells.
 
 ## Release 1.1
 
-Release 1.1 is commit b3d0a98, which the clean run below built, with the
+Release 1.1 is commit 92d93fe, which the clean run below built, with the
 project checks and documents of the commits after it. It answers the
 findings on the hand-off of release 1.0: `scan_en` is timed in the top's
 `shift` mode, MBIST power is compared per partition and the partition's
-drop is measured with its feed at the top's crossings, every surviving mutant has a test or a written reading,
+drop is measured with its feed at the top's crossings, every surviving mutant is caught or proved equivalent,
 both MBIST benches count the same whole TAP sequence, the hand-off views
 carry output load limits and a `shift` view, the review table is stated at
 one lane, the top's clock regions are balanced on one basis with the
@@ -69,26 +72,25 @@ partitions, and the scripts keep no run history. The record is
 `runs/2026-12-26-release-1.1.rst`; its section 2 gives each change with its
 commit.
 
-One `make signoff` in a fresh clone of b3d0a98 with an empty build folder
-rebuilt both levels from the RTL and ran all 13 steps in 3 h 52 min (runs
-part-route-10, top-route-13, part-signoff-10, top-signoff-13). The commits
-after b3d0a98 change no flow, constraint or RTL file: they change project
-checks (the MBIST netlist step's verdict, callable on written logs with
-`--verdict`; `make check-cases`; the summary's reading of OPEN steps;
-`make scan-en-timing`; the floorplan picture's layers; the proof of the
-top's mutant 101) and documents. The
-changed checks were run again on the clean run's layouts (record, section 3).
+One `make signoff` in a fresh clone of 92d93fe with an empty build folder
+rebuilt both levels from the RTL and ran all 13 steps in 4 h 25 min (runs
+part-route-11, top-route-14, part-signoff-11, top-signoff-14; record
+`runs/2026-12-26-release-1.1-rebuild.rst`). The release was first built the
+same way from b3d0a98 (3 h 52 min, part-route-10 and top-route-13); 92d93fe
+adds the symbol-buffer read count to the bench, which every sign-off run
+reads, and the second build gave the same netlists. The commits after
+92d93fe change no flow, constraint, RTL or bench file: they add project
+checks with their CI steps (`make check-bound`, `make mutant-proofs`), the
+hand-off's run labels and documents.
 
-- **SIGNOFF PASS sic_part** (27 passed, part-signoff-10) and **SIGNOFF PASS
-  muntjac_sic** (29 passed, top-signoff-13).
+- **SIGNOFF PASS sic_part** (27 passed, part-signoff-11) and **SIGNOFF PASS
+  muntjac_sic** (29 passed, top-signoff-14).
 - Release runs with the locked limits and the recorded figures compared:
-  **SIGNOFF PASS sic_part** (29 passed, release-part-3) and **SIGNOFF PASS
-  muntjac_sic** (31 passed, release-top-2, the partition's release record
+  **SIGNOFF PASS sic_part** (29 passed, release-part-4) and **SIGNOFF PASS
+  muntjac_sic** (31 passed, release-top-3, the partition's release record
   read by `levels`).
 - 12 of the 13 steps of `make signoff` pass; `ir-crossings-part` is OPEN
-  (below). The summary of b3d0a98 printed PASS for it, because its runs are
-  limited by `--only` and sign-off then ends them `SIGNOFF PARTIAL`; the
-  summary now counts a step whose log holds an OPEN check as OPEN.
+  (below).
 - The partition's netlist is byte-identical to release 1.0's (part-route-9)
   and so are its figures. The top is rebuilt with its clock regions
   balanced at the partitions' basis: flat skew 96.0 / 62.9 ps (was 97.8 /
@@ -114,14 +116,14 @@ What stays open:
   100 ps and above the aim of 85 ps: partitions 2 and 3 take their clock
   15.7 ps after 0 and 1, and each partition spreads its sinks over 55.5 ps.
   The top's port skew of `clk` at SS rose from 14.8 to 39.3 ps (limit 50).
-- Four mutants survive at the top (all 20 and 26, control 101 and 103) and
-  one in the partition (control 101), above the bars: 26 and the top's 101
-  are proved equivalent by `scripts/credit_mutant_proof.sh` and
-  `scripts/holdoff_mutant_proof.sh` (k-induction; each script's broken
-  variant fails), which sign-off does not read; the partition's 101 is read
-  as equivalent without a proof; 20 and 103 are caught only by bound
-  assertions, which sign-off's design check refuses (run record
-  `runs/2026-12-25-mutants.rst`).
+- Three mutants survive in sign-off at the top (all 20 and 26, control
+  101) and one in the partition (control 101), above the bars. Sign-off
+  keeps no list of proved mutants and refuses a bench that binds checks
+  inside the design, so own checks stand in: 26, the top's 101 and the
+  partition's 101 are proved equivalent by `make mutant-proofs`
+  (k-induction; the partition's at one lane only), and 20 is caught by the
+  bound clock-gate check of `make check-bound` (run records
+  `runs/2026-12-25-mutants.rst` and `runs/2026-12-26-mutants.rst`).
 - The utilization of the partition passes at 54.0 % with little room
   (53.97 %).
 - A checkout whose files were dated after a copied build was once seen to
@@ -132,10 +134,10 @@ What changed since release 1.0, item by item:
 
 | Item | Release 1.0 | Release 1.1 |
 |---|---|---|
-| `scan_en` in the top's `shift` mode | held at 1 by case analysis, untimed | timed as a `clk` input at the 10 ns shift period to every SE pin, clock-gate test enable and partition `scan_en` pin; shift setup +15.5 ps SS and hold +7.3 ps FF over all paths (top-signoff-13); tester figures in integration notes section 9 (settle 1.28 ns falling, 1.24 ns rising, hold 0.34 ns) |
+| `scan_en` in the top's `shift` mode | held at 1 by case analysis, untimed | timed as a `clk` input at the 10 ns shift period to every SE pin, clock-gate test enable and partition `scan_en` pin; shift setup +15.5 ps SS and hold +7.3 ps FF over all paths (top-signoff-14); tester figures in integration notes section 9 (settle 1.28 ns falling, 1.24 ns rising, hold 0.34 ns) |
 | MBIST power | whole block only (243.22 against 245.34 mW) | each partition too: 45.53 against 56.52 mW (0.806); block 243.30 against 245.41 mW as the top counts, 199.35 with the partitions at MBIST (`mbist-power`) |
 | Partition drop, feed at the top's crossings | not counted by either level | measured per copy: **open**, see above |
-| Surviving mutants | 7 top, 1 partition | 4 top, 1 partition in sign-off; of these, 2 proved equivalent outside it, 1 read as equivalent, 2 caught only by refused bound checks (record `runs/2026-12-25-mutants.rst`) |
+| Surviving mutants | 7 top, 1 partition | 3 top, 1 partition in sign-off (control 103 caught by the symbol-buffer read count); of these, 3 proved equivalent and 1 caught by the bound clock-gate check, outside sign-off (records `runs/2026-12-25-mutants.rst`, `runs/2026-12-26-mutants.rst`) |
 | MBIST cycle figures | 18,450 (RTL, whole sequence) beside 9,840 (netlist, start to done) | whole sequence on both: 18,450 RTL, 18,440 netlist (the 10 cycles are the TCK period), 9,040 netlist start to done |
 | Hand-off views | scalar input arcs, no output load limits, no `shift` view | every output with `max_capacitance`, `shift` views, boundary closed flat with per-port limits (integration notes sections 2 and 5) |
 | Review table | stated at two lanes | stated at one lane as built; two lanes run once (`runs/2026-12-25-lanes-2.rst`) |
@@ -145,13 +147,13 @@ What changed since release 1.0, item by item:
 | Top setup / hold WNS | +3.4 / +5.5 ps | +3.7 / +6.6 ps |
 | Top port skew of `clk`, SS / TT / FF | 14.8 / 25.0 / 37.0 ps | 39.3 / 16.3 / 15.0 ps |
 
-Hand-off: `make handoff HANDOFF_RUN_muntjac_sic=top-route-13
-HANDOFF_RUN_sic_part=part-route-10` in the clean run's checkout wrote 38
-files into `build/handoff/`, each level's GDS with a sign-off record that
-says PASS on it; the MANIFEST is `runs/2026-12-26-handoff-manifest.txt`
-(its "local changes" are the sign-off record `runs/signoff.csv` that `make
-signoff` had just written). These run labels are now the defaults of
-`handoff.mk`.
+Hand-off: `make handoff HANDOFF_RUN_muntjac_sic=top-route-14
+HANDOFF_RUN_sic_part=part-route-11` in the clean run's checkout wrote 38
+files into `build/handoff/` in 6 min, each level's GDS with a sign-off
+record that says PASS on it; the MANIFEST is
+`runs/2026-12-26-handoff-manifest.txt`. Against the first build's hand-off,
+only the GDS and SPEF files differ, in their time stamps. These run labels
+are now the defaults of `handoff.mk`.
 
 ## Release 1.0
 
@@ -190,7 +192,7 @@ Closed: the specification, interface and review table (`doc/`); the bit-exact
 reference model (`model/`); the full RTL (`rtl/`); the bench with its runs at
 both levels, with coverage and mutants above their bars; both levels from
 RTL to GDS by one `make signoff` from a clean checkout, each SIGNOFF PASS
-(part-signoff-10, top-signoff-13); the project checks of what `signoff` does
+(part-signoff-11, top-signoff-14); the project checks of what `signoff` does
 not measure (`scripts/`): scan shift through every chain, MBIST from the TAP
 pins on the whole final netlist, four-state reset simulation, flat timing,
 flat clock insertion and skew, utilization, Vt mix, chain balance, MBIST
@@ -205,7 +207,8 @@ thresholds only, and buffering on the routed top is not part of the flow.
 The project needs the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the asap7 platform in
 `$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA (`sta`), Verilator,
-Icarus Verilog and Python 3. The test command, which `.ci/run` calls, is:
+Icarus Verilog, SymbiYosys (`sby`) with Yices and Python 3. The test
+command, which `.ci/run` calls, is:
 
     make ci
 
@@ -213,16 +216,19 @@ It runs the bench, coverage and (at the top) mutants at both levels through
 `signoff`, the lane elaboration check, the four-state reset simulation, the
 verdict cases of the project checks (`make check-cases`: MBIST logs over the
 cycle limit or without their figure, a partition whose MBIST power exceeds
-its workload's, each of which must fail), the partition flow through global
+its workload's, each of which must fail), the bound clock-gate check on the
+RTL and on a mutant copy (`make check-bound`), the equivalence proofs of
+three mutants with their broken variants (`make mutant-proofs`), the
+partition flow through global
 placement with its constraint and floorplan checks, and `signoff run
 --early` on each level. The steps run side by side where the flow allows,
 and each writes its own log in `build/ci/`. A failing step prints the end
 of its log and fails the run, which ends with a table of the steps and
 their times. The signoff runs share the `JOBS` threads (8 by default), most
 of them for the top's mutants. A rehearsal of `.ci/run` from a fresh clone
-of 555900e (release 1.1 with its documents) with an empty HOME gave CI
-PASS, 10 steps in 637 s at the default 8 threads, on an idle machine; one
-of 28f6a45 beside the partition's flow of the release run gave 638 s.
+of e48543d with an empty HOME gave CI PASS, 12 steps in 875 s at the
+default 8 threads, beside the top's flow of the release's second build; one
+of 555900e (10 steps) took 637 s on an idle machine.
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
