@@ -70,9 +70,11 @@ module sic_bist_collar #(
   assign expected = {REPEAT{check_pattern}} ^ {WIDTH{check_invert}};
   assign mismatch = read_returned & (captured != expected);
 
-  // Sticky fail and first failing address
+  // Sticky fail and first failing address. They are kept through a core
+  // reset and cleared when the next run starts, so that they stay valid for
+  // as long as the TAP can still show DONE.
   always_ff @(posedge clk) begin
-    if (!rst_n || bist_clear) begin
+    if (bist_clear) begin
       bist_fail <= 1'b0;
       bist_fail_addr <= 8'd0;
     end else if (mismatch && !bist_fail) begin

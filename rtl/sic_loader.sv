@@ -2,7 +2,9 @@
 // sic_loader.sv  Symbol buffer load with half-beat write queue
 // ============================================================================
 
-module sic_loader (
+module sic_loader #(
+  parameter int LANES = 2
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_en,
@@ -30,100 +32,144 @@ module sic_loader (
   output logic              idle
 );
 
-  localparam int          DEPTH = 8;
+  localparam int          DEPTH = (LANES == 2) ? 8 : 6;
   localparam logic [7:0]  WORDS = 8'd240;
 
   // ==========================================================================
   // Write queue
   // ==========================================================================
 
-  // A beat is pushed once and drained by two read pointers, one per half.
-  // Its slot is reused only after both halves are written.
+  // Each half keeps its own slots, and each bank its own order of them, so
+  // that the beats of an idle bank are written while a pass holds the other
+  // bank's macros. Slots are freed out of order and allocated lowest first.
 
-  logic [DEPTH-1:0]         entry_write;
-  logic [DEPTH-1:0]         entry_clock;
-  logic [DEPTH-1:0]         entry_bank;
-  logic [DEPTH-1:0][7:0]    entry_addr;
-  logic [DEPTH-1:0][95:0]   entry_low;
-  logic [DEPTH-1:0][95:0]   entry_high;
-
-  logic [3:0]               write_pointer;
-  logic [1:0][3:0]          read_pointer;
-  logic [1:0][3:0]          count;
-  logic [3:0]               occupancy;
+  logic [1:0]               push_bank;
   logic                     push;
-  logic [1:0]               pop;
-  logic [1:0]               head_valid;
-  logic [1:0]               head_bank;
+  logic                     last_bank;
+  logic [1:0][DEPTH-1:0]    busy;
+  logic [1:0][2:0]          alloc;
+  logic [1:0]               full;
+  logic [1:0][1:0]          pending;
+  logic [1:0][1:0]          eligible;
+  logic [1:0]               select;
+  logic [1:0][1:0][2:0]     head;
+  logic [1:0][2:0]          chosen;
 
   assign push = ld_valid & ~flush;
-  assign occupancy = (count[0] > count[1]) ? count[0] : count[1];
-
-  // Entry storage, one clock gate per slot
-  for (genvar i = 0; i < DEPTH; i++) begin : slot
-    logic         bank;
-    logic [7:0]   addr;
-    logic [95:0]  low;
-    logic [95:0]  high;
-
-    assign entry_write[i] = push & (write_pointer[2:0] == 3'(i));
-
-    sic_clock_gate gate (
-      .clk     (clk),
-      .enable  (entry_write[i]),
-      .test_en (test_en),
-      .gclk    (entry_clock[i])
-    );
-
-    always_ff @(posedge entry_clock[i]) begin
-      bank <= ld_bank;
-      addr <= ld_addr;
-      low <= ld_data[95:0];
-      high <= ld_data[191:96];
-    end
-
-    assign entry_bank[i] = bank;
-    assign entry_addr[i] = addr;
-    assign entry_low[i] = low;
-    assign entry_high[i] = high;
-  end
-
-  // Head of each half
-  for (genvar h = 0; h < 2; h++) begin : half
-    logic [2:0] index;
-
-    assign index = read_pointer[h][2:0];
-    assign count[h] = write_pointer - read_pointer[h];
-    assign head_valid[h] = count[h] != 4'd0;
-    assign head_bank[h] = entry_bank[index];
-    assign write_addr[h] = entry_addr[index];
-    assign write_data[h] = (h == 0) ? entry_low[index] : entry_high[index];
-
-    // A half is written only in a cycle in which no pass reads its macro.
-    for (genvar b = 0; b < 2; b++) begin : bank
-      assign write_enable[2 * b + h] = head_valid[h] & (head_bank[h] == 1'(b)) & ~read_enable[2 * b + h] & ~flush;
-    end
-
-    assign pop[h] = write_enable[h] | write_enable[2 + h];
-  end
+  assign push_bank = {push & ld_bank, push & ~ld_bank};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      write_pointer <= 4'd0;
-      read_pointer <= '0;
-    end else begin
-      if (push)
-        write_pointer <= write_pointer + 4'd1;
-      for (int h = 0; h < 2; h++)
-        if (pop[h])
-          read_pointer[h] <= read_pointer[h] + 4'd1;
+    if (push)
+      last_bank <= ld_bank;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : half
+    logic [DEPTH-1:0]         slot_write;
+    logic [DEPTH-1:0]         slot_clock;
+    logic [DEPTH-1:0][7:0]    slot_addr;
+    logic [DEPTH-1:0][95:0]   slot_data;
+    logic [DEPTH-1:0]         slot_free;
+    logic [1:0]               pop;
+
+    // Lowest free slot
+    always_comb begin
+      alloc[h] = 3'd0;
+      for (int i = DEPTH - 1; i >= 0; i--)
+        if (!busy[h][i])
+          alloc[h] = 3'(i);
+    end
+
+    assign full[h] = &busy[h];
+
+    // Slot storage, one clock gate per slot
+    for (genvar i = 0; i < DEPTH; i++) begin : slot
+      logic [7:0]   addr;
+      logic [95:0]  data;
+
+      assign slot_write[i] = push & (alloc[h] == 3'(i));
+
+      sic_clock_gate gate (
+        .clk     (clk),
+        .enable  (slot_write[i]),
+        .test_en (test_en),
+        .gclk    (slot_clock[i])
+      );
+
+      always_ff @(posedge slot_clock[i]) begin
+        addr <= ld_addr;
+        data <= ld_data[96 * h +: 96];
+      end
+
+      assign slot_addr[i] = addr;
+      assign slot_data[i] = data;
+    end
+
+    // Slot order of each bank
+    for (genvar b = 0; b < 2; b++) begin : bank
+      logic [7:0][2:0]        order;
+      logic [3:0]             order_write;
+      logic [3:0]             order_read;
+      logic [3:0]             read_next;
+
+      assign pending[h][b] = order_write != order_read;
+      assign eligible[h][b] = pending[h][b] & ~read_enable[2 * b + h] & ~flush;
+      assign read_next = order_read + 4'(pop[b]);
+
+      always_ff @(posedge clk) begin
+        if (push_bank[b])
+          order[order_write[2:0]] <= alloc[h];
+      end
+
+      // The head slot is kept in a register, so that the memory's write pins
+      // see only the bank select ahead of the slot mux.
+      always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+          order_write <= 4'd0;
+          order_read <= 4'd0;
+        end else begin
+          if (push_bank[b])
+            order_write <= order_write + 4'd1;
+          order_read <= read_next;
+        end
+        if (push_bank[b] && (order_write == read_next))
+          head[h][b] <= alloc[h];
+        else
+          head[h][b] <= order[read_next[2:0]];
+      end
+    end
+
+    // With beats of both banks waiting, the older ones go first. They belong
+    // to the bank that was not loaded last, since a bank is loaded again only
+    // after every beat of its previous load is written.
+    assign select[h] = (eligible[h][0] & eligible[h][1]) ? ~last_bank : eligible[h][1];
+
+    for (genvar b = 0; b < 2; b++) begin : enable
+      assign write_enable[2 * b + h] = eligible[h][b] & (select[h] == 1'(b));
+      assign pop[b] = write_enable[2 * b + h];
+    end
+
+    assign chosen[h] = head[h][select[h]];
+    assign write_addr[h] = slot_addr[chosen[h]];
+    assign write_data[h] = slot_data[chosen[h]];
+
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++)
+        slot_free[i] = (write_enable[h] | write_enable[2 + h]) & (chosen[h] == 3'(i));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush)
+        busy[h] <= '0;
+      else
+        for (int i = 0; i < DEPTH; i++)
+          busy[h][i] <= (busy[h][i] & ~slot_free[i]) | slot_write[i];
     end
   end
 
-  assign idle = occupancy == 4'd0;
+  assign idle = ~|pending;
 
   queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && occupancy == 4'(DEPTH)));
+    !(push && (full[0] || full[1])));
 
   // ==========================================================================
   // Load pointer and limit per bank

@@ -177,7 +177,9 @@ module sic_part #(
   logic [1:0][7:0]      limit;
   logic                 loader_idle;
 
-  sic_loader loader (
+  sic_loader #(
+    .LANES (LANES)
+  ) loader (
     .clk          (clk),
     .rst_n        (reset_n),
     .test_en      (scan_en),
@@ -424,17 +426,19 @@ module sic_part #(
       seq_done <= 1'b0;
       seq_idle <= 1'b1;
       eq_valid <= 1'b0;
-      bist_fail <= 5'd0;
-      bist_fail_addr <= 40'd0;
     end else begin
       cw_credit <= cw_written;
       seq_credit <= command_taken;
       seq_done <= pass_done;
       seq_idle <= pass_idle & coef_idle & loader_idle & ~ld_valid_q & ~cw_valid_q & ~seq_valid_q;
       eq_valid <= z_keep & ~flush;
-      bist_fail <= memory_fail;
-      bist_fail_addr <= memory_fail_addr;
     end
+  end
+
+  // Held through a core reset like the collars' flags they copy
+  always_ff @(posedge clk) begin
+    bist_fail <= memory_fail;
+    bist_fail_addr <= memory_fail_addr;
   end
 
   always_ff @(posedge clk) begin

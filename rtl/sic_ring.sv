@@ -45,9 +45,11 @@ module sic_ring (
   logic       acknowledge_core;
   logic       acknowledge_ring;
 
+  // The status synchronizer runs through a ring reset, so that the first
+  // load after it shows the core's flags rather than the reset value.
   sic_sync #(.WIDTH(3)) status_sync (
     .clk   (ring_clk),
-    .rst_n (ring_reset_n),
+    .rst_n (1'b1),
     .d     (status),
     .q     (status_ring)
   );

@@ -140,6 +140,7 @@ module sic_seq (
   logic          range_error;
   logic          status_clear;
   logic          slot_take;
+  logic          new_clear;
   logic          sample_error_flag;
   logic          bist_dirty_flag;
   logic          cfg_error_flag;
@@ -176,7 +177,7 @@ module sic_seq (
         pending <= checked;
       if (cfg_valid)
         pending_clear <= cfg_data[35];
-      else if (slot_take)
+      else if (admit_valid & new_clear)
         pending_clear <= 1'b0;
       if (slot_take)
         applied <= pending;
@@ -210,7 +211,6 @@ module sic_seq (
   logic           leak_valid;
   logic           flip;
   logic           new_wh;
-  logic           new_clear;
   logic           new_out_en;
   ring_values_t   new_values;
   context_t       new_context;
@@ -230,7 +230,9 @@ module sic_seq (
   assign flip = slot_take & copied_waiting;
   assign new_wh = current_wh ^ flip;
   assign new_values = admit_slot ? pending : applied;
-  assign new_clear = admit_slot & pending_clear;
+  // A leakage clear waits for a slot whose coefficient bank is valid, so
+  // that no enabled symbol uses an estimate trained on an invalid bank.
+  assign new_clear = admit_slot & pending_clear & wh_valid[new_wh];
   assign new_out_en = wh_valid[new_wh] & (leak_valid | new_clear);
 
   assign new_context = {new_out_en, new_clear, new_wh, new_values};
@@ -548,7 +550,7 @@ module sic_seq (
       if (admit_valid & (tracked_bank == admit_bank))
         tracked_valid <= 1'b0;
       // The count stays at or above the nominal length of the passes not yet
-      // finished, so a pass 1 that waits for samples delays the next admission.
+      // started, so a pass 1 that waits for samples delays the next admission.
       // The near flag follows the count a cycle ahead, so the admission
       // check reads a register instead of an 11-bit comparison.
       if (start_now) begin

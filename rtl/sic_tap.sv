@@ -141,8 +141,9 @@ module sic_tap (
     .q     (done_tck)
   );
 
-  // Fail flags and addresses are stable only while DONE is set. They are
-  // captured under the synchronized DONE and read as zero otherwise.
+  // Fail flags and addresses are held from a run's end until the next run
+  // clears them after DONE has fallen. They are captured under the
+  // synchronized DONE and read as zero otherwise.
   logic [21:0]  fails_valid;
   logic [24:0]  status_word;
   logic [175:0] address_word;

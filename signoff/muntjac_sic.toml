@@ -100,7 +100,7 @@ scheme = "qualified"
 from   = ["g_part[*].u_part.bist_fail", "g_part[*].u_part.bist_fail_addr",
           "u_staging.g_macro[*].u_sram.collar.bist_fail", "u_staging.g_macro[*].u_sram.collar.bist_fail_addr"]
 to     = ["u_tap.data"]
-reason = "MBIST fail flags and addresses, stable while DONE is set and captured by the TAP only under the synchronized DONE"
+reason = "MBIST fail flags and addresses, held from the end of a run, through a core reset, until the next run clears them after DONE has fallen; the TAP captures them only under the synchronized DONE, which a Capture-DR reads at least one tap_tck period after a START write"
 
 [[crossing]]
 scheme = "reset"
