@@ -143,7 +143,7 @@ figure is at one lane unless the row says otherwise.
        that completes or is aborted marks both coefficient banks, the staging
        set and the leakage estimate invalid and sets ``BIST_DIRTY``. Beats are
        then discarded until ``smp_slot``, and the output stays off until a
-       complete set and a leakage clear have taken effect at a slot start.
+       slot start whose ``{w, h}`` bank is valid has taken a leakage clear.
      - ``+test=mbist_traffic``: runs started during pass 2 and aborted inside
        an element, each followed by traffic. No beat accepted or sent during
        the run, ``BIST_DIRTY`` set, model match after the new set.

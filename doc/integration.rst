@@ -185,7 +185,10 @@ Reset           Minimum length             Effect alone
 ==============  =========================  ================================================================
 ``rst_n``       16 ``clk`` cycles          Core and partitions idle, traffic in flight dropped, both
                                            coefficient banks and the leakage estimate invalid, MBIST aborted
-``ring_rst_n``  4 ``ring_clk`` cycles      Ring and shadow back to their defaults, applied values kept
+                                           and ``DONE`` cleared, so that the MBIST status and failing
+                                           addresses read as zero
+``ring_rst_n``  4 ``ring_clk`` cycles      Ring and shadow back to their defaults, applied values and the
+                                           core's status bits kept
 ``tap_trst_n``  10 ns                      TAP in Test-Logic-Reset, MBIST start cleared
 ==============  =========================  ================================================================
 
@@ -193,8 +196,10 @@ No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` the core fetches a full copy of the ring, and ``smp_ready`` and
 ``coef_ready`` stay low until it has arrived. The ring ignores
 ``ring_update`` and ``ring_shift`` for two ``ring_clk`` cycles after
-``ring_rst_n`` rises. In mission mode ``tap_trst_n`` can be held low, which
-keeps the TAP in Test-Logic-Reset and the MBIST start cleared.
+``ring_rst_n`` rises, and a status load from the third rising ``ring_clk``
+edge on shows the core's status bits. In mission mode ``tap_trst_n`` can be
+held low, which keeps the TAP in Test-Logic-Reset and the MBIST start
+cleared.
 
 5 Port Timing
 =============
@@ -290,15 +295,19 @@ The channel estimator writes a coefficient set of 320 words (``coef_addr``
 0 to 319) with ``coef_last`` on the last word. Every address should be
 written in each set. ``coef_ready`` goes low from ``coef_last`` until the
 set has been copied into the partitions, at least 160 cycles, and stays low
-while the target bank is still in use. A set that completes before the
-``smp_slot`` beat is presented is taken by that slot.
+while the target bank is still in use. A set whose ``coef_last`` is accepted
+on an earlier ``clk`` edge than the ``smp_slot`` beat is taken by that slot,
+and one accepted on the same edge or later by the next slot.
 
 The demapper receives two subcarriers a beat in ascending order with
 ``out_last`` on the last beat of a symbol. ``out_ready`` may be low for any
 time, and ``smp_ready`` then falls once the block's buffers are full. The
 latency limit of 2,900 cycles from the last sample to the last output beat
-holds only while the demapper takes every beat that is offered. The longest
-latency of the bench runs is 2,571 cycles (top-signoff-15).
+holds only while the demapper takes every beat that is offered. A symbol
+closed early by ``smp_last`` counts from the cycle in which its
+``NUM_RB x 12``-th beat would have been accepted at one beat a cycle, or from
+its ``smp_last`` beat if that is later. The longest latency of the bench
+runs is 2,571 cycles (top-signoff-15).
 
 7 Programming
 =============
@@ -320,7 +329,8 @@ ring is written by shifting 40 bits with ``ring_shift`` high, bit 0 first
    one.
 5. Send the first symbol, with ``smp_slot`` on its first beat. Beats sent
    before it are accepted and discarded. The slot takes the pending ring
-   values and the completed set, and the leakage clear takes effect.
+   values and the completed set, whose bank is then valid, so it also takes
+   the leakage clear.
 6. Output starts with the first symbol of that slot.
 
 The ring transfer must complete before the ``smp_slot`` beat is accepted.
@@ -328,11 +338,17 @@ The transfer raises its request on ``ring_clk`` edge ``R1``, the edge after
 the one that samples ``ring_update``, or the sixth ``ring_clk`` edge after the
 previous transfer's ``R1`` if that is later. The request then passes a
 two-stage synchronizer and two registers in the core. Counting the rising
-edges of ``clk`` after ``R1``, a ``smp_slot`` beat accepted on edge 3 or
-earlier takes the previous values, one accepted on edge 5 or later takes the
-update, and one accepted on edge 4 may take either (the update in RTL
-simulation, where the first synchronizer stage always samples on edge 1). Later slots repeat steps 2 to 5 as needed, with
-``LEAK_CLEAR`` = 0 unless the estimate is to be cleared.
+edges of ``clk`` at the pins after ``R1``, a ``smp_slot`` beat accepted on
+edge 2 or earlier takes the previous values, one accepted on edge 5 or later
+takes the update, and one accepted on edge 3 or 4 may take either (in RTL
+simulation edge 3 takes the previous values and edge 4 the update). The
+window spans two edges because the core's first synchronizer stage takes its
+clock 446 to 511 ps after the ``clk`` pin at SS, while the request leaves its
+register about 110 ps after ``R1`` at the pin (section 3) and reaches the
+stage within one ``clk`` period. A ``clk`` edge that reaches the pin shortly
+before ``R1`` can therefore sample the request, and edge 1 can miss it.
+Later slots repeat steps 2 to 5 as needed, with ``LEAK_CLEAR`` = 0
+unless the estimate is to be cleared.
 
 The status bits are read by holding ``ring_shift`` low for one cycle, which
 loads them, and then shifting 40 bits out of ``ring_dout``. This read shifts
@@ -362,9 +378,10 @@ Specification, section 4. A run is made as follows.
    start.
 
 Clearing ``START`` during a run, or asserting ``tap_trst_n``, aborts it. A
-run leaves test patterns in every memory and sets ``BIST_DIRTY``, so the
-block must be programmed again from step 2 of section 7 before it delivers
-output.
+run leaves test patterns in every memory and sets ``BIST_DIRTY``. Output
+resumes once a slot with a new coefficient set has taken a leakage clear
+(Muntjac-SIC Specification, section 2.4), so the block must be programmed
+again from step 2 of section 7.
 
 A whole run is counted in ``clk`` rising edges from the first ``tap_tck``
 edge of step 1 to the last ``tap_tck`` edge of step 5, so the fail-address

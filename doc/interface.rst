@@ -85,7 +85,8 @@ Bits          Field
 The rules below decide the outcome where requests meet on one resource.
 
 * ``smp_ready`` and ``coef_ready`` are low in reset, until the ring copy after
-  a core reset has arrived, and during an MBIST run and its flush.
+  a core reset has arrived, and during an MBIST run and its flush (from the
+  edge given in section 4.3).
 * ``out_valid`` is low in reset. A beat once offered stays stable until taken,
   through an MBIST flush too. ``out_ready`` may stay low for any time, and the
   block then holds ``smp_ready`` low once its buffers are full.
@@ -95,18 +96,20 @@ The rules below decide the outcome where requests meet on one resource.
   on ``ring_clk`` edge ``R1``, the edge after the one that samples
   ``ring_update``, or the sixth ``ring_clk`` edge after the previous
   transfer's ``R1`` if that is later. Counting the rising edges of ``clk``
-  after ``R1``, a slot beat accepted on edge 3 or earlier takes the previous
-  values, one accepted on edge 5 or later takes the update, and one accepted
-  on edge 4 may take either (the update in RTL simulation). The update is
-  applied whole in either case.
-* A coefficient set that completes (``coef_last`` accepted) before the
-  ``smp_slot`` beat is presented is taken by that slot (specification,
-  section 3.5). ``smp_ready`` is held low at the slot beat until its copy has
-  finished.
+  at the pins after ``R1``, a slot beat accepted on edge 2 or earlier takes
+  the previous values, one accepted on edge 5 or later takes the update, and
+  one accepted on edge 3 or 4 may take either (in RTL simulation edge 3 takes
+  the previous values and edge 4 the update). The update is applied whole in
+  either case.
+* A coefficient set whose ``coef_last`` is accepted on an earlier ``clk`` edge
+  than the ``smp_slot`` beat is taken by that slot, and one accepted on the
+  same edge or later by the next slot (specification, section 3.5).
+  ``smp_ready`` is held low at the slot beat until the copy of the set that
+  it takes has finished.
 * A set cannot overwrite a bank that a symbol in flight still uses:
   ``coef_ready`` stays low until the copy has happened.
-* An MBIST start during traffic flushes the core (specification, section 6.2).
-  Samples and sets in flight are lost.
+* An MBIST start during traffic flushes the core (section 4.3 and
+  specification, section 6.2). Samples and sets in flight are lost.
 * An early ``smp_last`` closes the symbol at that beat, a late one at
   ``NUM_RB x 12`` beats, and ``SMP_ERR`` is set in both cases.
 
@@ -145,7 +148,8 @@ Port                 Dir    Bits   Function
 ``seq_step``         in     8      Step size of this pass
 ``seq_flush``        in     1      Drop all commands, RBs, queued beats and words in flight
 ``seq_credit``       out    1      A command has left the 2-entry command queue
-``seq_done``         out    1      A pass has read its last word of the symbol buffer
+``seq_done``         out    1      A pass has read its last word of the symbol buffer, one pulse
+                                   for every pass, a pass of no RBs included
 ``seq_idle``         out    1      Nothing queued or in flight
 ``eq_valid``         out    1      Equalized subcarrier
 ``eq_data``          out    32     ``{z_q, z_i}``
@@ -156,7 +160,8 @@ Port                 Dir    Bits   Function
 ``bist_addr``        in     8      Word address
 ``bist_pattern``     in     16     Pattern, repeated over the word
 ``bist_invert``      in     1      Invert the pattern
-``bist_clear``       in     1      Clear fail flags and first failing addresses
+``bist_clear``       in     1      Clear the fail flags and first failing addresses of reads given
+                                   two or more cycles before it
 ``bist_fail``        out    5      Sticky fail flag per memory
 ``bist_fail_addr``   out    40     First failing address per memory, memory ``m`` at ``[8m+7:8m]``
 ``test_mode``        in     1      Scan test mode
@@ -174,6 +179,22 @@ pin until the next command, ``eq_valid``, ``cw_credit``, ``seq_credit`` and
 values. The top ignores these outputs for 8 cycles after a flush and then
 restarts with its own start values.
 
+The partition relies on the input rules below, which the top keeps. Inputs
+that break them are forbidden.
+
+* A symbol loads at most ``12 x seq_num_rb`` beats into its bank, at
+  consecutive ``ld_addr`` from 0, between its ``ld_start`` and its
+  ``ld_close``.
+* Within one load a bank receives at most 12 beats in any 48 consecutive
+  cycles. The first beat of the next load, into the other bank, may follow in
+  the next cycle.
+* A bank is loaded again only after the last ``seq_done`` of the passes that
+  read it.
+* ``cw_`` words go only into a ``{w, h}`` bank that no queued or running pass
+  uses.
+* ``seq_clear`` is set only with ``seq_first``.
+* ``eq_credit`` frees at most 2 entries a cycle.
+
 3 Register Ring
 ===============
 
@@ -184,8 +205,12 @@ The ring is a 40-bit shift register in the ``ring_clk`` domain. In a cycle
 with ``ring_shift`` high it shifts one bit toward bit 0: ``ring_din`` enters
 bit 39 and ``ring_dout`` shows bit 0. A ring is therefore written by shifting
 40 bits, bit 0 first. In a cycle with ``ring_shift`` low the status bits are
-loaded from the core. A cycle with ``ring_update`` high and ``ring_shift`` low
-sends bits ``[36:0]`` to the core (specification, section 5.2).
+loaded from the core. The bits loaded at a ``ring_clk`` edge are those that
+the core held two to three ``ring_clk`` cycles before it. Their synchronizer
+is not reset, so this holds from the first load after a ring reset, at the
+third rising ``ring_clk`` edge after ``ring_rst_n`` rises. A cycle with
+``ring_update`` high and ``ring_shift`` low sends bits ``[36:0]`` to the core
+(specification, section 5.2).
 
 3.2 Register map
 ----------------
@@ -202,7 +227,7 @@ Bits       Field             Access  Reset  Function
 [18:11]    ``STEP1``         RW      0x40   Step size of pass 1
 [26:19]    ``STEP2``         RW      0x40   Step size of pass 2
 [34:27]    ``STEP3``         RW      0x40   Step size of pass 3
-[35]       ``LEAK_CLEAR``    RW      0      Clear the leakage estimate at the slot that takes this update
+[35]       ``LEAK_CLEAR``    RW      0      Clear the leakage estimate (specification, section 2.4)
 [36]       ``STATUS_CLEAR``  RW      0      Clear the sticky status bits when the core receives this update
 [37]       ``SMP_ERR``       RO      0      A symbol was closed by an early or late ``smp_last``
 [38]       ``BIST_DIRTY``    RO      0      An MBIST run left the memories holding test patterns
@@ -210,8 +235,16 @@ Bits       Field             Access  Reset  Function
 =========  ================  ======  =====  ==========================================================
 
 An out-of-range ``NUM_RB`` (0 or above 80) is applied as 80, and ``PASSES`` of
-0 as 3, and ``CFG_ERR`` is set. The status bits are sticky in the core and
-cleared by ``rst_n`` or by an update with ``STATUS_CLEAR``.
+0 as 3. The status bits are sticky in the core, cleared by ``rst_n`` or by an
+update with ``STATUS_CLEAR``, and left unchanged by ``ring_rst_n``.
+
+The core receives an update on the first ``clk`` edge on which a slot beat
+takes it (section 1.3). ``STATUS_CLEAR`` then clears the status bits.
+Counting from ``R1`` as in section 1.3, an ``SMP_ERR`` flagged by a beat
+accepted on edge 1 or earlier is cleared, one flagged by a beat on edge 4 or
+later is kept, and one flagged by a beat on edge 2 or 3 may be either.
+``CFG_ERR`` is set on receipt of an update with a field out of range, also
+when that update carries ``STATUS_CLEAR``.
 
 4 TAP
 =====
@@ -274,6 +307,13 @@ Bit     Field       Function
 only when ``START`` has been 0 since the last core reset or the last start,
 so ``START`` must be written 0 after each run before the next one.
 
+Counting at the pins, from the fifth rising ``clk`` edge after the falling
+``tap_tck`` edge in Update-DR that writes ``START`` = 1 and starts a run,
+``smp_ready`` and ``coef_ready`` are low and no output beat is newly offered
+(from the fourth in RTL simulation). The count allows one edge for the first
+stage of the ``START`` synchronizer, which may take the new value one edge
+late.
+
 4.4 MBIST_STATUS
 ----------------
 
@@ -281,24 +321,26 @@ The status register captures the values below at Capture-DR. ``BUSY`` and
 ``DONE`` come from the core through two-stage synchronizers on ``tap_tck``,
 so they follow the core about two ``tap_tck`` cycles late.
 
-=========  ============  ============================================================
+=========  ============  ====================================================================
 Bits       Field         Function
-=========  ============  ============================================================
+=========  ============  ====================================================================
 0          ``BUSY``      A run is in progress, from its flush to the release of the memories
-1          ``DONE``      The last run completed, cleared when a run starts
+1          ``DONE``      The last run completed, cleared when a run starts and by ``rst_n``
 2          ``FAIL``      Any memory failed in the last run
 [24:3]     ``MEM_FAIL``  Fail flag of memory ``i`` at bit ``3 + i`` (section 4.6)
-=========  ============  ============================================================
+=========  ============  ====================================================================
 
-``FAIL`` and ``MEM_FAIL`` read as zero while ``DONE`` is 0, and so after an
-aborted run.
+``FAIL`` and ``MEM_FAIL`` read as zero while ``DONE`` is 0, so during a run,
+after an aborted run and after ``rst_n``.
 
 4.5 MBIST_FAIL_ADDR
 -------------------
 
 The first failing address of memory ``i`` lies in bits ``[8i + 7 : 8i]``
 (section 4.6). The field reads as zero for a memory that has not failed and
-for every memory while ``DONE`` is 0.
+for every memory while ``DONE`` is 0. The fail flags and first failing
+addresses are held from the end of a run until the next run clears them at
+the start of its march, and ``rst_n`` does not clear them.
 
 4.6 Memory numbering
 --------------------

@@ -82,7 +82,7 @@ effect when the pass began the RB. The update is written back after the RB and
 is read by pass ``n + 1``, or by pass 1 of the next symbol. The update is made
 in every pass, the last one included, and also when the output is disabled.
 The estimate therefore carries over from symbol to symbol until a leakage
-clear.
+clear (section 2.4).
 
 The conjugate product of the correlation is
 ``acc_i += r_i * e2_i + r_q * e2_q`` and ``acc_q += r_i * e2_q - r_q * e2_i``.
@@ -112,12 +112,16 @@ QAM field  Order       m      D
 2.4 Leakage clear
 -----------------
 
-A leakage clear is applied once, at the first symbol of the slot that takes
-the register update which carries it. Each partition then sets a zero flag for
-each of its 20 local RBs. While a flag is set, the ``c`` of that RB reads as
-zero in every port. An update written by that symbol or a later one clears the
-flag, and an update still in flight from an earlier symbol leaves it set. An
-RB beyond the slot's ``NUM_RB`` keeps its flag until a later slot writes it.
+A leakage clear (``LEAK_CLEAR`` of a ring update) is taken by the first slot
+start with a valid ``{w, h}`` bank (section 3.5), counting from the slot that
+takes the update. It stays pending through slots whose bank is invalid, and
+an update received while it is pending replaces it with its own
+``LEAK_CLEAR``. The clear is applied once, at the first symbol of the slot
+that takes it. Each partition then sets a zero flag for each of its 20 local RBs. While a flag is
+set, the ``c`` of that RB reads as zero in every port. An update written by
+that symbol or a later one clears the flag, and an update still in flight
+from an earlier symbol leaves it set. An RB beyond the slot's ``NUM_RB`` keeps
+its flag until a later slot writes it.
 
 2.5 Missing subcarriers
 -----------------------
@@ -161,11 +165,25 @@ pass reads each macro of its bank once for every subcarrier of its RBs.
 
 Pass 1 of a symbol may run while its bank is still being loaded. The loader
 splits each beat into its A and B halves and queues each half for its macro.
-A half is written in a cycle in which no pass reads that macro. The queue
-holds 8 beats, enough for the 12-beat burst of one RB while pass 1 reads the
-bank at full rate. The load pointer of a bank counts subcarriers whose two
-halves are both written. Passes 2 and 3 and the loading of the other bank
-never use the same macro.
+A half is written in a cycle in which no pass reads that macro. Each half has
+its own slots, 8 at two lanes and 6 at one, which both banks share and which
+are freed as they are written. Each bank keeps the order of its own beats, so
+the beats of one bank never wait behind those of the other, and when both
+banks have beats waiting the older bank's are written first. The load pointer
+of a bank counts subcarriers whose two halves are both written. Passes 2 and
+3 and the loading of the other bank never use the same macro.
+
+The queue is sized for the two RBs that reach a partition back to back at a
+symbol boundary: the last RB of a symbol whose bank pass 1 still reads, and
+the first RB of the next symbol, which goes to the other bank. A pass holds a
+macro of its bank every other cycle at two lanes and every fourth cycle at
+one, so the 12 beats of the first RB leave at most 7 slots of a half taken at
+two lanes and 4 at one. During the second RB each half writes one beat a
+cycle, of either bank, so the count does not grow. A bank's next RB comes 48
+cycles after its previous one (interface specification section 2), when the
+queue has emptied. A randomized stress of the loader under these input rules
+(``make loader-stress``, 4 seeds of 200,000 cycles at each lane count) took
+at most 7 slots of 8 at two lanes and 4 of 6 at one.
 
 3.3 Coefficient memory
 ----------------------
@@ -206,10 +224,13 @@ symbol carries the ``{w, h}`` bank that it uses in its context.
    copied earlier and not yet taken by a slot is overwritten, so a slot
    always takes the newest complete set. ``coef_ready`` stays low from
    ``coef_last`` until the copy has finished.
-2. At a slot start (the beat with ``smp_slot``), if a set has been completed
-   since the last slot start, the slot takes it. If its copy has not finished,
-   ``smp_ready`` is held low until it has, and the bank select then flips.
-   Otherwise the slot keeps the current bank.
+2. A slot start (the beat with ``smp_slot``) takes the newest set that no
+   slot has taken yet and whose ``coef_last`` was accepted on an earlier
+   ``clk`` edge than the slot beat. A set whose ``coef_last`` is accepted on
+   the same edge as the slot beat or later is left for the next slot. If the
+   copy of a taken set has not finished, ``smp_ready`` is held low until it
+   has, and the bank select then flips. A slot that takes no set keeps the
+   current bank.
 3. A set is valid once copied. After a core reset or an MBIST run both banks
    are invalid.
 
@@ -243,7 +264,7 @@ is accepted when both conditions hold:
   (``ADMIT_LEAD``) of its schedule left. The schedule counts
   ``passes x RB_CYCLES x ceil(NUM_RB / 4)`` cycles from the start of its pass 1,
   and what is left is never taken as less than the nominal length of its
-  passes not yet finished. A pass 1 that waits for samples therefore delays
+  passes not yet started. A pass 1 that waits for samples therefore delays
   the next admission.
 
 The lead of 600 cycles lies between the two bounds that the sustained
@@ -283,8 +304,12 @@ the datapath behind the issue never stalls. An RB is issued only when:
 * in the last pass with the output enabled, 12 reorder-buffer credits are
   free.
 
-The second condition holds the next pass only when a partition owns so few
-RBs that a pass is shorter than the update latency.
+The update of an RB is written 86 cycles after the RB is issued at one lane
+and 60 cycles at two lanes, and reading its coefficients back for the next
+pass takes 11 cycles more. The passes of a partition with fewer than 3 RBs
+therefore start 97 cycles apart at one lane and 71 at two. With 3 or more RBs
+a pass lasts at least 144 or 72 cycles, and the second condition does not
+delay the next pass.
 
 4.5 Output
 ----------
@@ -296,8 +321,9 @@ of 36 subcarriers per partition (``REORDER_DEPTH``) and returns a credit for
 each subcarrier it sends. A symbol whose context has the output disabled
 produces no beat.
 
-The output is enabled for a symbol when its ``{w, h}`` bank is valid and a
-leakage clear has taken effect since the last core reset or MBIST run.
+The output is enabled for a symbol whose ``{w, h}`` bank is valid once a
+leakage clear has been taken (section 2.4) since the last core reset or MBIST
+run.
 
 4.6 Latency and throughput
 --------------------------
@@ -305,7 +331,10 @@ leakage clear has taken effect since the last core reset or MBIST run.
 At one lane a symbol of 80 RBs and three passes occupies the partitions for
 2,880 cycles, which is the sustained symbol period (1,440 at two lanes). The
 latency budget from the last sample in to the last subcarrier out is
-``3 x 960 / LANES + 20`` cycles, 2,900 at one lane. The plan for a full symbol
+``3 x 960 / LANES + 20`` cycles, 2,900 at one lane. A symbol closed early by
+``smp_last`` counts from the cycle in which its ``NUM_RB x 12``-th beat would
+have been accepted at one beat a cycle, or from its ``smp_last`` beat if that
+is later. The plan for a full symbol
 in the sustained workload at one lane is given below.
 
 =================================================  =======
@@ -434,9 +463,11 @@ register is never reset, so a transfer is applied whole or not at all. A
 ``ring_update`` during a transfer is kept in the shadow and starts the next
 transfer when the handshake is idle. The core takes no transfer while
 ``ring_rst_n`` is low, and the ring ignores ``ring_update`` and ``ring_shift`` in the
-first two ``ring_clk`` cycles after ``ring_rst_n`` rises. A copy requested by the core
-after a core reset sends the shadow, which holds the last update or the reset
-values.
+first two ``ring_clk`` cycles after ``ring_rst_n`` rises. The synchronizer that
+brings the status bits into the ring domain is not reset, so a load from the
+third rising ``ring_clk`` edge after ``ring_rst_n`` rises shows the core's
+status bits. A copy requested by the core after a core reset sends the
+shadow, which holds the last update or the reset values.
 
 The core keeps the last transfer as the pending values. They are applied to
 the first symbol of the next slot. After a core reset the core asks the ring
@@ -452,13 +483,16 @@ clears the TAP controller, its instruction register and the MBIST control
 bits asynchronously. The effect of each reset alone and its minimum length are
 given below.
 
-==============  ==========================  ===================================================================
+==============  ==========================  ==================================================================================
 Reset           Minimum length              Effect alone
-==============  ==========================  ===================================================================
-``rst_n``       16 ``clk`` cycles           Core and partitions idle, symbols and sets in flight dropped, both banks and the leakage estimate invalid, ring copy requested, MBIST aborted
-``ring_rst_n``  4 ``ring_clk`` cycles       Ring shift register and shadow back to defaults, applied values unchanged until the next update
+==============  ==========================  ==================================================================================
+``rst_n``       16 ``clk`` cycles           Core and partitions idle, symbols and sets in flight dropped, both banks and the
+                                            leakage estimate invalid, ring copy requested, MBIST aborted and ``DONE``
+                                            cleared, so that the MBIST status and failing addresses read as zero
+``ring_rst_n``  4 ``ring_clk`` cycles       Ring shift register and shadow back to defaults, applied values unchanged until
+                                            the next update, the core's sticky status bits unchanged
 ``tap_trst_n``  10 ns                       TAP in Test-Logic-Reset, MBIST start cleared, so a running MBIST run aborts
-==============  ==========================  ===================================================================
+==============  ==========================  ==================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` the MBIST start must return to 0 before a new run can start.
@@ -509,7 +543,9 @@ elements are as follows.
 The controller broadcasts the operation, address, 16-bit pattern and inversion
 to the collars. A collar writes its 16-bit pattern repeated over the word,
 inverted when asked, and compares a registered copy of the read data one cycle
-after the read. It keeps a sticky fail flag and the first failing address.
+after the read. It keeps a sticky fail flag and the first failing address
+until the next run clears them at the start of its march. ``rst_n`` does not
+clear them.
 
 =============  ==============================================================
 Background     Pattern at address ``a``
@@ -524,15 +560,16 @@ up. Descending elements step it backwards with the reciprocal polynomial, as in
 In-Array BIST Scheme for the Embedded RRAM Array, section III. A march of
 three backgrounds takes ``3 x 10 x 256`` operations, about 7,700 cycles.
 
-A run is started from the TAP (interface specification, section 4). The core
-first flushes: both input ports go not ready, partial symbols, passes, queued
+A run is started from the TAP (interface specification, section 4.3, which
+gives the edge from which the flush holds the ports). The core first
+flushes: both input ports go not ready, partial symbols, passes, queued
 sets and the merge are dropped, and an output beat already offered is kept
 stable until it is taken. The run then starts. A run that completes or is
 aborted leaves the memories holding test patterns, so both coefficient banks,
 the staging set and the leakage estimate are marked invalid and the sticky
 ``BIST_DIRTY`` status bit is set. After the run, beats are discarded until
-``smp_slot``, and the output stays off until a complete set and a leakage
-clear have taken effect at a slot start.
+``smp_slot``, and the output stays off until a slot start whose ``{w, h}``
+bank is valid has taken a leakage clear (section 4.5).
 
 7 Floorplan
 ===========

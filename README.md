@@ -21,7 +21,7 @@ clean `make signoff`, signed off as part-signoff-12 and top-signoff-15.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-12, top-signoff-15, `+test=workload` |
-| Latency, last sample to last output | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-12, top-signoff-15 |
+| Latency, last sample to last output (a symbol closed early counts from the cycle in which its `NUM_RB x 12`-th beat would have been accepted at one beat a cycle, or from its `smp_last` beat if later) | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-12, top-signoff-15 |
 | MBIST from the TAP pins, all 22 memories, whole TAP sequence | 40,000 core cycles | 18,450 (RTL bench); 18,440 on the whole final netlist (9,040 from start to done), 3 stuck bits named with their addresses | top-signoff-15, `+test=mbist`; top-route-15 (`mbist-netlist`) |
 | Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-15, part-signoff-12 |
 | Mutants, all modules | 85 % | top 93.3 %, partition 100 % | top-signoff-15, part-signoff-12 |
