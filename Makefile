@@ -8,7 +8,7 @@ PART_CFG    := signoff/sic_part.toml
 TOP_CFG     := signoff/muntjac_sic.toml
 OUT         := build/signoff
 
-.PHONY: all ci ci-function ci-scripts ci-flow ci-early ci-early-runs signoff cases lanes-check reset-xsim check-cases check-bound mutant-proofs scan-en-timing
+.PHONY: all ci ci-function ci-scripts ci-flow ci-early ci-early-runs signoff cases lanes-check part-bench loader-stress reset-xsim check-cases check-bound mutant-proofs scan-en-timing
 
 all: ci
 
@@ -202,7 +202,7 @@ handoff: signoff-build
 # ----------------------------------------------------------------------------
 
 # Steps of make ci, run side by side as far as the flow allows
-CI_STEPS := function-part function-top lanes-check reset-xsim check-cases check-bound mutant-proofs part-gpl part-gpl-check \
+CI_STEPS := function-part function-top lanes-check part-bench loader-stress reset-xsim check-cases check-bound mutant-proofs part-gpl part-gpl-check \
             top-synth stamp-check early-part early-top
 CI_LOGS  := build/ci
 
@@ -270,10 +270,18 @@ ci-function-top:
 	  --out $(OUT)/ci-top-function)
 
 # Project scripts
-ci-scripts: lanes-check reset-xsim
+ci-scripts: lanes-check part-bench loader-stress reset-xsim
 
 lanes-check:
 	bash scripts/check_lanes.sh
+
+# Partition testbench at LANES 1 and 2, the output checked against the model
+part-bench:
+	bash tb/part_bench.sh
+
+# Loader write queue under randomized loads and reads at LANES 1 and 2
+loader-stress:
+	bash scripts/loader_stress.sh
 
 reset-xsim:
 	bash scripts/reset_xsim.sh
@@ -323,6 +331,12 @@ ci-check-bound:
 
 ci-lanes-check:
 	$(call ci_step,lanes-check,bash scripts/check_lanes.sh)
+
+ci-part-bench:
+	$(call ci_step,part-bench,bash tb/part_bench.sh)
+
+ci-loader-stress:
+	$(call ci_step,loader-stress,bash scripts/loader_stress.sh)
 
 ci-reset-xsim:
 	$(call ci_step,reset-xsim,bash scripts/reset_xsim.sh)

@@ -64,11 +64,11 @@
       "+test=backpressure +seed=3",
       "+test=slots",
       "+test=smp_last",
-      "+test=coef_rules",
-      "+test=resets",
+      "+test=coef_rules,leak_invalid",
+      "+test=resets,ring_status_reset",
       "+test=reset_min +seed=5",
       "+test=mbist",
-      "+test=mbist_stuck",
+      "+test=mbist_stuck,mbist_reset_read",
       "+test=mbist_traffic"
     ],
     "instance": "dut.g_part[0].u_part"

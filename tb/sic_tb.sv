@@ -852,6 +852,27 @@ module sic_tb;
     play_case("coef_rules");
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload":          run_workload();
+      "latency":           run_latency();
+      "subbands":          run_subbands();
+      "backpressure":      run_backpressure();
+      "slots":             run_slots();
+      "smp_last":          run_smp_last();
+      "coef_rules":        run_coef_rules();
+      "resets":            run_resets();
+      "reset_min":         run_reset_min();
+      "mbist":             run_mbist();
+      "mbist_stuck":       run_mbist_stuck();
+      "mbist_traffic":     run_mbist_traffic();
+      "leak_invalid":      run_leak_invalid();
+      "ring_status_reset": run_ring_status_reset();
+      "mbist_reset_read":  run_mbist_reset_read();
+      default:             tb_fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
   // ==========================================================================
   // Watchdog
   // ==========================================================================
@@ -930,21 +951,15 @@ module sic_tb;
     repeat (3)
       @(negedge ring_clk);
 
-    case (test_name)
-      "workload":      run_workload();
-      "latency":       run_latency();
-      "subbands":      run_subbands();
-      "backpressure":  run_backpressure();
-      "slots":         run_slots();
-      "smp_last":      run_smp_last();
-      "coef_rules":    run_coef_rules();
-      "resets":        run_resets();
-      "reset_min":     run_reset_min();
-      "mbist":         run_mbist();
-      "mbist_stuck":   run_mbist_stuck();
-      "mbist_traffic": run_mbist_traffic();
-      default:         tb_fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    // A comma-separated list runs its tests in turn
+    do begin
+      int comma;
+      comma = 0;
+      while (comma < test_name.len() && test_name[comma] != ",")
+        comma++;
+      run_test(test_name.substr(0, comma - 1));
+      test_name = (comma + 1 < test_name.len()) ? test_name.substr(comma + 1, test_name.len() - 1) : "";
+    end while (test_name.len() > 0);
     finish_run();
   end
 

@@ -1034,3 +1034,328 @@ task automatic run_reset_min();
   ring_config(RING_RANGE_ERROR);
   ring_expect("reset_min ring sweep end", 40'd1 << RING_CFG_ERR, 40'd1 << RING_CFG_ERR);
 endtask
+
+// ============================================================================
+// Run: leakage estimate after invalid banks
+// ============================================================================
+
+// NUM_RB 8, PASSES 2, QAM 2, steps 0xFF, 0x80, 0x40 and LEAK_CLEAR, as the
+// leak_ cases carry it
+localparam logic [39:0] RING_LEAK           = 40'h0a0407fd08;
+localparam int          LEAK_BEATS          = 96;
+localparam int          LEAK_OUT_BEATS      = 48;
+localparam int          LEAK_SETTLE         = 1000;
+localparam int unsigned LEAK_SEED           = 32'h2f6b1d53;
+
+bit          ctrl_record       = 1'b0;
+logic [83:0] ctrl_out_beats[$];
+
+always @(ctrl_mon)
+  if (ctrl_record && ctrl_mon.out_valid && ctrl_mon.out_ready)
+    ctrl_out_beats.push_back(ctrl_mon.out_data);
+
+// One symbol as a slot of its own, the same data in every call
+task automatic send_slot(input int count, input int unsigned seed);
+  int unsigned state;
+  int          accepted;
+  state = seed;
+  for (int index = 0; index < count; index++) begin
+    for (int word = 0; word < 6; word++) begin
+      state = state * 32'd1664525 + 32'd1013904223;
+      smp_data[32 * word +: 32] = state;
+    end
+    smp_slot = index == 0;
+    smp_last = index == count - 1;
+    smp_valid = 1'b1;
+    accepted = smp_accepted;
+    do
+      step();
+    while (smp_accepted == accepted);
+  end
+  smp_valid = 1'b0;
+  smp_slot = 1'b0;
+  smp_last = 1'b0;
+endtask
+
+// Both banks hold the stale set, then a core reset or an MBIST run makes
+// them invalid. S1 comes with no set, then leak_fresh brings set Y and S2,
+// whose output must be that of a fresh leakage clear.
+task automatic leak_variant(input string label, input string stale, input bit mbist, output logic [83:0] beats[$]);
+  mbist_result_t result;
+  play_case(stale);
+  if (mbist) begin
+    mbist_tap_run(result, label);
+    tap_stop();
+    mbist_expect(result, label, -1, 0);
+    ring_config(RING_LEAK);
+  end
+  else
+    core_reset(CORE_RESET_CYCLES);
+
+  // S1 has no valid bank, so any output beat fails as one with no case running
+  send_slot(LEAK_BEATS, LEAK_SEED);
+  repeat (LEAK_SETTLE)
+    @(posedge clk);
+
+  ctrl_out_beats.delete();
+  ctrl_record = 1'b1;
+  check_case("leak_fresh", label);
+  ctrl_record = 1'b0;
+  beats = ctrl_out_beats;
+  $display("%s: S2 gave %0d output beats", label, beats.size());
+endtask
+
+function automatic int beats_differing(input logic [83:0] first[$], input logic [83:0] second[$]);
+  int count;
+  count = 0;
+  for (int index = 0; index < first.size() && index < second.size(); index++)
+    if (first[index] !== second[index])
+      count++;
+  return count;
+endfunction
+
+task automatic leak_compare(input string label, input logic [83:0] reference[$], input logic [83:0] beats[$]);
+  int differing;
+  differing = beats_differing(reference, beats);
+  if (reference.size() != LEAK_OUT_BEATS || beats.size() != LEAK_OUT_BEATS)
+    tb_fail($sformatf("%s: S2 gave %0d and %0d output beats, expected %0d each", label, reference.size(),
+                      beats.size(), LEAK_OUT_BEATS));
+  if (differing > 0)
+    tb_fail($sformatf("%s: %0d of %0d S2 output beats differ", label, differing, LEAK_OUT_BEATS));
+  else
+    $display("%s: S2 output identical", label);
+endtask
+
+task automatic run_leak_invalid();
+  logic [83:0] reset_a[$];
+  logic [83:0] reset_b[$];
+  logic [83:0] mbist_a[$];
+  reset_all();
+  leak_variant("leak_invalid reset after set A", "leak_stale_a", 1'b0, reset_a);
+  leak_variant("leak_invalid reset after set B", "leak_stale_b", 1'b0, reset_b);
+  leak_variant("leak_invalid MBIST after set A", "leak_stale_a", 1'b1, mbist_a);
+  leak_compare("leak_invalid reset, set A against set B", reset_a, reset_b);
+  leak_compare("leak_invalid set A, reset against MBIST", reset_a, mbist_a);
+endtask
+
+// ============================================================================
+// Run: ring status loads after a ring reset
+// ============================================================================
+
+localparam logic [39:0] RING_STATUS_ALL     = 40'he000000000;
+localparam int          RING_LOAD_FIRST     = 3;
+localparam int          RING_LOAD_LAST      = 6;
+
+// The 40 bits as a load on the last ring_clk edge before the call left them
+task automatic ring_unload(output logic [39:0] value);
+  for (int index = 0; index < 40; index++) begin
+    value[index] = ring_dout;
+    ring_shift = 1'b1;
+    ring_din = ring_dout;
+    @(negedge ring_clk);
+  end
+  ring_shift = 1'b0;
+  ring_din = 1'b0;
+endtask
+
+// All three sticky bits set, then a ring reset, and the status loaded on
+// rising edge 3 to 6 after its release
+task automatic run_ring_status_reset();
+  mbist_result_t result;
+  logic [39:0]   seen;
+  logic [39:0]   expected;
+  int            accepted;
+
+  reset_all();
+  mbist_tap_run(result, "ring_status_reset");
+  tap_stop();
+  ring_config(RING_RANGE_ERROR);
+
+  // One beat with smp_slot and smp_last closes its symbol early
+  smp_data = '0;
+  smp_slot = 1'b1;
+  smp_last = 1'b1;
+  smp_valid = 1'b1;
+  accepted = smp_accepted;
+  do
+    step();
+  while (smp_accepted == accepted);
+  smp_valid = 1'b0;
+  smp_slot = 1'b0;
+  smp_last = 1'b0;
+  repeat (100)
+    @(posedge clk);
+  ring_expect("ring_status_reset before the ring reset", RING_STATUS_ALL, RING_STATUS_ALL);
+
+  expected = RING_RESET | RING_STATUS_ALL;
+  for (int edge_count = RING_LOAD_FIRST; edge_count <= RING_LOAD_LAST; edge_count++) begin
+    ring_reset(RING_RESET_CYCLES);
+    repeat (edge_count)
+      @(negedge ring_clk);
+    ring_unload(seen);
+    if (seen !== expected)
+      tb_fail($sformatf("ring_status_reset: load on ring_clk edge %0d after ring_rst_n rose reads %010h (SMP_ERR %b BIST_DIRTY %b CFG_ERR %b), expected %010h",
+                        edge_count, seen, seen[37], seen[38], seen[39], expected));
+    else
+      $display("ring_status_reset: load on ring_clk edge %0d reads %010h", edge_count, seen);
+  end
+endtask
+
+// ============================================================================
+// Run: core reset during an MBIST result read
+// ============================================================================
+
+typedef struct {
+  int    memory;
+  int    address;
+  int    bit_index;
+  string macro_path;
+} stuck_cell_t;
+
+// The lead runs from READ_RESET_FIRST to READ_RESET_LAST in steps of
+// +reset_step_ns, READ_RESET_STEP unless given
+localparam realtime     READ_RESET_FIRST    = 1.0;
+localparam realtime     READ_RESET_LAST     = 80.0;
+localparam realtime     READ_RESET_STEP     = 16.0;
+localparam int          STUCK_CELLS         = 6;
+
+realtime ctrl_reset_start = 0.0;
+realtime ctrl_reset_delay = 0.0;
+event    ctrl_reset_go;
+
+// Core reset of CORE_RESET_CYCLES from ctrl_reset_delay after ctrl_reset_go
+initial
+  forever begin
+    @(ctrl_reset_go);
+    #(ctrl_reset_delay);
+    ctrl_reset_start = $realtime;
+    rst_n = 1'b0;
+    #(CORE_RESET_CYCLES * clk_period);
+    rst_n = 1'b1;
+  end
+
+// Memories of three partitions and both staging macros
+function automatic stuck_cell_t stuck_cell(input int number);
+  stuck_cell_t targets[STUCK_CELLS];
+  targets[0] = '{13, 90,  77, "g_part[2].u_part.buffer[3].sram.macro"};
+  targets[1] = '{20, 17,  40, "u_staging.g_macro[0].u_sram.macro"};
+  targets[2] = '{4,  203, 12, "g_part[0].u_part.coef_sram.macro"};
+  targets[3] = '{21, 250, 63, "u_staging.g_macro[1].u_sram.macro"};
+  targets[4] = '{8,  1,   5,  "g_part[1].u_part.buffer[3].sram.macro"};
+  targets[5] = '{16, 128, 95, "g_part[3].u_part.buffer[1].sram.macro"};
+  return targets[number % STUCK_CELLS];
+endfunction
+
+// A completed run that names the stuck cell. The addresses are left for the
+// read under reset, whose scan is the long one.
+task automatic mbist_failed_run(input stuck_cell_t target, input string label);
+  mbist_result_t result;
+  realtime       started;
+  sic_fault_pkg::stuck_instance = target.macro_path;
+  sic_fault_pkg::stuck_address = target.address;
+  sic_fault_pkg::stuck_bit = target.bit_index;
+  sic_fault_pkg::stuck_value = 1'b1;
+  sic_fault_pkg::second_enable = 1'b0;
+  sic_fault_pkg::stuck_reads = 0;
+  sic_fault_pkg::stuck_enable = 1'b1;
+  tap_reset();
+  mbist_start(1'b1);
+  started = $realtime;
+  result.busy_time = 0.0;
+  mbist_poll(result, label);
+  mbist_start(1'b0);
+  sic_fault_pkg::stuck_enable = 1'b0;
+  if (sic_fault_pkg::stuck_reads == 0)
+    tb_fail($sformatf("%s: no memory model matched %s", label, target.macro_path));
+  if (result.busy_time < started)
+    tb_fail($sformatf("%s: no status read saw the run busy", label));
+  if (result.status !== {22'd1 << target.memory, 3'b110})
+    tb_fail($sformatf("%s: status %07h at the end of the run, expected %07h", label, result.status,
+                      {22'd1 << target.memory, 3'b110}));
+endtask
+
+// DR scan of the selected register with rst_n low for CORE_RESET_CYCLES from
+// lead ns before the rising tap_tck edge in Capture-DR. TCK runs free from
+// Select-DR-Scan on, so that edge comes two periods after it.
+task automatic tap_dr_reset(input int bits, input realtime lead, output logic [255:0] dout);
+  logic tdo;
+  dout = '0;
+  tap_step(1'b1, 1'b0, tdo);
+  ctrl_reset_delay = 2.0 * TCK_PERIOD - lead;
+  -> ctrl_reset_go;
+  tap_step(1'b0, 1'b0, tdo);
+  tap_step(1'b0, 1'b0, tdo);
+  ctrl_capture_time = $realtime;
+  for (int index = 0; index < bits; index++) begin
+    tap_step(index == bits - 1, 1'b0, tdo);
+    dout[index] = tdo;
+  end
+  tap_step(1'b1, 1'b0, tdo);
+  tap_step(1'b0, 1'b0, tdo);
+  tap_stop();
+  wait (rst_n);
+  if ($rtoi((ctrl_capture_time - ctrl_reset_start - lead) * 1000.0) != 0)
+    tb_fatal($sformatf("rst_n fell %0.3f ns before the capture edge, not %0.3f", ctrl_capture_time - ctrl_reset_start,
+                       lead));
+endtask
+
+// DONE 1 must come with the last run's flags and DONE 0 with none. The
+// address scan stops after the stuck memory's field. A read of zeros there
+// passes only where the status read at the same lead captured DONE 0.
+task automatic run_mbist_reset_read();
+  logic [255:0] dout;
+  logic [21:0]  fails;
+  logic [7:0]   field;
+  realtime      leads[$];
+  realtime      step_ns;
+  bit           done_seen[$];
+  bit           others;
+  stuck_cell_t  target;
+  string        label;
+
+  step_ns = READ_RESET_STEP;
+  void'($value$plusargs("reset_step_ns=%f", step_ns));
+  for (realtime lead = READ_RESET_FIRST; lead < READ_RESET_LAST - 1.0; lead += step_ns)
+    leads.push_back(lead);
+  leads.push_back(READ_RESET_LAST);
+
+  reset_all();
+  foreach (leads[point]) begin
+    target = stuck_cell(point);
+    label = $sformatf("mbist_reset_read status, memory %0d, rst_n %0.1f ns before capture", target.memory,
+                      leads[point]);
+    mbist_failed_run(target, label);
+    tap_ir(TAP_MBIST_STATUS);
+    tap_dr_reset(STATUS_BITS, leads[point], dout);
+    fails = dout[24:3];
+    done_seen.push_back(dout[1]);
+    if (dout[0] !== 1'b0 || (dout[1] === 1'b1 && (dout[2] !== 1'b1 || fails !== 22'd1 << target.memory))
+        || (dout[1] !== 1'b1 && (dout[2] !== 1'b0 || fails !== 22'd0)))
+      tb_fail($sformatf("%s: captured BUSY %b DONE %b FAIL %b MEM_FAIL %022b, expected DONE 1 FAIL 1 MEM_FAIL %022b or DONE 0 over zeros",
+                        label, dout[0], dout[1], dout[2], fails, 22'd1 << target.memory));
+    else
+      $display("%s: captured DONE %b FAIL %b MEM_FAIL %022b", label, dout[1], dout[2], fails);
+  end
+
+  foreach (leads[point]) begin
+    target = stuck_cell(point + STUCK_CELLS / 2);
+    label = $sformatf("mbist_reset_read addresses, memory %0d, rst_n %0.1f ns before capture", target.memory,
+                      leads[point]);
+    mbist_failed_run(target, label);
+    tap_ir(TAP_MBIST_FAIL_ADDR);
+    tap_dr_reset(8 * (target.memory + 1), leads[point], dout);
+    field = dout[8 * target.memory +: 8];
+    others = 1'b0;
+    for (int index = 0; index < target.memory; index++)
+      if (dout[8 * index +: 8] !== 8'd0)
+        others = 1'b1;
+    if (others || (field !== 8'(target.address) && field !== 8'd0))
+      tb_fail($sformatf("%s: captured %0h, expected address %0d of memory %0d or zeros", label,
+                        dout[175:0], target.address, target.memory));
+    else if (field === 8'd0 && done_seen[point])
+      tb_fail($sformatf("%s: first failing address of memory %0d reads 0, where the status read at this lead captured DONE 1",
+                        label, target.memory));
+    else
+      $display("%s: captured address %0d", label, field);
+  end
+endtask
