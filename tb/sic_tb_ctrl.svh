@@ -1234,13 +1234,15 @@ initial
     rst_n = 1'b1;
   end
 
-// Memories of three partitions and both staging macros
+// Memories of three partitions and both staging macros. The staging macros
+// are named from their generate block on, because a gate-level run adds a
+// second "u_" to the flattened top's instance names.
 function automatic stuck_cell_t stuck_cell(input int number);
   stuck_cell_t targets[STUCK_CELLS];
   targets[0] = '{13, 90,  77, "g_part[2].u_part.buffer[3].sram.macro"};
-  targets[1] = '{20, 17,  40, "u_staging.g_macro[0].u_sram.macro"};
+  targets[1] = '{20, 17,  40, "g_macro[0].u_sram.macro"};
   targets[2] = '{4,  203, 12, "g_part[0].u_part.coef_sram.macro"};
-  targets[3] = '{21, 250, 63, "u_staging.g_macro[1].u_sram.macro"};
+  targets[3] = '{21, 250, 63, "g_macro[1].u_sram.macro"};
   targets[4] = '{8,  1,   5,  "g_part[1].u_part.buffer[3].sram.macro"};
   targets[5] = '{16, 128, 95, "g_part[3].u_part.buffer[1].sram.macro"};
   return targets[number % STUCK_CELLS];
