@@ -47,16 +47,20 @@ figure is at one lane unless the row says otherwise.
        the cycles of its RB's burst and stall the sample port, although the
        symbol period would hold.
      - Each beat is split into its A and B halves, and each half is written in
-       a cycle in which no pass reads that macro, through an 8-beat write queue
-       per partition. The load pointer counts subcarriers whose two halves are
+       a cycle in which no pass reads that macro, through a write queue whose
+       slots each half shares between the banks (8 a half at two lanes, 6 at
+       one). The load pointer counts subcarriers whose two halves are
        both written. Every memory wrapper asserts at most one access a cycle
        (specification, sections 3.1 and 3.2).
      - ``+test=workload`` at full input rate with the wrapper assertions.
        At one lane ``symbol_cycles`` must be at most 2,880 and
        ``latency_cycles`` at most 2,900, at two lanes 1,440 and 1,460.
-     - Passing: 2,880 and 2,571 cycles at one lane in part-signoff-12 and
-       top-signoff-15. 1,440 and 1,132 cycles at two lanes in lanes-2 (RTL
-       only)
+     - Passing: 2,880 and 2,571 cycles at one lane in part-signoff-14 and
+       top-signoff-17. 1,440 and 1,132 cycles at two lanes in lanes-2 (RTL
+       only, release 1.0's loader). The loader's queue at both lane counts:
+       ``make part-bench`` (two symbols' RBs back to back, 18 of 18 runs
+       bit exact) and ``make loader-stress`` (at most 7 of 8 slots at two
+       lanes, 4 of 6 at one)
    * - R2
      - High
      - ``LANES`` set to 4, which the requirements accept. The latency limit
@@ -77,7 +81,7 @@ figure is at one lane unless the row says otherwise.
        for 3 and 4. ``+test=workload`` at the default, and the bench once
        at two lanes.
      - Passing: lane check in the CI rehearsal of fe7c77d and with lanes-2.
-       Workload at one lane in part-signoff-12 and top-signoff-15, and all
+       Workload at one lane in part-signoff-14 and top-signoff-17, and all
        twelve bench runs at two lanes in lanes-2
    * - R3
      - High
@@ -96,7 +100,7 @@ figure is at one lane unless the row says otherwise.
        ``NUM_RB`` (80, 5, 1, 79), pass count (3, 1, 2), step sizes and
        weights, with ring updates before, on and after the ``smp_slot``
        beat. Bit exact against the reference model.
-     - Passing: slots, part-signoff-12 and top-signoff-15
+     - Passing: slots, part-signoff-14 and top-signoff-17
    * - R4
      - High
      - Ring-to-core transfer by a toggle synchronizer. After two updates a
@@ -115,8 +119,8 @@ figure is at one lane unless the row says otherwise.
        even number of updates, and an access in the first cycle after each
        reset), ``+test=reset_min`` (minimum lengths alone and together, from a
        random state and in every cycle of the handshake), ``+test=smp_last``.
-     - Passing: resets, reset_min and smp_last, part-signoff-12 and
-       top-signoff-15
+     - Passing: resets, reset_min and smp_last, part-signoff-14 and
+       top-signoff-17
    * - R5
      - High
      - ``tap_trst_n`` synchronized like the other resets while ``tap_tck`` is
@@ -148,8 +152,13 @@ figure is at one lane unless the row says otherwise.
        an element, each followed by traffic. No beat accepted or sent during
        the run, ``BIST_DIRTY`` set, model match after the new set.
        ``+test=mbist`` and ``+test=mbist_stuck`` for the run itself.
-     - Passing: mbist_traffic, mbist and mbist_stuck, part-signoff-12 and
-       top-signoff-15
+       ``+test=leak_invalid``: a slot on a bank left invalid by a core
+       reset or a run takes no clear, and the next slot with a new set
+       matches the model whatever the old set or the patterns were.
+       ``+test=mbist_reset_read``: a core reset during a status read never
+       shows a failed run as passed.
+     - Passing: mbist_traffic, mbist, mbist_stuck, leak_invalid and
+       mbist_reset_read, part-signoff-14 and top-signoff-17
    * - R7
      - Medium
      - IR-drop limit split as 1.8 % at the top and 0.6 % in a partition,
@@ -166,16 +175,16 @@ figure is at one lane unless the row says otherwise.
      - Sign-off ``drop`` and ``ir`` on the routed top and partition, and
        the partition fed at the top's crossings (``ir-crossings-part``). An early
        top run on the floorplan with the synthesized power and the bump map.
-     - Passing in the ``make signoff`` of release 1.2: partition VDD
-       0.285 % and VSS 0.294 % against 0.4 % (part-signoff-12), top VDD
-       1.84 % and VSS 1.60 % against 2.0 % (top-signoff-15). Fed only at
-       the top's M7 crossings (``ir-crossings-part`` on top-route-15,
-       specification section 9.3), the partition reads VDD 0.285 % and VSS
-       0.312 % in every copy against its 0.4 % share (0.403 to 0.442 % and
-       0.387 to 0.433 % in release 1.1, open then); the whole path stays
-       within 2.4 % (at most 2.150 %). The MBIST run draws less than the
-       workload in each partition (45.54 against 56.55 mW) and in the block
-       (``mbist-power``). The partition
+     - Passing in release 1.3: partition VDD 0.292 % and VSS 0.345 %
+       against 0.4 % (part-signoff-14), top VDD 1.51 % and VSS 1.52 %
+       against 2.0 % (top-signoff-17). Fed only at the top's M7 crossings
+       (``ir-crossings-part`` on top-route-16, specification section 9.3),
+       the partition reads VDD 0.292 % and VSS 0.359 % in every copy
+       against its 0.4 % share (0.403 to 0.442 % and 0.387 to 0.433 % in
+       release 1.1, open then); the whole path stays within 2.4 % (at most
+       1.88 %). The MBIST run draws less than the
+       workload in each partition (45.78 against 56.82 mW) and in the
+       block (``mbist-power``). The partition
        has passed since part-signoff-6, once the hold repair used the delay
        cells (0.404 % in part-signoff-4 and part-signoff-5, at a block of
        BUFx2 hold buffers beside a bank 0 SRAM). The top has passed with the
@@ -192,10 +201,10 @@ figure is at one lane unless the row says otherwise.
        recomputed after the first placed run and fixed at RTL freeze.
      - Utilization of the routed ``sic_part``, at most 54 %.
        ``scripts/check_floorplan.tcl`` on the placed partition.
-     - Passing: routed 53.9 % (53.91 %) at 103.356 x 274.320 um in
-       part-route-12 (``phys-report`` of release 1.2), rebuilt with one more
-       M5 supply pair (53.97 % in release 1.1). Hold is repaired by the
-       delay cells (5,362 hold buffers after the tree, 3,149 in release 1.1,
+     - Passing: routed 53.1 % (53.06 %) at 103.356 x 274.320 um in
+       part-route-13 (``phys-report`` of release 1.3, whose loader is 1,510
+       cells smaller), 53.91 % in release 1.2. Hold is repaired by the delay
+       cells (4,938 hold buffers after the tree, 5,362 in release 1.2,
        against 8,144) at a hold margin of 14 ps. part-route-4 and its repeat
        part-route-6 had 54.1 %, and part-route-3 53.6 % at an 8 ps margin.
        Constants folded in synthesis gave 50.2 % (part-route-5), but that
@@ -211,7 +220,7 @@ figure is at one lane unless the row says otherwise.
        ``coef_ready`` stays low from ``coef_last`` until the copy has finished
        (specification, section 3.5, rule 1).
      - ``+test=coef_rules``
-     - Passing: coef_rules, part-signoff-12 and top-signoff-15
+     - Passing: coef_rules, part-signoff-14 and top-signoff-17
    * - R10
      - High
      - MBIST started in mid-symbol, or while ``out_ready`` is held low. A
@@ -223,7 +232,7 @@ figure is at one lane unless the row says otherwise.
        dropped, and an output beat already offered stays stable until it is
        taken (specification, section 6.2).
      - ``+test=mbist_traffic``
-     - Passing: mbist_traffic, part-signoff-12 and top-signoff-15
+     - Passing: mbist_traffic, part-signoff-14 and top-signoff-17
    * - R11
      - High
      - ``coef_last`` accepted a few cycles before the ``smp_slot`` beat. The
@@ -234,7 +243,7 @@ figure is at one lane unless the row says otherwise.
        finished. The bank select then flips (specification, section 3.5,
        rule 2).
      - ``+test=coef_rules``
-     - Passing: coef_rules, part-signoff-12 and top-signoff-15
+     - Passing: coef_rules, part-signoff-14 and top-signoff-17
    * - R12
      - Medium
      - A leakage clear with no defined extent. Copied into every symbol's
@@ -248,7 +257,7 @@ figure is at one lane unless the row says otherwise.
        clears the flag, and one still in flight from an earlier symbol leaves
        it set (specification, section 2.4).
      - ``+test=coef_rules``
-     - Passing: coef_rules, part-signoff-12 and top-signoff-15
+     - Passing: coef_rules, part-signoff-14 and top-signoff-17
 
 2 Minor Point
 =============
@@ -268,6 +277,6 @@ The measured figures are given in the table below.
 =========  =======  ========  ========  ==========================================
 Lanes      Limit    Plan      Worst     Run
 =========  =======  ========  ========  ==========================================
-1 (built)  2,900    2,580     2,571     part-signoff-12, top-signoff-15 (workload)
+1 (built)  2,900    2,580     2,571     part-signoff-14, top-signoff-17 (workload)
 2          1,460    1,140     1,132     lanes-2 (workload, RTL only)
 =========  =======  ========  ========  ==========================================

@@ -22,7 +22,12 @@ The figures of these notes come from the layouts of release 1.2,
 top-route-15 (top) and part-route-12 (partition), both built by one ``make
 signoff`` from a clean checkout, and from their sign-off runs,
 top-signoff-15 and part-signoff-12. Both levels are signed off (SIGNOFF
-PASS), and so are their release runs. Figures that rest on
+PASS), and so are their release runs, and the hand-off views are theirs.
+The behaviour described here is that of release 1.3's RTL, whose four
+mends (loader queue, leakage clear, ring status, MBIST result) that
+hand-off does not contain. Release 1.3 is built and its partition signed
+off, but the block is not yet signed off (README), so its figures are not
+used here. Figures that rest on
 the abstract SRAM models, whose timing is characterized at TT only and which
 carry no power data, are marked as estimates.
 

@@ -370,20 +370,19 @@ partition to about 12,500, so one lane (about 40,000 cells) is nearer than two
 The first estimate was 25,000 cells a partition and 14,000 at the top. At
 ``LANES`` 1 the flow's synthesis gives the counts below (standard cells,
 macros excluded, from the Yosys statistics of the synthesis that the routed
-layouts of release 1.2, part-route-12 and top-route-15, were built from;
-release 1.1's synthesis gave the same netlists but for source paths, and
-release 1.0's the same counts). These are the corrected planned sizes of
-both levels.
+layouts of release 1.3, part-route-13 and top-route-16, were built from).
+These are the corrected planned sizes of both levels.
 
 =================  ========  ===========  ======  =====================  ==========================
 Level              Estimate  Synthesized  Flops   Buffers and inverters  Placed after routing
 =================  ========  ===========  ======  =====================  ==========================
-``sic_part``       25,000    53,345       8,493   13,265                 57,402 (part-route-12)
-``muntjac_sic``    14,000    20,155       7,488   4,019                  28,593 (top-route-15)
+``sic_part``       25,000    51,792       8,274   12,535                 55,125 (part-route-13)
+``muntjac_sic``    14,000    19,955       7,488   3,981                  28,659 (top-route-16)
 =================  ========  ===========  ======  =====================  ==========================
 
 The partition is made up as follows. The lane counts are those of its one
-lane.
+lane. The rows come from release 1.2's synthesis but for the loader's, whose
+queue release 1.3 changed, and the totals are release 1.3's.
 
 =====================================  ======  ======  =====================================================
 Unit                                   Cells   Flops   Contents
@@ -395,16 +394,17 @@ Lane, regeneration multiply            2,662   96      ``h x x``
 Lane, adders and registers             4,118   1,161   ``e1`` and ``e2`` adders, delay lines, pipeline
 Correlator update (``u_update``)       3,902   703     ``step x acc`` and the ``c`` adder
 Rest of the datapath                   6,138   1,391   Port sums, ``z`` rounding, slicer, pipeline registers
-Loader (``loader``)                    5,568   1,702   Write queue of 8 beats, split into macro halves
+Loader (``loader``)                    4,058   1,483   Write queue of 6 slots a half, shared by both banks
 Symbol buffer wrappers (``buffer``)    4,440   756     Four MBIST collars and port multiplexers
 Coefficient control (``coef_ctrl``)    2,786   932     Word capture, staging copy and write-back
 Pass control (``pass_ctrl``)           2,271   335     Command queue, RB issue and credits
 Coefficient memory wrapper             671     125     MBIST collar
 Edge registers                         903     414     Registered partition ports
-Total                                  53,345  8,493
+Total                                  51,792  8,274
 =====================================  ======  ======  =====================================================
 
-The top is made up as follows.
+The top is made up as follows, by release 1.2's synthesis, which gave
+20,155 cells where release 1.3's gives 19,955.
 
 =======================================  ======  ======  ===================================================
 Unit                                     Cells   Flops   Contents
@@ -927,13 +927,16 @@ run serves them all. Step ``crossings-check`` reads the vias of every copy
 from the top's routed database and fails unless all four equal the
 committed feed points.
 
-The drops at the workload power are listed below for this release and for
-release 1.1, whose top straps were placed from the die origin at a pitch of
-10.8 um, so that each copy lay differently under them.
+The drops at the workload power are listed below for releases 1.3 and 1.2,
+and for release 1.1, whose top straps were placed from the die origin at a
+pitch of 10.8 um, so that each copy lay differently under them.
 
 =========  =====================  ===========  ===========  ============================
 Release    Feed points            VDD          VSS          Run
 =========  =====================  ===========  ===========  ============================
+1.3        M6 pins, whole length  0.292 %      0.345 %      part-signoff-14
+1.3        M7 crossings, each     0.292 %      0.359 %      ``sic_part_crossings`` on
+           copy                                             top-route-16
 1.2        M6 pins, whole length  0.285 %      0.294 %      part-signoff-12
 1.2        M7 crossings, each     0.285 %      0.312 %      ``sic_part_crossings`` on
            copy                                             top-route-15
@@ -946,12 +949,13 @@ In release 1.1 the worst points were the coefficient memory (``coef_sram``)
 under the first 7.6 um of the pins of ``g_part[1]``, beyond its outermost
 crossing, and, with the pins fed whole, the clock buffers at the start of
 the rows east of the west memories, 3 um from the next M5 pair. The M7
-pattern of this release and the partition's extra M5 pair at those row
-starts (section 9.1) take both out of the worst places, which are now the
-coefficient memory on VDD (0.285 %, equal to the whole-pin figure) and a
-clock buffer of the datapath on VSS. The worst drops of the two levels add to
-at most 2.150 % (1.838 % on VDD at the top in top-signoff-15 and 0.312 %
-on VSS in a partition), within the 2.4 % of the whole path.
+pattern of release 1.2 and the partition's extra M5 pair at those row
+starts (section 9.1) take both out of the worst places. In release 1.3 the
+worst VDD point is a clock buffer of the datapath (0.292 %, equal to the
+whole-pin figure) and the worst VSS point lies near the west edge. The
+worst drops of the two levels add to at most 1.88 % (1.52 % on VSS at the
+top in top-signoff-17 and 0.359 % on VSS in a partition), within the 2.4 %
+of the whole path.
 
 Every memory instance counts 3.5 mW for a ``fakeram_256x128`` and 2.0 mW for a
 ``fakeram_256x64`` in both cases, which is 16 mW in a partition and 68 mW in

@@ -716,3 +716,75 @@ the figure, and "not run" that the stage was not reached.
      - 0
      - 500.2 x 312.6 um die
      - 2026-12-26-release-1.2
+   * - part-route-13
+     - partition from synthesis to GDS and views for release 1.3 (f122fcd: loader slots a half shared by both banks, 6 a half at one lane), fresh clone, empty build, 8 threads; 4,938 hold buffers after the tree
+     - +13.2 (sign-off)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 53.1 %
+     - 2026-12-27-release-1.3
+   * - part-signoff-13
+     - sign-off of part-route-13 on d87e42d (``--record``): SIGNOFF PASS, 27 passed; new loader survivors 15 and 16 answered outside sign-off
+     - +13.2
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 53.1 %
+     - 2026-12-27-release-1.3
+   * - sic_part_crossings
+     - ``ir-crossings-part`` on part-route-13 fed at top-route-16's crossings: VDD 0.292 %, VSS 0.359 %, passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-27-release-1.3
+   * - top-route-16
+     - top from synthesis to GDS on part-route-13's views, 12 threads, clock offsets of top-route-12; global route +16.2 ps setup, +10.0 ps hold after repair, no overflow; flat skew 103.7 ps slow (clock-report fails)
+     - +23.5 (sign-off)
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-27-release-1.3
+   * - top-signoff-16
+     - sign-off of top-route-16 on d87e42d, stopped after ``gatesim`` failed 22 of 24 (``mbist_reset_read`` could not place its stuck bit in the staging macros of the netlists)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-27-release-1.3
+   * - part-signoff-14
+     - sign-off of part-route-13 on 441b762 (``--record``): SIGNOFF PASS, 27 passed; survivors 10, 15, 16 and 101 (mutants 90.0 %)
+     - +13.2
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 53.1 %
+     - 2026-12-27-release-1.3
+   * - top-signoff-17
+     - sign-off of top-route-16 on 441b762 (``--record``): SIGNOFF FAIL on ``levels`` alone (no partition record while part-signoff-14 ran), 28 passed, gatesim 24 of 24; top IR VDD 1.51 %, VSS 1.52 %; 12 of 13 steps of ``make signoff`` pass, ``clock-report`` fails (skew 103.7 ps)
+     - +23.5
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-27-release-1.3
+   * - top-grt-17
+     - top rebuilt from its clock tree with the offsets of top-route-16 (612b65b) on a copy of the build, stopped in detailed routing; region means at global route within 449 to 475 ps for a target of 463.5 ps; +10.3 ps setup, +10.0 ps hold after repair, no overflow
+     - +10.3 (flow, global route)
+     - -
+     - +10.0 (flow)
+     - 0
+     - not run
+     - -
+     - 2026-12-27-release-1.3

@@ -15,142 +15,141 @@ MBIST controller.
 ## Targets and results
 
 Each figure names the run that produced it (run records in `runs/`). The
-runs are those of release 1.2: part-route-12 and top-route-15 from one
-clean `make signoff`, signed off as part-signoff-12 and top-signoff-15.
+runs are those of release 1.3: part-route-13 and top-route-16, built from
+an empty build folder, signed off as part-signoff-14 and top-signoff-17.
+One target is missed, the flat clock skew at the slow corner (103.7 ps
+against 100 ps), and the top's sign-off run failed on the order in which
+the runs were made (release 1.3 below), so release 1.3 is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-12, top-signoff-15, `+test=workload` |
-| Latency, last sample to last output (a symbol closed early counts from the cycle in which its `NUM_RB x 12`-th beat would have been accepted at one beat a cycle, or from its `smp_last` beat if later) | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-12, top-signoff-15 |
-| MBIST from the TAP pins, all 22 memories, whole TAP sequence | 40,000 core cycles | 18,450 (RTL bench); 18,440 on the whole final netlist (9,040 from start to done), 3 stuck bits named with their addresses | top-signoff-15, `+test=mbist`; top-route-15 (`mbist-netlist`) |
-| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-15, part-signoff-12 |
-| Mutants, all modules | 85 % | top 93.3 %, partition 100 % | top-signoff-15, part-signoff-12 |
-| Mutants, control logic | 70 % | top 95 %, partition 95 % | top-signoff-15, part-signoff-12 |
-| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-12, top-signoff-15 |
-| Partition cells | about 25,000 | 53,345 synthesized, 57,402 placed after routing | part-signoff-12 |
-| Partition outline | 54 % routed | 103.356 x 274.320 um, 53.9 % routed (`phys-report`: at most 54 %, passes) | part-route-12 |
-| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-15 |
-| Partition setup WNS, SS / TT / FF | 0 | +28.1 / +252.1 / +313.7 ps in `func`, `capture`, `mbist`; +3.83 ns in `shift`; TNS 0 | part-signoff-12 |
-| Partition hold WNS, SS / TT / FF | 0 | +19.5 / +11.9 / +3.4 ps in every mode; TNS 0 | part-signoff-12 |
-| Partition mean insertion, slow / fast | 350 ps | 275.7 / 176.8 ps (views); port skew 12.3 ps at SS | part-route-12, part-signoff-12 |
-| Partition IR drop, fed over its pins | 0.4 % | VDD 0.285 %, VSS 0.294 % | part-signoff-12 |
-| Partition IR drop, fed at the top's crossings | 0.4 % | VDD 0.285 %, VSS 0.312 %, every copy fed at the same 1,020 VDD and 969 VSS vias | top-route-15 (`ir-crossings-part`, `crossings-check`) |
-| Partition power, workload / MBIST | workload the higher | 56.55 / 45.54 mW | part-signoff-12, `mbist-power` |
-| SLVT share | at most 32 % | 0.5 % partition, 2.2 % top, 0.7 % whole block (by count) | part-route-12, top-route-15 (`phys-report`) |
-| Scan chains in a partition | 4, within 1 % | 2,120 to 2,121 flops; shift simulation passes on the routed netlist | part-route-12 |
-| Top setup WNS, SS / TT / FF | 0 | +10.6 / +126.9 / +183.1 ps in `func`, `capture`, `mbist`; +10.9 ps SS in `shift` (`scan_en` timed); TNS 0 | top-signoff-15 |
-| Top hold WNS, SS / TT / FF | 0 | +18.3 / +8.2 / +1.3 ps in `func`, `capture`, `mbist` (+1.3 ps FF in `shift`); TNS 0 | top-signoff-15 |
-| Flat timing, both levels | 0 | setup +16.1 ps slow, hold +1.3 ps fast in `func`, `capture`, `mbist`; `shift` +342.1 / +1.3 ps; TNS 0 | top-route-15 (`flat-timing`) |
-| Insertion, clk to every flop and macro | 595 ps | 528.5 ps slow, 332.7 ps fast; skew 91.0 ps slow, 65.6 ps fast (limit 100); lockup latches apart | top-route-15 (`clock-report`) |
-| Top port skew, SS / TT / FF | 50 ps | 22.9 / 20.9 / 29.3 ps | top-signoff-15 |
-| Top clock-pin slew, TT | 60 ps | 55.3 ps, 0 of 7,506 pins over | top-signoff-15 |
-| Top slew | 320 ps | 298.7 ps at SS, 0 pins over | top-signoff-15 |
-| Top IR drop | 2.0 % | VDD 1.84 %, VSS 1.60 % | top-signoff-15 |
-| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-15 |
-| Power, block, workload / MBIST | workload the higher | 245.62 / 243.48 as the top counts (0.991); 199.45 with the partitions at their MBIST power mW | top-signoff-15, `mbist-power` |
-| Top scan chains | 16, within 1 % | 2,576 to 2,577 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-15 |
-| DRC, both levels | 0 | 0 | part-signoff-12, top-signoff-15 |
+| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-14, top-signoff-17, `+test=workload` |
+| Latency, last sample to last output (a symbol closed early counts from the cycle in which its `NUM_RB x 12`-th beat would have been accepted at one beat a cycle, or from its `smp_last` beat if later) | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-14, top-signoff-17 |
+| MBIST from the TAP pins, all 22 memories, whole TAP sequence | 40,000 core cycles | 18,450 (RTL bench); 18,440 on the whole final netlist (9,040 from start to done), 3 stuck bits named with their addresses | top-signoff-17, `+test=mbist`; top-route-16 (`mbist-netlist`) |
+| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-17, part-signoff-14 |
+| Mutants, all modules | 85 % | top 96.7 %, partition 90.0 % | top-signoff-17, part-signoff-14 |
+| Mutants, control logic | 70 % | top 95 %, partition 95 % | top-signoff-17, part-signoff-14 |
+| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-14, top-signoff-17 |
+| Partition cells | about 25,000 | 51,792 synthesized, 55,125 placed after routing | part-signoff-14 |
+| Partition outline | 54 % routed | 103.356 x 274.320 um, 53.1 % routed (`phys-report`: at most 54 %, passes) | part-route-13 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-16 |
+| Partition setup WNS, SS / TT / FF | 0 | +13.2 / +251.5 / +315.7 ps in `func`, `capture`, `mbist`; +3.80 ns in `shift`; TNS 0 | part-signoff-14 |
+| Partition hold WNS, SS / TT / FF | 0 | +31.2 / +18.9 / +2.3 ps in every mode; TNS 0 | part-signoff-14 |
+| Partition mean insertion, slow / fast | 350 ps | 247.6 / 160.8 ps (views); port skew 30.3 ps at SS | part-route-13, part-signoff-14 |
+| Partition IR drop, fed over its pins | 0.4 % | VDD 0.292 %, VSS 0.345 % | part-signoff-14 |
+| Partition IR drop, fed at the top's crossings | 0.4 % | VDD 0.292 %, VSS 0.359 %, every copy fed at the same 1,020 VDD and 969 VSS vias | top-route-16 (`ir-crossings-part`, `crossings-check`) |
+| Partition power, workload / MBIST | workload the higher | 56.82 / 45.78 mW | part-signoff-14, `mbist-power` (its partition run) |
+| SLVT share | at most 32 % | 0.5 % partition, 1.2 % top, 0.6 % whole block (by count) | part-route-13, top-route-16 (`phys-report`) |
+| Scan chains in a partition | 4, within 1 % | 2,065 to 2,066 flops; shift simulation passes on the routed netlist | part-route-13 |
+| Top setup WNS, SS / TT / FF | 0 | +23.5 / +264.0 / +393.1 ps in `func`, `capture`, `mbist`; +23.5 ps SS in `shift` (`scan_en` timed); TNS 0 | top-signoff-17 |
+| Top hold WNS, SS / TT / FF | 0 | +20.7 / +13.3 / +1.0 ps in `func`, `capture`, `mbist` (+6.4 ps FF in `shift`); TNS 0 | top-signoff-17 |
+| Flat timing, both levels | 0 | setup +11.2 ps slow, hold +2.9 ps fast in `func`, `capture`, `mbist`; `shift` +246.3 / +2.9 ps; TNS 0 | top-route-16 (`flat-timing`) |
+| Insertion, clk to every flop and macro | 595 ps | 512.2 ps slow, 333.2 ps fast; skew **103.7 ps slow: misses**, 90.6 ps fast (limit 100); lockup latches apart | top-route-16 (`clock-report`) |
+| Top port skew, SS / TT / FF | 50 ps | 23.6 / 23.5 / 22.8 ps | top-signoff-17 |
+| Top clock-pin slew, TT | 60 ps | 52.8 ps, 0 of 7,506 pins over | top-signoff-17 |
+| Top slew | 320 ps | 319.8 ps at SS, 0 pins over | top-signoff-17 |
+| Top IR drop | 2.0 % | VDD 1.51 %, VSS 1.52 % | top-signoff-17 |
+| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-17 |
+| Power, block, workload / MBIST | workload the higher | not compared in release 1.3: top-signoff-17 counted the partitions without their record (19.18 mW, top alone); release 1.2: 245.62 / 243.48 | top-signoff-17, `mbist-power` |
+| Top scan chains | 16, within 1 % | 2,521 to 2,522 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-16 |
+| DRC, both levels | 0 | 0 | part-signoff-14, top-signoff-17 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
 the lane count nearest to 25,000 cells.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 8951547, which the clean run below built, with the
-documents of the commits after it. It closes the one item that release 1.1
-left open, the partition's drop with its feed only where the top's M7
-straps cross its M6 pins, at its cause, and it traces and fixes the
-resynthesis once seen on a re-dated checkout. The record is
-`runs/2026-12-26-release-1.2.rst`.
+Release 1.3 mends four defects of the RTL that cases at the block's pins
+showed, each reproduced first by a new test (commit f122fcd; tests in
+d87e42d and 441b762). The RTL is frozen, so the change is recorded in the
+RTL-freeze table below and both levels were built again from the RTL. The
+record is `runs/2026-12-27-release-1.3.rst`.
 
-- The top lays an M7 pattern of its own over each partition, from the
-  partition's outline (`flow/scripts/pdn_top.tcl`): a VDD strap over every
-  VDD M5 strap of the partition, 5.4 um apart from 1.572 um, its VSS strap
-  1.088 um east, and one more VDD strap at the east end of the pins. Every
-  copy is now fed at the same 1,020 VDD and 969 VSS vias, within 0.5 um
-  (VDD) and 2.4 um (VSS) of the pin ends, and one run of
-  `ir-crossings-part` serves all four.
-- The partition has one more M5 pair at the start of the rows east of its
-  west memories (`flow/scripts/pdn_part.tcl`), where the clock buffers at
-  the row ends had set its own drop. Its drop with the pins fed whole falls
-  from 0.395 % to 0.294 %, and at the crossings from up to 0.442 % to
-  0.312 %, against 0.4 %.
-- The rebuild rule follows content. ORFS remade its `clock_period.txt` from
-  an SDC dated anew and resynthesized after it; the content stamps now date
-  that file too, inputs dated after the run count by content, and the
-  partition's views follow a hash of their inputs. `make stamp-check`
-  shows it on a copy of a built partition (CI step).
+- The loader's write queue overflowed at two lanes when two RBs reached a
+  partition back to back at a symbol boundary, because the beats of the
+  idle bank waited behind those of the bank that pass 1 reads. Each half
+  now has its own slots, shared by both banks, and each bank its own order,
+  8 slots a half at two lanes and 6 at one (specification, section 3.2).
+  `make part-bench` and `make loader-stress` (CI steps) cover it at both
+  lane counts.
+- A leakage clear is taken only by a slot whose `{w, h}` bank is valid and
+  stays pending through the others, so the output is never enabled with an
+  estimate trained on an invalid bank (`+test=leak_invalid`).
+- The ring's status synchronizer is no longer reset by the ring reset, so
+  the first status loads after it show the core's bits
+  (`+test=ring_status_reset`).
+- The MBIST fail flags and addresses are kept through `rst_n` and cleared
+  when the next run starts, so a core reset during a status read can no
+  longer show a failed run as passed (`+test=mbist_reset_read`).
 
-One `make signoff` in a fresh clone of 8951547 with an empty build folder
-rebuilt both levels from the RTL and ran all 13 steps in 4 h 27 min, 10:18 to 14:45 on 2026-12-26 (runs
-part-route-12, top-route-15, part-signoff-12, top-signoff-15).
+The documents also state outcomes that were left open: the latency of a
+symbol closed early, the ring-update window at the pins, when a START holds
+the ports, the partition's input rules and the spacing of short passes.
 
-- **SIGNOFF PASS sic_part** (27 passed, part-signoff-12) and **SIGNOFF PASS
-  muntjac_sic** (29 passed, top-signoff-15).
-- Release runs with the locked limits and the recorded figures compared:
-  **SIGNOFF PASS sic_part** (29 passed, release-part-5) and **SIGNOFF PASS
-  muntjac_sic** (31 passed, release-top-4, the partition's release record
-  read by `levels`).
-- All 13 steps of `make signoff` pass and none is open, among them
-  `ir-crossings-part` (VDD 0.285 %, VSS 0.312 %) and `crossings-check`
-  (the four copies fed at the committed points).
+The build ran from an empty build folder in a fresh clone: `make
+part-views` on f122fcd (part-route-13), then `make signoff-top-branch`
+(top-route-16 and the top's steps) and `make signoff-part-branch` on
+d87e42d, whose commits after f122fcd add tests and documents only. Both
+levels were signed off again on 441b762, whose bench names the staging
+macros so that the top's gate-level runs also place their stuck bits
+(section 4 of the record).
 
-![The partitions' feed at the west end of g_part[1] in top-route-15, M6 and M7 only: the partition's M6 pins (east to west), the top's M7 pairs laid over them from the partition's outline, and one of the top's M7 straps in the channel to the west](runs/img/muntjac_sic_feed.png)
-
-What is signed off: the partition `sic_part` and the top `muntjac_sic` with
-four copies of it, at 1.0 GHz in ASAP7, in the modes `func`, `shift`,
-`capture` and `mbist` at the SS, TT and FF corners. The SRAMs are the
-platform's abstract models (`fakeram`), typical-only in timing and without
-power data, so every figure on a path or a supply through them is an
-estimate (see `doc/integration.rst`).
+- **SIGNOFF PASS sic_part** (27 passed, part-signoff-14).
+- The top, top-signoff-17, passed 28 checks, among them `bench`,
+  `gatesim` (24 of 24), `slack`, `clocks`, `ir`, `drc` and `mutants`, and
+  ended **SIGNOFF FAIL** on `levels` alone: it ran beside part-signoff-14,
+  which had cleared the partition's record of part-signoff-13 and not yet
+  written its own, so no sign-off record of the partition's GDS existed
+  (`sic_part: no run of its own has judged this GDS`). For the same reason
+  its power (19.18 mW) counts the partitions by their Liberty views, which
+  carry no power, and `mbist-power` could not compare the block. A
+  sign-off run of the top after the partition's is needed. One was started
+  after part-signoff-14 had finished and had not ended when this release
+  was recorded.
+- 10 of the 13 steps of `make signoff` pass. `signoff-top` and `mbist-power`
+  fail for the reason above, and `clock-report` on the flat skew of `clk`
+  at the slow corner, 103.7 ps against 100 ps (fast corner 90.6 ps,
+  insertion 512.2 ps slow), which stands in `signoff/pending`.
+- The block is therefore not signed off in release 1.3. The top's register
+  regions were balanced with clock offsets measured on release 1.1's layout
+  and ended about 24 ps ahead of the partitions' sinks. The offsets,
+  measured again on top-route-16, are committed (612b65b) and take effect
+  from the top's clock tree on; a rebuild with them reached global routing
+  (region means within 449 to 475 ps for a target of 463.5 ps) and was
+  stopped there.
+- No release runs (`--release`) and no hand-off of release 1.3 were made.
+  `handoff.mk` still defaults to release 1.2's layouts.
 
 What stays open:
 
-- The flat clock skew at the slow corner, 91.0 ps, is inside its limit of
-  100 ps and above the aim of 85 ps.
-- The top's VDD drop rose from 1.61 % to 1.84 % (limit 2.0 %), worst at a
-  clock buffer of the north strip. The core grid's M7 straps now stop at
-  the partitions' halo, and the short pieces left in the north strip reach
-  the M8 mesh through 8 VDD V7 arrays instead of 47 (VSS: 94, as before).
-  Letting them run on to the halo edge should restore them (not tried). The whole path
-  stays within its 2.4 % (at most 2.15 %).
-- Three mutants survive in sign-off at the top (all 20 and 26, control
-  101) and one in the partition (control 101), above the bars. Sign-off
-  keeps no list of proved mutants and refuses a bench that binds checks
-  inside the design, so own checks stand in: 26, the top's 101 and the
-  partition's 101 are proved equivalent by `make mutant-proofs`
-  (k-induction; the partition's at one lane only), and 20 is caught by the
-  bound clock-gate check of `make check-bound` (run records
-  `runs/2026-12-25-mutants.rst` and `runs/2026-12-26-mutants.rst`).
-- The utilization of the partition passes at 53.9 % against 54 %.
-- Hold at FF passes with 1.3 ps at the top and in flat timing (release
-  1.1: 6.6 and 5.2 ps), and the top's clock-pin slew at TT is 55.3 ps
-  against 60 ps (44.5 ps).
-- `bump-sources` still follows file dates; it takes seconds and writes the
-  same file.
+- The flat clock skew, the top's sign-off after the partition's and
+  `mbist-power` (above).
+- Margins that passed narrowly: hold at FF +1.0 ps at the top, +2.9 ps in
+  flat timing and +2.3 ps in the partition; the top's worst slew 319.8 ps
+  at SS against 320 ps.
+- Sign-off's own mutant figure lists the top's 20 (caught by `make
+  check-bound`) and 103 (the hold-off decrement, listed as 101 in release
+  1.2 and proved by `make mutant-proofs`), and in the partition 101
+  (proved by `make mutant-proofs`), 10, 15 and 16. Of the new ones, 16 (a
+  loader slot freed one cycle after it is written) is caught by `make
+  part-bench` and `make loader-stress` at both lane counts, and 15 (the
+  clock gate of slot 5 of half 0 always on) by both at two lanes. At one
+  lane slot 5 is never taken under the partition's input rules (at most 4
+  of 6 in `make loader-stress`), so 15 changes nothing there, which is not
+  proved. 10 (the update unit loading its tag in every cycle, not only at
+  its start) has no answer yet.
+- `bump-sources` still follows file dates.
 
-What changed since release 1.1, item by item:
+## Release 1.2
 
-| Item | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Top M7 over the partitions | 10.8 um pitch from the die origin, each copy placed differently under it: 18 to 20 straps a partition, 9 or 10 crossings of each pin | laid from each partition's outline: 39 straps a partition (20 VDD, 19 VSS), 20 VDD and 19 VSS crossings of each pin, the same in every copy |
-| Partition drop, feed at the top's crossings | VDD 0.403 to 0.442 %, VSS 0.387 to 0.433 %: **open** | VDD 0.285 %, VSS 0.312 % in every copy: passes (`ir-crossings-part`) |
-| Partition drop, pins fed whole | VDD 0.395 %, VSS 0.364 % | VDD 0.285 %, VSS 0.294 % |
-| Cost at the top | M7 tracks over a partition 176 of 1,615 taken (10.9 %), 3,876 V6 arrays on the partitions' pins | 390 of 1,615 (24.1 %), 7,956 V6 arrays; global-route overflow 0, M7 use 1.02 % |
-| Re-dated checkout | resynthesized the partition, cause not traced | traced to ORFS's `clock_period.txt`; fixed and tested (`make stamp-check`) |
-| Partition setup / hold WNS, SS / FF | +19.1 / +5.1 ps | +28.1 / +3.4 ps |
-| Top setup WNS SS / hold WNS FF | +3.7 / +6.6 ps | +10.6 / +1.3 ps |
-| Flat setup slow / hold fast | +15.9 / +5.2 ps | +16.1 / +1.3 ps |
-| Flat clock skew, slow / fast | 96.0 / 62.9 ps | 91.0 / 65.6 ps |
-| Flat insertion, slow / fast | 546.5 / 346.0 ps | 528.5 / 332.7 ps |
-| Top IR drop, VDD / VSS | 1.61 / 1.73 % | 1.84 / 1.60 % (section 5 of the record) |
-
-Hand-off: `make handoff HANDOFF_RUN_muntjac_sic=top-route-15
-HANDOFF_RUN_sic_part=part-route-12` in the clean run's checkout wrote
-38 files into `build/handoff/`, each level's GDS with a sign-off record
-that says PASS on it; the MANIFEST is `runs/2026-12-26-handoff-manifest-1.2.txt`.
-These run labels are now the defaults of `handoff.mk`.
+Release 1.2 is commit 8951547, signed off at both levels from one clean
+`make signoff` with all 13 steps passing (part-signoff-12, top-signoff-15;
+release runs release-part-5 and release-top-4, each SIGNOFF PASS; record
+`runs/2026-12-26-release-1.2.rst`, hand-off manifest
+`runs/2026-12-26-handoff-manifest-1.2.txt`, which `handoff.mk` still
+defaults to). It fed the partitions at the top's crossings from each
+partition's outline. Its RTL has the four defects that release 1.3 mends.
 
 ## Release 1.1
 
@@ -176,12 +175,15 @@ in its clock tree and everything built after it.
 
 The RTL is frozen at commit 2f5daa0. From then on an RTL change needs a
 reason from a report, a review or a failing test, and is recorded in this
-section. The sign-off runs called for three changes, all of them landed:
+section. The changes below have landed. The first two came from sign-off
+runs, the last from cases at the block's pins, each reproduced by a test that
+fails on the RTL before it and passes after.
 
 | Change | Reason | Commit |
 |---|---|---|
 | The assertion `copy_or_write` in `sic_staging` waits for the first reset, and the bench holds the design's assertions off until its power-up reset | Gate-level runs from random and all-ones starts stopped at the first clock edge (24 of 24 pass since, part-signoff-4) | bf1b521, a610f55 |
 | `flush_req` is the MBIST controller's `busy` flag; `admit_valid` and the bank of the loading symbol come from the distributor's input register; the output and skid registers hold the beat index and words once, and the port adds the two constant index bits; the credit return holds one bit a partition | Synthesis had merged these equal registers and folded the constant bits, and sign-off's comparison of the routed top with its RTL failed in 5,071 next states (top-route-2). On the placed netlist of the new RTL it passes 6 of 6 items (top-route-3) | 2f5daa0 |
+| The loader's write queue keeps slots a half shared by both banks and an order a bank (8 slots at two lanes, 6 at one); a leakage clear is taken only by a slot whose `{w, h}` bank is valid; the ring's status synchronizer is not reset; MBIST fail flags and addresses are kept through `rst_n` until the next run | At two lanes the queue overflowed when two RBs reached a partition back to back (`make part-bench`); an estimate trained on an invalid bank enabled the output (`+test=leak_invalid`); the first status loads after a ring reset read 0 (`+test=ring_status_reset`); a core reset during a status read showed a failed run as passed (`+test=mbist_reset_read`). The block was rebuilt from the RTL (release 1.3) | f122fcd |
 
 The top's setup misses on routed parasitics needed no register stage. The
 worst path (`smp_valid` into `u_dist`, -155.7 ps at SS, top-route-2) had
@@ -199,14 +201,15 @@ Closed: the specification, interface and review table (`doc/`); the bit-exact
 reference model (`model/`); the full RTL (`rtl/`); the bench with its runs at
 both levels, with coverage and mutants above their bars; both levels from
 RTL to GDS by one `make signoff` from a clean checkout, each SIGNOFF PASS
-(part-signoff-12, top-signoff-15); the project checks of what `signoff` does
+(release 1.2: part-signoff-12, top-signoff-15); the project checks of what `signoff` does
 not measure (`scripts/`): scan shift through every chain, MBIST from the TAP
 pins on the whole final netlist, four-state reset simulation, flat timing,
 flat clock insertion and skew, utilization, Vt mix, chain balance, MBIST
 power per partition and the partition's drop at the top's crossings; the
 hand-off views (`make handoff`); the RTL freeze; releases 1.0, 1.1 and 1.2.
 
-Open: the items listed under release 1.2 above. The route ECO swaps
+Open: release 1.3 is built and its partition signed off, but the block is
+not signed off (the items listed under release 1.3 above). The route ECO swaps
 thresholds only, and buffering on the routed top is not part of the flow.
 
 ## Tools and test command
@@ -233,10 +236,11 @@ on a copy of what it built (`scripts/stamp_check.sh`), and `signoff run
 and each writes its own log in `build/ci/`. A failing step prints the end
 of its log and fails the run, which ends with a table of the steps and
 their times. The signoff runs share the `JOBS` threads (8 by default), most
-of them for the top's mutants. Rehearsals of `.ci/run` from a fresh clone
-with an empty HOME at 6 threads (`JOBS=6`) gave CI PASS, 13 steps, in
-698 s for 8951547 beside the partition's flow of the release build and in
-1,022 s for 63d7444 beside the top's release run.
+of them for the top's mutants. `make part-bench` and `make loader-stress`
+run the partition's bench at both lane counts and the loader's stress. A
+rehearsal of `.ci/run` from a fresh clone with an empty HOME at 4 threads
+(`JOBS=4`) gave CI PASS, 15 steps, in 1,527 s for d87e42d beside the
+release 1.3 sign-off runs.
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
@@ -263,7 +267,9 @@ lists each of the 13 steps as PASS, FAIL or OPEN (a check on
 
 `ir-crossings-part` ends `SIGNOFF PARTIAL`, since the run is limited by
 `--only`, and passes when its two checks pass. A check on
-`signoff/pending` would make a step OPEN; no item is pending in release 1.2.
+`signoff/pending` would make a step OPEN. In release 1.3 the one row there
+is the project's own `clock-report` (flat skew), which its step shows as
+FAIL.
 
 Other targets, outside `make signoff`:
 
