@@ -238,9 +238,10 @@ of its log and fails the run, which ends with a table of the steps and
 their times. The signoff runs share the `JOBS` threads (8 by default), most
 of them for the top's mutants. `make part-bench` and `make loader-stress`
 run the partition's bench at both lane counts and the loader's stress. A
-rehearsal of `.ci/run` from a fresh clone with an empty HOME at 4 threads
-(`JOBS=4`) gave CI PASS, 15 steps, in 1,527 s for d87e42d beside the
-release 1.3 sign-off runs.
+rehearsal of `.ci/run` from a fresh clone with an empty HOME gave CI
+PASS, 15 steps, in 1,527 s for d87e42d at 4 threads (`JOBS=4`) and in
+2,005 s for 441b762 at 3 threads, each beside the release 1.3 sign-off
+runs.
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
