@@ -314,7 +314,7 @@ ci-check-cases:
 # Equivalence proofs of surviving mutants. Each broken variant must fail,
 # so that a proof is known to be able to fail.
 mutant-proofs:
-	@mkdir -p build; status=0; for proof in credit holdoff update; do \
+	@mkdir -p build; status=0; for proof in credit holdoff update tag; do \
 	  for variant in release broken; do \
 	    VARIANT=$$variant bash scripts/$${proof}_mutant_proof.sh > build/$${proof}_$$variant.log 2>&1; code=$$?; \
 	    if { [ $$variant = release ] && [ $$code -eq 0 ]; } || { [ $$variant = broken ] && [ $$code -eq 1 ]; }; then \

@@ -71,6 +71,10 @@ module sic_part_tb #(
   localparam int      RESET_CYCLES  = 16;
   localparam int      ERROR_LIMIT   = 20;
 
+  // A pass in flight must end within the load of a full symbol and two
+  // passes of 20 RBs after the last seq_done
+  localparam int      STALL_CYCLES  = 960 + 2 * 20 * RB_CYCLES;
+
   // The top issues pass 1 about six cycles after the first beat reaches partition 0
   localparam int      ISSUE_LAG     = 6;
 
@@ -232,8 +236,20 @@ module sic_part_tb #(
     end
   end
 
-  // Each done pulse retires the oldest pass in flight
+  // Each done pulse retires the oldest pass in flight. A missing one stops
+  // the run at once, because a stalled pass holds back every later load.
+  longint last_done    = 0;
+  longint longest_wait = 0;
+
   always @(posedge clk) begin
+    if (!rst_n || seq_done || pass_symbols.size() == 0)
+      last_done = cycle;
+    if (cycle - last_done > longest_wait)
+      longest_wait = cycle - last_done;
+    if (cycle - last_done > STALL_CYCLES) begin
+      tb_fail($sformatf("no seq_done for %0d cycles with %0d passes in flight", STALL_CYCLES, pass_symbols.size()));
+      finish_run();
+    end
     if (rst_n) begin
       if (seq_credit)
         seq_credits++;
@@ -399,8 +415,8 @@ module sic_part_tb #(
     end
     if (!seq_idle)
       tb_fail("seq_idle low after the last symbol");
-    $display("%0d symbols, %0d passes, %0d output subcarriers, end at cycle %0d", symbols.size(), pass_count(),
-             eq_seen, cycle);
+    $display("%0d symbols, %0d passes, %0d output subcarriers, end at cycle %0d, longest wait for seq_done %0d cycles",
+             symbols.size(), pass_count(), eq_seen, cycle, longest_wait);
   endtask
 
   function automatic int pass_count();
@@ -415,11 +431,11 @@ module sic_part_tb #(
   // Runs
   // ==========================================================================
 
-  // The bench checks the loader's assertions, one seq_done for every pass and
-  // 12 outputs for every local RB. The values are checked against the model
-  // from the trace (+trace=FILE) by part_check.py. Coefficient writes during
-  // traffic, seq_flush, the MBIST pins and withheld reorder credits are not
-  // exercised.
+  // The bench checks the loader's assertions, one seq_done for every pass, no
+  // wait of more than STALL_CYCLES for it, and 12 outputs for every local RB.
+  // The values are checked against the model from the trace (+trace=FILE) by
+  // part_check.py. Coefficient writes during traffic, seq_flush, the MBIST
+  // pins and withheld reorder credits are not exercised.
 
   // A and C in bank 0, B in bank 1, three local RBs each. C is admitted as
   // soon as A's passes are done and B's load is through, which at two lanes
