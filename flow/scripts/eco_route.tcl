@@ -192,12 +192,13 @@ if {[llength $swaps] && $hold_after < min(0.0, $hold_before)} {
 # Hold
 # ----------------------------------------------------------------------------
 
-# Hold misses on the routed parasitics are repaired the other way: on the
-# shortest path to each endpoint that misses hold, the data stage with the
-# most setup slack that has a slower twin (SLVT to LVT, LVT to RVT) is
+# Hold below ECO_HOLD_MARGIN ps on the routed parasitics is repaired the
+# other way: on the shortest path to each such endpoint, the data stage with
+# the most setup slack that has a slower twin (SLVT to LVT, LVT to RVT) is
 # swapped, if its setup slack exceeds ECO_HOLD_SETUP_GUARD ps. Clock-tree
 # cells are left alone. If the swaps take setup below the lower of zero
-# and its figure before them, all are undone.
+# and its figure before them, all are undone. The margin covers the
+# distance between this extraction and sign-off's at the fast corner.
 proc eco_slower {master} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
     set twin $stem[expr {$vt eq "SL" ? "L" : "R"}]
@@ -217,11 +218,12 @@ proc eco_drives_clock {inst} {
 
 lassign [eco_slack "before the hold swaps"] setup_before hold_before
 set guard $::env(ECO_HOLD_SETUP_GUARD)
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_swaps {}
-if {$hold_before < 0} {
+if {$hold_before * 1e12 < $hold_margin} {
   for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-                 -slack_max 0 -sort_by_slack]
+                 -slack_max $hold_margin -sort_by_slack]
     if {![llength $paths]} break
     # The candidates of every path are read first and their setup slack
     # after, since reading a pin's slack while walking the paths crashes
@@ -258,7 +260,7 @@ if {$hold_before < 0} {
       if {$best ne ""} { dict set chosen $best $best_twin }
     }
     if {![dict size $chosen]} {
-      puts "eco_route: no slower twin with setup room left on the paths to [llength $paths] endpoints that miss hold"
+      puts "eco_route: no slower twin with setup room left on the paths to [llength $paths] endpoints under the hold margin"
       break
     }
     dict for {name twin} $chosen {
@@ -266,7 +268,7 @@ if {$hold_before < 0} {
       lappend hold_swaps [list $name [get_property $inst ref_name] $twin]
       replace_cell $inst [lindex [get_lib_cells */$twin] 0]
     }
-    eco_slack "hold round $round, [dict size $chosen] swaps ([llength $hold_swaps] in all), [llength $paths] endpoints missed hold"
+    eco_slack "hold round $round, [dict size $chosen] swaps ([llength $hold_swaps] in all), [llength $paths] endpoints under the hold margin"
   }
 }
 lassign [eco_slack "after [llength $hold_swaps] hold swaps"] setup_after hold_after
