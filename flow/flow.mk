@@ -259,10 +259,8 @@ top-route: top-grt
 # threshold-voltage swaps alone, which keep the routing legal
 # (eco_route.tcl): swaps on paths within ECO_SETUP_MARGIN ps of a miss, at
 # most ECO_ROUNDS rounds. Hold under ECO_HOLD_MARGIN ps is repaired by
-# swaps to the slower twin where setup has ECO_HOLD_SETUP_GUARD ps of room:
-# on top-route-17 an input path read +3.0 ps here and -1.6 ps at sign-off's
-# fast corner. Paths into a
-# partition are repaired to ECO_PART_SETUP_MARGIN ps, the distance measured
+# swaps to the slower twin where setup has ECO_HOLD_SETUP_GUARD ps of room.
+# Paths into a partition are repaired to ECO_PART_SETUP_MARGIN ps, the distance measured
 # between their slack through the views and flat. Before those, the drivers
 # of nets over ECO_SLEW_TARGET ps of slew take their faster twin, 20 ps
 # inside the 320 ps limit. The settings are given here rather than in

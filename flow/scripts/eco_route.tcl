@@ -45,6 +45,14 @@ close $file
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $eco_script >@ stdout 2>@ stderr
 read_spef $eco_spef
 
+# The port budgets' reference registers are chosen again on the routed
+# parasitics, as sign-off chooses them. The choice made after the tree had
+# drifted by 15 ps at the fast corner on top-route-17, where an input path
+# read +3.0 ps of hold here and -1.6 ps at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+
 lassign [eco_slack "routed, before the ECO"] setup_before hold_before
 
 # ----------------------------------------------------------------------------
@@ -198,7 +206,8 @@ if {[llength $swaps] && $hold_after < min(0.0, $hold_before)} {
 # swapped, if its setup slack exceeds ECO_HOLD_SETUP_GUARD ps. Clock-tree
 # cells are left alone. If the swaps take setup below the lower of zero
 # and its figure before them, all are undone. The margin covers the
-# distance between this extraction and sign-off's at the fast corner.
+# distance between this session, with both corners loaded, and sign-off's
+# at the fast corner alone.
 proc eco_slower {master} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
     set twin $stem[expr {$vt eq "SL" ? "L" : "R"}]
