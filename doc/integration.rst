@@ -18,32 +18,31 @@ two in all. The block is built in ASAP7 for a core clock of 1.0 GHz at SS
 Muntjac-SIC Interface Specification, and its behaviour and physical plan in
 the Muntjac-SIC Specification.
 
-The figures of these notes come from the layouts of release 1.2,
-top-route-15 (top) and part-route-12 (partition), both built by one ``make
-signoff`` from a clean checkout, and from their sign-off runs,
-top-signoff-15 and part-signoff-12. Both levels are signed off (SIGNOFF
-PASS), and so are their release runs, and the hand-off views are theirs.
-The behaviour described here is that of release 1.3's RTL, whose four
-mends (loader queue, leakage clear, ring status, MBIST result) that
-hand-off does not contain. Release 1.3 is built and its partition signed
-off, but the block is not yet signed off (README), so its figures are not
-used here. Figures that rest on
-the abstract SRAM models, whose timing is characterized at TT only and which
-carry no power data, are marked as estimates.
+The figures of these notes come from the layouts of release 1.3,
+top-route-17 (top) and part-route-13 (partition), and from their sign-off
+runs, top-signoff-20 and part-signoff-14. Both layouts were built from the
+RTL. The partition and a first top came from an empty build folder, and the
+top was then rebuilt from its clock tree with new clock offsets and its route
+ECO redone. Both levels are signed off (SIGNOFF PASS), and so are their
+release runs, release-top-5 and release-part-6. The hand-off views are those
+of release 1.3, and the behaviour described here is that of release 1.3's
+RTL. Figures that rest on the abstract SRAM models, whose timing is
+characterized at TT only and which carry no power data, are marked as
+estimates.
 
 The block outline and its physical rules are given below.
 
 =========================  ==================================================  ==============
 Item                       Value                                               Run
 =========================  ==================================================  ==============
-Outline                    500.192 x 312.620 um, 1.600:1                       top-route-15
-Partition outline          103.356 x 274.320 um, four copies unrotated (R0)    part-route-12
+Outline                    500.192 x 312.620 um, 1.600:1                       top-route-17
+Partition outline          103.356 x 274.320 um, four copies unrotated (R0)    part-route-13
 Signal routing             M1 to M7, SoC signals must not cross the block
 Supply                     One domain, M8 and M9 mesh under the bumps
 Pins                       Samples and coefficients west, output east,
                            clocks, resets, ring, TAP and scan south
-Cells                      28,593 placed at the top, 57,402 in each partition  top-route-15,
-                                                                               part-route-12
+Cells                      28,681 placed at the top, 55,125 in each partition  top-route-17,
+                                                                               part-route-13
 =========================  ==================================================  ==============
 
 2 Hand-off Views
@@ -98,7 +97,7 @@ buffer's own limit. The constant index bits ``out_data[32]`` and
 ``out_data[74]`` come from tie cells and have no arcs, so they are limited
 to the 10 fF that sign-off loaded them with. The hand-off of release 1.0
 was written before these limits and the ``shift`` models. Those of releases
-1.1 and 1.2 carry both.
+1.1 to 1.3 carry both.
 
 The platform's extraction rules hold one process corner, so each level has
 one SPEF, and the slow, typical and fast analyses all read that same file.
@@ -128,53 +127,52 @@ Pin             Frequency    Source                Notes
 ==============  ===========  ====================  ==================================================
 
 The insertion delay of ``clk`` from the block pin is given below, at nominal
-delays from the flat clock report of top-route-15 (``make signoff``, step
-``clock-report``). The limits are those of the specification.
+delays from the flat clock report of top-route-17 (step ``clock-report``).
+The limits are those of the specification.
 
 ==================================  ============================  ============================  ==========
 Segment                             Slow min / mean / max (ps)    Fast min / mean / max (ps)    Limit (ps)
 ==================================  ============================  ============================  ==========
-Pin to a partition's ``clk`` pin    213.6 / 219.7 / 225.2         135.1 / 140.4 / 145.2
-Partition ``clk`` to its sinks      256.1 / 274.5 / 303.5         155.4 / 169.4 / 187.5         350
-Pin to top flops and memories       445.9 / 485.1 / 511.0         271.4 / 294.4 / 322.9
-Pin to the 22 memory clock pins     445.9 / 496.7 / 515.8         271.4 / 311.0 / 327.8
-Pin to every flop and memory        445.9 / 492.6 / 528.5         271.4 / 307.2 / 332.7         595
-Skew over flops and memories        91.0                          65.6                          100
-Pin to the 16 lockup latches        198.2 / 204.9 / 211.1         120.2 / 126.2 / 131.6
+Pin to a partition's ``clk`` pin    225.5 / 232.3 / 240.0         147.2 / 152.7 / 159.0
+Partition ``clk`` to its sinks      220.7 / 240.8 / 271.3         134.7 / 147.9 / 173.5         350
+Pin to top flops and memories       447.3 / 472.6 / 505.6         262.2 / 285.8 / 314.8
+Pin to the 22 memory clock pins     466.1 / 482.1 / 496.3         292.1 / 305.1 / 318.0
+Pin to every flop and memory        446.3 / 472.9 / 511.3         262.2 / 298.0 / 332.4         595
+Skew over flops and memories        80.9                          77.4                          100
+Pin to the 16 lockup latches        205.5 / 212.2 / 219.9         127.5 / 132.9 / 139.2
 ==================================  ============================  ============================  ==========
 
-The skew over the whole block meets its limit, 9.0 ps inside it at the
-slow corner; the partitions' sinks arrive 9.1 ps after the top's on
-average at the slow corner (494.2 against 485.1 ps). The skew is the latest
-late arrival, at a register of partition 2 (528.5 ps), less the earliest
-early arrival, at the clock pin of a staging memory (437.5 ps); the table
-gives late arrivals. The partitions take their clock between 213.6 ps
-(partition 1) and 225.2 ps (partition 2), and each partition spreads its
-own sinks over 47.1 ps.
+The skew over the whole block meets its limit, 19.1 ps inside it at the
+slow corner. At that corner the partitions' sinks arrive 0.4 ps after the
+top's on average (473.0 against 472.6 ps). The skew is the latest late
+arrival, at a register of partition 0 (511.3 ps), less the earliest early
+arrival, at a coefficient register of partition 2 (430.4 ps), while the
+table gives late arrivals. The partitions take their clock between 225.5 ps
+(partition 2) and 240.0 ps (partition 0), and each partition spreads its
+own sinks over at most 50.6 ps.
 The skew at the port registers of ``clk``, which the neighbours see, is
-22.9 ps at SS, 20.9 ps at TT and 29.3 ps at FF (top-signoff-15; 39.3,
-16.3 and 15.0 ps in release 1.1). It is now set by registers that take
-their clock after the mean, those of the output merge at SS and the
-distributor's input registers at TT and FF.
+24.5 ps at SS, 24.5 ps at TT and 23.0 ps at FF (top-signoff-20). At every
+corner it is set by a register of the coefficient staging (``u_staging``),
+which takes its clock after the mean.
 
 The samples from the first-stage canceller and the output to the demapper
 cross without synchronizers, so the trees of those blocks must be built to
 the same numbers. Their launching and capturing flops must arrive at the
 mean arrival of the block's own registers, which is the reference of every
 port budget, within the skew of 100 ps. That mean arrival is given below
-(top-signoff-15, mode ``func``, midway between early and late arrival).
+(top-signoff-20, mode ``func``, midway between early and late arrival).
 
 ==============  ==========  ==========  ==========
 Clock           SS (ps)     TT (ps)     FF (ps)
 ==============  ==========  ==========  ==========
-``clk``         477.2       358.6       290.4
-``ring_clk``    110.3       79.5        62.7
-``tap_tck``     235.7       187.8       161.0
+``clk``         465.0       348.8       281.9
+``ring_clk``    118.3       84.5        66.7
+``tap_tck``     243.4       195.9       169.3
 ==============  ==========  ==========  ==========
 
 The latency files of the hand-off give the same mean for ``clk`` from the
-flow's own extraction, which reads up to 14.7 ps lower (462.5, 349.6 and
-284.2 ps at SS, TT and FF for top-route-15).
+flow's own extraction, which reads up to 14.5 ps lower (450.5, 339.8 and
+275.7 ps at SS, TT and FF for top-route-17).
 
 4 Resets
 ========
@@ -243,8 +241,8 @@ The samples, coefficients and output cross to the first-stage canceller and
 the demapper without synchronizers. At each of these ports sign-off assumed
 a minimum delay of 0 outside the block, counted from the reference of
 section 3, and took the 8 ps of hold uncertainty on the block's side. The
-reference is the mean arrival of the block's registers, 477.2, 358.6 and
-290.4 ps after the ``clk`` pin at SS, TT and FF. A neighbour must therefore
+reference is the mean arrival of the block's registers, 465.0, 348.8 and
+281.9 ps after the ``clk`` pin at SS, TT and FF. A neighbour must therefore
 meet the hold requirement below, where ``t`` is the clock arrival of its own
 register after that reference (negative when earlier), and ``t`` may lie
 anywhere within the skew of 100 ps.
@@ -262,10 +260,13 @@ Ports                                          Neighbour    Hold requirement out
 
 The block's ports and the boundaries between the top and its partitions
 were closed flat, on the final netlists of both levels with their SPEF, by
-the flat timing step of ``make signoff`` (worst setup +16.1 ps at SS and hold
-+1.3 ps at FF, top-route-15). The chip team should time the block's boundary
-the same way, from the netlists and SPEF of both levels (section 2). The
-Liberty views hold only within the port limits below.
+the sign-off step ``flat-timing`` (worst setup +13.2 ps at SS and hold
++2.9 ps at FF, top-route-17 and part-route-13). The narrowest hold at the
+block's pins is +1.5 ps at FF, from ``coef_data[1]`` into the coefficient
+staging (``u_staging``) in the top's sign-off (top-signoff-20). The chip team
+should time the block's boundary the same way, from the netlists and SPEF of
+both levels (section 2). The Liberty views hold only within the port limits
+below.
 
 =======================================  ===================  =============================================
 Ports                                    Limit in the views   Basis
@@ -277,11 +278,11 @@ Outputs with arcs                        92.16 fF load        Last load point of
 =======================================  ===================  =============================================
 
 At the top of release 1.0 the partition outputs drove at most 29.19 fF
-(``eq_data[19]`` of partition 2, top-route-12 with its SPEF, SS); that
-reading was not repeated on top-route-15. Sign-off of the top reads the
+(``eq_data[19]`` of partition 2, top-route-12 with its SPEF, SS). That
+reading was not repeated on the later layouts. Sign-off of the top reads the
 partitions flat, so its capacitance check holds each partition's output
 buffer to the cell's own limit, which is the views' limit: 0 pins over at
-every corner in top-signoff-15.
+every corner in top-signoff-20.
 
 6 Neighbouring Blocks
 =====================
@@ -292,7 +293,7 @@ beat of a symbol. The block accepts the first beat of a symbol only when the
 symbol's bank is free and the symbol in flight is near its end
 (specification, section 4.2), and then every beat of the symbol in
 consecutive cycles. In the sustained workload it takes 960 beats once every
-2,880 cycles (top-signoff-15, bench run ``test=workload``), so the canceller
+2,880 cycles (top-signoff-20, bench run ``test=workload``), so the canceller
 must hold a symbol while ``smp_ready`` is low. Gaps within a symbol are
 allowed but can lengthen the symbol period.
 
@@ -312,7 +313,7 @@ holds only while the demapper takes every beat that is offered. A symbol
 closed early by ``smp_last`` counts from the cycle in which its
 ``NUM_RB x 12``-th beat would have been accepted at one beat a cycle, or from
 its ``smp_last`` beat if that is later. The longest latency of the bench
-runs is 2,571 cycles (top-signoff-15).
+runs is 2,571 cycles (top-signoff-20).
 
 7 Programming
 =============
@@ -348,8 +349,8 @@ edge 2 or earlier takes the previous values, one accepted on edge 5 or later
 takes the update, and one accepted on edge 3 or 4 may take either (in RTL
 simulation edge 3 takes the previous values and edge 4 the update). The
 window spans two edges because the core's first synchronizer stage takes its
-clock 446 to 511 ps after the ``clk`` pin at SS, while the request leaves its
-register about 110 ps after ``R1`` at the pin (section 3) and reaches the
+clock 447 to 506 ps after the ``clk`` pin at SS, while the request leaves its
+register about 118 ps after ``R1`` at the pin (section 3) and reaches the
 stage within one ``clk`` period. A ``clk`` edge that reaches the pin shortly
 before ``R1`` can therefore sample the request, and edge 1 can miss it.
 Later slots repeat steps 2 to 5 as needed, with ``LEAK_CLEAR`` = 0
@@ -396,8 +397,8 @@ so, with the status read every 30 ``tap_tck`` cycles:
 =========================================  ==========  =============  ============================
 Bench                                      Whole run   Start to done  Run
 =========================================  ==========  =============  ============================
-RTL bench, ``test=mbist``                  18,450      --             top-signoff-15
-Final netlists, step ``mbist-netlist``     18,440      9,040          top-route-15, part-route-12
+RTL bench, ``test=mbist``                  18,450      --             top-signoff-20
+Final netlists, step ``mbist-netlist``     18,440      9,040          top-route-17, part-route-13
 =========================================  ==========  =============  ============================
 
 The 10 cycles between the two come from ``tap_tck``: the RTL bench runs it
@@ -418,8 +419,8 @@ segment of top flops. The chains are listed below.
 =================  ======  ====================  ==============  ==============
 Level              Chains  Length (flops)        Lockup latches  Run
 =================  ======  ====================  ==============  ==============
-``muntjac_sic``    16      2,576 to 2,577        18              top-route-15
-``sic_part``       4       2,120 to 2,121        0               part-route-12
+``muntjac_sic``    16      2,521 to 2,522        18              top-route-17
+``sic_part``       4       2,065 to 2,066        0               part-route-13
 =================  ======  ====================  ==============  ==============
 
 A shift is made as follows.
@@ -432,7 +433,7 @@ A shift is made as follows.
 3. Set ``scan_en`` = 1 and run ``clk`` and ``ring_clk`` in phase at 10 ns
    (100 MHz) from one test clock. Every chain shifts one flop a cycle on the
    rising edge, and the clock gates are open.
-4. After 2,577 cycles every chain is loaded. For capture, set ``scan_en`` =
+4. After 2,522 cycles every chain is loaded. For capture, set ``scan_en`` =
    0 and give the capture pulses of ``clk`` at the 1.0 ns period, then shift
    out with ``scan_en`` = 1 while the next pattern is shifted in.
 
@@ -446,7 +447,7 @@ In mode ``shift`` the sign-off times ``scan_en`` as a ``clk`` input at the
 mean register arrival, to the SE pin of every scan flop, the test enable of
 every clock gate and the ``scan_en`` pin of each partition. The tester must
 meet the figures below at the pins. They were read flat on the netlists and
-extraction of top-route-15 and part-route-12 by ``make scan-en-timing``
+extraction of top-route-17 and part-route-13 by ``make scan-en-timing``
 (``scripts/scan_en_timing.tcl``), in mode ``shift`` with the SDC's clocks,
 30 ps setup and 8 ps hold uncertainty, 5 % derates and BUFx4 driver, but with
 ``scan_en`` counted from the ideal ``clk`` edge at the pin: a settle time is
@@ -459,29 +460,31 @@ the window.
 ==============================================================  ===============  =========================================
 Requirement at the pins                                         Value            Set by
 ==============================================================  ===============  =========================================
-``scan_en`` settled (falling) before the first capture pulse    1.16 ns          partition scan flops, SS (``loader``)
-``scan_en`` settled (rising) before the next shift pulse        1.20 ns          partition scan flops, SS (``loader``)
-``scan_en`` held after the preceding ``clk`` edge               0.41 ns          top scan flops, SS (``u_staging``)
-Window for a change, after a ``clk`` edge                       0.46 to 4.32 ns  the span that sign-off timed at both
+``scan_en`` settled (falling) before the first capture pulse    1.34 ns          partition scan flops, SS (``ld_data_q``)
+``scan_en`` settled (rising) before the next shift pulse        1.29 ns          partition scan flops, SS (``ld_data_q``)
+``scan_en`` held after the preceding ``clk`` edge               0.38 ns          top scan flops, SS (``u_staging``)
+Window for a change, after a ``clk`` edge                       0.44 to 4.31 ns  the span that sign-off timed at both
                                                                                  corners
 ==============================================================  ===============  =========================================
 
 The window is the span that the SDC's budget covers at both corners: from
-the reference register's early clock arrival (452.9 ps at SS) to its late
-arrival at FF plus the 4.0 ns budget (322.4 + 4,000 ps), rounded inwards. A change at its
-start still holds 46 ps beyond the hold time, and one at its end settles
-4.48 ns before the next shift pulse. At FF the settle times are 0.76 and
-0.69 ns and the hold time 0.26 ns. Settle and hold times are rounded up.
+the reference register's early clock arrival at SS (433.5 ps) to its late
+arrival at FF plus the 4.0 ns budget (313.4 + 4,000 ps), rounded inwards.
+The SDC picks the reference register at each corner, so the two arrivals
+belong to different registers. A change at the window's start still holds
+62 ps beyond the hold time, and one at its end settles 4.40 ns before the
+next shift pulse. At FF the settle times are 0.84 and 0.76 ns and the hold
+time 0.25 ns. Settle and hold times are rounded up.
 
 Every scan flop passes its inverted output (QN) to the next scan input, so
 each flop inverts. A flop at position ``p`` from ``scan_in`` holds the bit
 shifted in inverted ``p - 1`` times, and a chain of ``L`` flops shows at
-``scan_out`` the bit shifted in inverted ``L`` times. Chain 0 (2,577 flops)
-therefore inverts, and chains 1 to 15 do not. The lockup latches (``DLLx1``) sit at
-every partition-to-top crossing and where a chain passes between ``clk``
-and ``ring_clk`` flops. Each is clocked by the launching side, is open
-while that clock is low and closes on its rising edge, so it adds no shift
-cycle and no inversion.
+``scan_out`` the bit shifted in inverted ``L`` times. Chains 0 to 4 (2,522
+flops) therefore do not invert, and chains 5 to 15 (2,521 flops) do. The
+lockup latches (``DLLx1``) sit at every partition-to-top crossing and where
+a chain passes between ``clk`` and ``ring_clk`` flops. Each is clocked by
+the launching side, is open while that clock is low and closes on its rising
+edge, so it adds no shift cycle and no inversion.
 
 The chain description of each level (``LEVEL.chains.txt``) is generated from
 the flow's chain files by ``scripts/chain_description.py``. For every chain
@@ -501,21 +504,21 @@ because the memories count 3.5 mW for a ``fakeram_256x128`` and 2.0 mW for a
 ========================================================  ==========================  ======================
 Figure                                                    Value                       Run
 ========================================================  ==========================  ======================
-Block, sustained workload                                 245.6 mW                    top-signoff-15
-Each partition, sustained workload                        56.55 mW                    part-signoff-12
-Block, MBIST run of all 22 memories, as the top counts    243.48 mW (0.991 of the     top-signoff-15,
+Block, sustained workload                                 246.5 mW                    top-signoff-20
+Each partition, sustained workload                        56.82 mW                    part-signoff-14
+Block, MBIST run of all 22 memories, as the top counts    244.40 mW (0.991 of the     top-signoff-20,
                                                           workload)                   ``mbist-power``
-Each partition, MBIST run                                 45.54 mW (0.805)            ``mbist-power``
-Static drop at the top, VDD and VSS                       1.84 % and 1.60 %           top-signoff-15
-Static drop in a partition, VDD and VSS, pins fed whole   0.285 % and 0.294 %         part-signoff-12
-Static drop in a partition, fed at the top's crossings    VDD 0.285 %, VSS 0.312 %,   top-route-15,
+Each partition, MBIST run                                 45.78 mW (0.806)            ``mbist-power``
+Static drop at the top, VDD and VSS                       1.64 % and 1.59 %           top-signoff-20
+Static drop in a partition, VDD and VSS, pins fed whole   0.292 % and 0.345 %         part-signoff-14
+Static drop in a partition, fed at the top's crossings    VDD 0.292 %, VSS 0.359 %,   part-route-13,
                                                           the same in every copy      ``ir-crossings-part``
 ========================================================  ==========================  ======================
 
 The top's power analysis counts each partition at its own workload power,
 so the block's MBIST figure as the top counts it holds the partitions at
-56.55 mW; with the partitions at their MBIST power the block draws
-199.45 mW. The workload is the higher case at both levels.
+56.82 mW. With the partitions at their MBIST power the block draws
+200.26 mW. The workload is the higher case at both levels.
 
 The limit of the specification is 3 % per rail at 1.25 times the higher of
 the two powers, which is 2.4 % at the power itself, shared as 2.0 % at the
@@ -524,10 +527,11 @@ The top feeds a partition's M6 pins only where its M7 straps cross them,
 and neither level's sign-off counts the drop along the pins between the
 crossings. The top lays its own M7 pattern over each partition from the
 partition's outline (Muntjac-SIC Specification, section 9.1), so every copy
-is fed at the same 1,020 VDD and 969 VSS vias (top-route-15, step
+is fed at the same 1,020 VDD and 969 VSS vias (top-route-17, step
 ``crossings-check``). Measured with the feed at those vias, the partition
 meets its 0.4 % share in every copy, and the worst drops of the two levels
-above add to at most 2.150 %, within the 2.4 %.
+above add to at most 1.95 % on one rail (VSS, 1.59 % at the top and 0.359 %
+in a partition), within the 2.4 %.
 
 The SoC places its bumps over the block at 50 um pitch, centred on the die,
 with the origin at its south-west corner. The bump map is that of the

@@ -370,14 +370,14 @@ partition to about 12,500, so one lane (about 40,000 cells) is nearer than two
 The first estimate was 25,000 cells a partition and 14,000 at the top. At
 ``LANES`` 1 the flow's synthesis gives the counts below (standard cells,
 macros excluded, from the Yosys statistics of the synthesis that the routed
-layouts of release 1.3, part-route-13 and top-route-16, were built from).
+layouts of release 1.3, part-route-13 and top-route-17, were built from).
 These are the corrected planned sizes of both levels.
 
 =================  ========  ===========  ======  =====================  ==========================
 Level              Estimate  Synthesized  Flops   Buffers and inverters  Placed after routing
 =================  ========  ===========  ======  =====================  ==========================
 ``sic_part``       25,000    51,792       8,274   12,535                 55,125 (part-route-13)
-``muntjac_sic``    14,000    19,955       7,488   3,981                  28,659 (top-route-16)
+``muntjac_sic``    14,000    19,955       7,488   3,981                  28,681 (top-route-17)
 =================  ========  ===========  ======  =====================  ==========================
 
 The partition is made up as follows. The lane counts are those of its one
@@ -935,8 +935,8 @@ pitch of 10.8 um, so that each copy lay differently under them.
 Release    Feed points            VDD          VSS          Run
 =========  =====================  ===========  ===========  ============================
 1.3        M6 pins, whole length  0.292 %      0.345 %      part-signoff-14
-1.3        M7 crossings, each     0.292 %      0.359 %      ``sic_part_crossings`` on
-           copy                                             top-route-16
+1.3        M7 crossings, each     0.292 %      0.359 %      ``sic_part_crossings``, feed
+           copy                                             of top-route-17
 1.2        M6 pins, whole length  0.285 %      0.294 %      part-signoff-12
 1.2        M7 crossings, each     0.285 %      0.312 %      ``sic_part_crossings`` on
            copy                                             top-route-15
@@ -953,8 +953,8 @@ pattern of release 1.2 and the partition's extra M5 pair at those row
 starts (section 9.1) take both out of the worst places. In release 1.3 the
 worst VDD point is a clock buffer of the datapath (0.292 %, equal to the
 whole-pin figure) and the worst VSS point lies near the west edge. The
-worst drops of the two levels add to at most 1.88 % (1.52 % on VSS at the
-top in top-signoff-17 and 0.359 % on VSS in a partition), within the 2.4 %
+worst drops of the two levels add to at most 1.95 % (1.59 % on VSS at the
+top in top-signoff-20 and 0.359 % on VSS in a partition), within the 2.4 %
 of the whole path.
 
 Every memory instance counts 3.5 mW for a ``fakeram_256x128`` and 2.0 mW for a

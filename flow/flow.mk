@@ -260,10 +260,10 @@ top-route: top-grt
 # (eco_route.tcl): swaps on paths within ECO_SETUP_MARGIN ps of a miss, at
 # most ECO_ROUNDS rounds. Hold under ECO_HOLD_MARGIN ps is repaired by
 # swaps to the slower twin where setup has ECO_HOLD_SETUP_GUARD ps of room.
-# Paths into a partition are repaired to ECO_PART_SETUP_MARGIN ps, the distance measured
-# between their slack through the views and flat. Before those, the drivers
-# of nets over ECO_SLEW_TARGET ps of slew take their faster twin, 20 ps
-# inside the 320 ps limit. The settings are given here rather than in
+# Paths into a partition are repaired to ECO_PART_SETUP_MARGIN ps, the
+# distance measured between their slack through the views and flat. Before
+# those, the drivers of nets over ECO_SLEW_TARGET ps of slew take their
+# faster twin, 20 ps inside the 320 ps limit. The settings are given here rather than in
 # config.mk, under a stamp of their own that redoes fill and finish only.
 TOP_ECO := PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/scripts/eco_route.tcl ECO_SETUP_MARGIN=10 ECO_ROUNDS=20 ECO_HOLD_SETUP_GUARD=40 ECO_HOLD_MARGIN=6 \
 	ECO_PART_SETUP_MARGIN=70 ECO_SLEW_TARGET=300

@@ -130,11 +130,22 @@ part-signoff-14       the partition's sign-off again, on 441b762 (04:02 to 05:20
 top-signoff-17        the top's sign-off again, on 441b762 (04:02 to 04:55, ``levels`` failed, section 4)
 top-grt-17            the top from its clock tree with the offsets of top-route-16,
                       on a copy of the build, stopped in detailed routing
+release-part-6        ``signoff run signoff/sic_part.toml --release`` on
+                      part-route-13 (f3069d9)
+top-route-17          top-grt-17's global route through detailed routing and the
+                      route ECO, then fill and finish again with the ECO of d28a22a
+top-signoff-19        the top's sign-off of top-route-17's first finish, stopped
+                      after ``slack`` failed (section 7)
+top-signoff-20        the top's sign-off of top-route-17 (``--record``) and the
+                      top's ten steps of ``make signoff``
+release-top-5         ``signoff run signoff/muntjac_sic.toml --release`` on
+                      top-route-17
+handoff-1.3           ``make handoff-files`` on top-route-17 and part-route-13
 ====================  ===============================================================
 
-A release run of the partition (``--release``) was started on
-part-route-13 and stopped when the bench changed; no release run of
-release 1.3 was completed. The top's other steps (``flat-timing``,
+A first release run of the partition (``--release``) was started on
+part-route-13 and stopped when the bench changed; release-part-6 ran on
+the final bench. The top's other steps (``flat-timing``,
 ``clock-report``, ``phys-report``, ``chain-check``, ``scan-shift-top``,
 ``mbist-netlist``, ``reset-xsim``, ``crossings-check``) read only the
 layouts and ran once, on d87e42d; ``mbist-power`` ran again after the second
@@ -186,7 +197,8 @@ after its partition and top MBIST runs of 45.78 and 17.09 mW). In ``make
 signoff`` the top's sign-off runs after the partition's has recorded. A
 third run of the top's sign-off (top-signoff-18) was started at 04:57,
 after part-signoff-14's record had been cleared and before it was
-written again, and had not ended when this record was written.
+written again. It ended unfinished with that session and judged nothing.
+The top was signed off on its rebuilt layout instead (sections 7 and 8).
 
 5 Figures
 =========
@@ -306,30 +318,169 @@ project's own loader checks:
   ``make loader-stress`` takes at most 4 of 6. The mutant is equivalent at
   the built lane count in every run made, which is not a proof.
 - 10 loads the update unit's tag in every cycle instead of only at its
-  start. It was drawn in part-signoff-14 only, and no test or proof
-  answers it yet.
+  start, so the write-back takes the tag held 10 cycles after the start.
+  The next RB's tag is loaded at least one RB after the last cycle of the
+  RB before: 16 cycles after the write-back at one lane, 2 cycles before
+  it at two. ``make mutant-proofs`` proves it equivalent at one lane
+  (``scripts/tag_mutant_proof.sh``, 5 s; its broken variant, six
+  subcarriers an RB, fails). At two lanes the update is written to the
+  next RB and the pass waits for ever; ``make part-bench`` now fails a
+  run on a wait for ``seq_done`` of more than 960 + 40 RB times (9 of 9
+  two-lane runs on a mutated copy, ``no seq_done for 1920 cycles with 3
+  passes in flight``; 18 of 18 pass on the RTL, longest wait 974 cycles at
+  one lane and 887 at two).
+- For 15, ``scripts/loader_slot_proof.sh`` drives the loader alone under
+  the partition's input rules beside a model of the reads of a pass. Its
+  bounded run holds for 20 cycles from reset (152 s), short of the 48
+  cycles that four busy slots need; its induction fails from a state that
+  reset does not reach, and its broken variant was not seen to fail. It
+  ends FAIL and stays out of ``make mutant-proofs``.
 - 101 is proved equivalent at one lane by ``make mutant-proofs``, as in
   release 1.2.
 
 The top's survivors are 20, caught by ``make check-bound``, and 103, the hold-off decrement that release 1.2 listed as 101, proved by ``make mutant-proofs``.
 
-7 Still Open
+
+7 Top Rebuild
+=============
+
+top-route-16 missed the flat skew of ``clk`` at the slow corner by 3.7 ps
+(section 5). The top's regions are balanced at global routing against
+their routed arrival, by the offsets of
+``flow/muntjac_sic/clock_route_offsets.tcl``, and these had been measured
+on top-route-12. Measured again on top-route-16 (612b65b), they take the
+top's sinks to the partitions' mean. The top was rebuilt from its clock
+tree on a copy of the build, which keeps part-route-13 and its views:
+top-grt-17 reached global routing in the last session, and top-route-17
+continued from its global route (detailed routing 2 h 20 min at 12
+threads, 0 violations). The clock report of top-route-17:
+
+::
+
+  clk pin to top sinks                      7167     447.3     472.6     505.6
+  clk pin to every flop and macro          40235     446.3     472.9     511.3        595
+  skew over flops and macros               40235         -         -      80.9        100
+  latest sink       511.3 ps  g_part[0].u_part/datapath/update_c[66]$_DFFE_PP_/CLK
+  earliest sink     430.4 ps  g_part[2].u_part/coef_ctrl/staging[0].data[48]$_DFF_P_/CLK
+  mean of partition sinks 473.0 ps, of top sinks 472.6 ps
+
+The route ECO took the routed setup from -24.7 ps (TNS -270.2 ps) to
++21.7 ps in 43 threshold swaps over three rounds. Its first finish read
+hold at +3.0 ps, and sign-off of that layout (top-signoff-19) failed one
+endpoint at FF:
+
+::
+
+   fail hold/func/FF: -0.001553 ns (at least 0), coef_data[1] to u_staging/word_data[1]$_DFF_P_/D; 1 of 16420 endpoints miss, by 0.001553 ns in all
+
+The coefficient inputs are budgeted against the register nearest the mean
+arrival of ``clk``, and their capture registers lie in the west region,
+whose clock arrives 48 ps after sign-off's reference register at FF (313.1
+against 264.8 ps). In the ECO the reference register was still the one
+chosen after the clock tree, so the path read at least 6 ps better than at
+sign-off. A probe with the constraints read again on the routed
+parasitics, both corners loaded, chose a register 15 ps earlier at FF
+than sign-off's (249.7 ps), read -13.3 ps there and found 7 coefficient
+inputs under 0. The ECO now reads the constraints again after
+its extraction and repairs hold up to ``ECO_HOLD_MARGIN`` (6 ps) as well
+as misses (4532508, d28a22a). Only the ECO's stamp changed, so fill and
+finish were redone on the same routed database:
+
+::
+
+   eco_route: before the hold swaps: setup 21.7 ps (TNS 0.0 ps), hold -4.1 ps
+   eco_route: hold round 0, 9 swaps (9 in all), 9 endpoints under the hold margin: setup 21.7 ps (TNS 0.0 ps), hold -1.1 ps
+   eco_route: no slower twin with setup room left on the paths to 5 endpoints under the hold margin
+
+Six of the nine swaps are the input buffers of coefficient ports (BUFx2
+LVT to RVT). Sign-off then read +1.5 ps of hold at FF on the same path
+(slack-eco2, ``--only slack``, and top-signoff-20). No further stage on it
+has a slower twin, so a larger margin there needs a buffer, which the
+route ECO does not insert.
+
+The top before and after, at sign-off (top-signoff-17 and the steps of
+top-route-16, against top-signoff-20 and the steps of top-route-17):
+
+==========================================  =====================  =====================
+Figure                                      top-route-16           top-route-17
+==========================================  =====================  =====================
+Flat skew, slow / fast                      103.7 / 90.6 ps        80.9 / 77.4 ps
+Flat insertion, slow / fast                 512.2 / 333.2 ps       511.3 / 332.4 ps
+Mean of top sinks / partition sinks, slow   449.9 / 473.5 ps       472.6 / 473.0 ps
+Top setup SS / TT / FF                      +23.5 / +264.0 /       +21.7 / +155.9 /
+                                            +393.1 ps              +206.2 ps
+Top hold SS / TT / FF                       +20.7 / +13.3 / +1.0   +22.3 / +13.0 / +1.5
+                                            ps                     ps
+Top port skew of ``clk``, SS / TT / FF      23.6 / 23.5 / 22.8 ps  24.5 / 24.5 / 23.0 ps
+Top clock-pin slew, TT                      52.8 ps                54.2 ps
+Top worst slew, SS                          319.8 ps               285.6 ps
+Top drop, VDD / VSS                         1.51 / 1.52 %          1.64 / 1.59 %
+Flat setup slow / hold fast                 +11.2 / +2.9 ps        +13.2 / +2.9 ps
+SLVT share of the top, by count             1.2 %                  1.3 %
+Power, block, workload                      not compared           246.50 mW
+==========================================  =====================  =====================
+
+The setup slack at TT and FF fell by 108 and 187 ps, which was not
+traced. The worst path at SS runs from a partition's ``bist_fail`` output
+to the TAP's data register.
+
+8 Sign-off
+==========
+
+With the partition's record of part-signoff-14 in place, top-signoff-20
+passed every check:
+
+::
+
+   SIGNOFF PASS muntjac_sic: 30 passed; not applicable: frozen, antenna, faults, record
+
+The steps of ``make signoff`` on top-route-17, after it
+(``scripts/signoff_summary.sh``; the partition's three are those of
+section 5):
+
+::
+
+  step                 result  seconds
+  signoff-part         PASS       4572
+  scan-shift-part      PASS        209
+  ir-crossings-part    PASS        853
+  signoff-top          PASS       3265
+  mbist-power          PASS       1064
+  flat-timing          PASS        335
+  clock-report         PASS        231
+  phys-report          PASS          5
+  chain-check          PASS          1
+  scan-shift-top       PASS        835
+  mbist-netlist        PASS       1727
+  reset-xsim           PASS         41
+  crossings-check      PASS          5
+  signoff sic_part: PASS
+  signoff muntjac_sic: PASS
+  0 of 13 steps failed, 0 open on the pending list
+
+``mbist-power`` compares the MBIST run with the workload: each partition
+45.78 against 56.82 mW (0.806), the block 244.40 against 246.50 mW as the
+top counts it (0.991), and 200.26 mW with the partitions at their MBIST
+power. The hand-off (handoff-1.3) wrote 38 files, and its manifest, kept
+as ``runs/2026-12-27-handoff-manifest-1.3.txt``, finds a PASS record of
+each level on the GDS that it hands over.
+
+release-part-6 ended ``SIGNOFF PASS sic_part: 29 passed`` and
+release-top-5 ``SIGNOFF PASS muntjac_sic: 31 passed``.
+
+9 Still Open
 ============
 
-- ``clock-report`` fails on the flat skew at the slow corner (section 5),
-  so the block is not signed off as a whole in this release; the fix is
-  committed and the top's rebuild from its clock tree has not been run.
-- No release runs (``--release``) and no hand-off of release 1.3 were made.
 - The partition's mutant 15 survives as an unproved equivalent at one
-  lane, and its mutant 10 without an answer (section 6).
-- The top's sign-off after the partition's, and ``mbist-power`` after it
-  (section 4).
-- Narrow margins: hold at FF +1.0 ps at the top, +2.9 ps in flat timing
-  and +2.3 ps in the partition; the top's worst slew 319.8 ps at SS
-  against 320 ps.
+  lane (section 6).
+- The partition's input rules do not say that a pass-1 command must follow
+  its symbol's ``ld_start``, which the loader's ``ready_count`` needs for
+  two cycles. The top keeps six (``ISSUE_DELAY``), so the block is not
+  affected.
+- Narrow margins: hold at FF +1.5 ps at the top, +2.9 ps in flat timing
+  and +2.3 ps in the partition.
 - The partition's unit table in the specification (section 4.8) keeps
   release 1.2's counts but for the loader and the totals.
-- ``runs/signoff.csv`` keeps release 1.2's figures: the top's run of this
-  release failed, and the partition's recorded figures (part-signoff-14:
-  setup 13.186 ps, hold 2.271 ps, 51,792 synthesized cells, 56.824 mW) are
-  given here and in the README until both levels pass.
+- The layouts of release 1.3 were not built by one ``make signoff`` from a
+  clean checkout: the top was rebuilt from its clock tree and its finish
+  redone on a copy of the build, and the steps ran by branch.

@@ -771,7 +771,7 @@ the figure, and "not run" that the stage was not reached.
      - 103.4 x 274.3 um, 53.1 %
      - 2026-12-27-release-1.3
    * - top-signoff-17
-     - sign-off of top-route-16 on 441b762 (``--record``): SIGNOFF FAIL on ``levels`` alone (no partition record while part-signoff-14 ran), 28 passed, gatesim 24 of 24; top IR VDD 1.51 %, VSS 1.52 %; 12 of 13 steps of ``make signoff`` pass, ``clock-report`` fails (skew 103.7 ps)
+     - sign-off of top-route-16 on 441b762 (``--record``): SIGNOFF FAIL on ``levels`` alone (no partition record while part-signoff-14 ran), 28 passed, gatesim 24 of 24; top IR VDD 1.51 %, VSS 1.52 %; 10 of 13 steps of ``make signoff`` pass; ``signoff-top`` and ``mbist-power`` fail on the missing record, ``clock-report`` on the skew (103.7 ps)
      - +23.5
      - 0
      - +1.0 (FF)
@@ -780,11 +780,74 @@ the figure, and "not run" that the stage was not reached.
      - 500.2 x 312.6 um die
      - 2026-12-27-release-1.3
    * - top-grt-17
-     - top rebuilt from its clock tree with the offsets of top-route-16 (612b65b) on a copy of the build, stopped in detailed routing; region means at global route within 449 to 475 ps for a target of 463.5 ps; +10.3 ps setup, +10.0 ps hold after repair, no overflow
+     - top rebuilt from its clock tree with the offsets of top-route-16 (612b65b) on a copy of the build, stopped in detailed routing; region means at global route within 449 to 475 ps for a target of 463.5 ps; +10.3 ps setup, +10.0 ps hold after repair, no overflow; detailed routing was later resumed from this global route (top-route-17)
      - +10.3 (flow, global route)
      - -
      - +10.0 (flow)
      - 0
      - not run
+     - -
+     - 2026-12-27-release-1.3
+   * - release-part-6
+     - ``signoff run signoff/sic_part.toml --release`` on part-route-13 (f3069d9), lock and record compared: SIGNOFF PASS, 29 passed
+     - +13.2
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 53.1 %
+     - 2026-12-27-release-1.3
+   * - top-route-17
+     - top-grt-17's global route through detailed routing (12 threads, 2 h 20 min, 0 violations) and the route ECO: routed -24.7 ps setup, 43 threshold swaps to +21.7 ps. Its first finish (the ECO of 612b65b) failed sign-off's hold at FF by 1.6 ps (top-signoff-19); the finish was redone with the ECO of d28a22a, which reads the constraints again on the routed parasitics and swapped 9 cells for hold (-4.1 to -1.1 ps in the flow's two-corner session)
+     - +21.7 (extraction, after the ECO)
+     - 0
+     - -1.1 (flow, both corners loaded)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die, 28,681 placed cells (phys-report)
+     - 2026-12-27-release-1.3
+   * - top-signoff-19
+     - sign-off of top-route-17's first finish (``--record``), stopped after ``slack`` failed: hold at FF -1.6 ps on one endpoint (``coef_data[1]`` to ``u_staging/word_data[1]``) in ``func``, ``capture`` and ``mbist``; ``bench``, ``gatesim``, ``power``, ``ir`` and 20 other checks had passed. Its steps on that layout passed: flat skew 80.9 / 77.4 ps
+     - +21.7
+     - 0
+     - -1.6 (FF)
+     - 0
+     - not run
+     - 500.2 x 312.6 um die
+     - 2026-12-27-release-1.3
+   * - slack-eco2
+     - ``signoff run signoff/muntjac_sic.toml --only slack`` on top-route-17 after the second finish: 84 of 84 items pass
+     - +21.7
+     - 0
+     - +1.5 (FF)
+     - 0
+     - not run
+     - 500.2 x 312.6 um die
+     - 2026-12-27-release-1.3
+   * - top-signoff-20
+     - sign-off of top-route-17 (``--record``), after part-signoff-14's record: SIGNOFF PASS, 30 passed; top IR VDD 1.64 %, VSS 1.59 %; worst slew 285.6 ps; 13 of 13 steps of ``make signoff`` pass, none open (flat skew 80.9 / 77.4 ps)
+     - +21.7
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-27-release-1.3
+   * - release-top-5
+     - ``signoff run signoff/muntjac_sic.toml --release`` on top-route-17, lock, record and levels compared: SIGNOFF PASS, 31 passed
+     - +21.7
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-27-release-1.3
+   * - handoff-1.3
+     - ``make handoff-files`` on top-route-17 and part-route-13: 38 files, both GDS with a PASS record (``runs/2026-12-27-handoff-manifest-1.3.txt``)
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
      - 2026-12-27-release-1.3

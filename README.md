@@ -10,49 +10,47 @@ each, 5 SRAMs each) and a top (`muntjac_sic`, 2 SRAMs) with sample
 distribution, pass sequencer, output merge, register ring, IEEE 1149.1 TAP and
 MBIST controller.
 
-![Floorplan of the routed top muntjac_sic (top-route-15), drawn with M1 to M3 only: the four partitions in a row (their SRAMs lie inside the abstracts and are not drawn), the top's two staging SRAMs at the lower west, and the top's cells and wiring in the west column and the north and south strips](runs/img/muntjac_sic_floorplan.png)
+![Floorplan of the routed top muntjac_sic (top-route-17), drawn with M1 to M3 only: the four partitions in a row (their SRAMs lie inside the abstracts and are not drawn), the top's two staging SRAMs at the lower west, and the top's cells and wiring in the west column and the north and south strips](runs/img/muntjac_sic_floorplan.png)
 
 ## Targets and results
 
 Each figure names the run that produced it (run records in `runs/`). The
-runs are those of release 1.3: part-route-13 and top-route-16, built from
-an empty build folder, signed off as part-signoff-14 and top-signoff-17.
-One target is missed, the flat clock skew at the slow corner (103.7 ps
-against 100 ps), and the top's sign-off run failed on the order in which
-the runs were made (release 1.3 below), so release 1.3 is not signed off.
+runs are those of release 1.3: part-route-13 and top-route-17, signed off
+as part-signoff-14 and top-signoff-20 (SIGNOFF PASS at both levels), with
+the release runs release-part-6 and release-top-5. Every target is met.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-14, top-signoff-17, `+test=workload` |
-| Latency, last sample to last output (a symbol closed early counts from the cycle in which its `NUM_RB x 12`-th beat would have been accepted at one beat a cycle, or from its `smp_last` beat if later) | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-14, top-signoff-17 |
-| MBIST from the TAP pins, all 22 memories, whole TAP sequence | 40,000 core cycles | 18,450 (RTL bench); 18,440 on the whole final netlist (9,040 from start to done), 3 stuck bits named with their addresses | top-signoff-17, `+test=mbist`; top-route-16 (`mbist-netlist`) |
-| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-17, part-signoff-14 |
-| Mutants, all modules | 85 % | top 96.7 %, partition 90.0 % | top-signoff-17, part-signoff-14 |
-| Mutants, control logic | 70 % | top 95 %, partition 95 % | top-signoff-17, part-signoff-14 |
-| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-14, top-signoff-17 |
+| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-14, top-signoff-20, `+test=workload` |
+| Latency, last sample to last output (a symbol closed early counts from the cycle in which its `NUM_RB x 12`-th beat would have been accepted at one beat a cycle, or from its `smp_last` beat if later) | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-14, top-signoff-20 |
+| MBIST from the TAP pins, all 22 memories, whole TAP sequence | 40,000 core cycles | 18,450 (RTL bench); 18,440 on the whole final netlist (9,040 from start to done), 3 stuck bits named with their addresses | top-signoff-20, `+test=mbist`; top-route-17 (`mbist-netlist`) |
+| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-20, part-signoff-14 |
+| Mutants, all modules | 85 % | top 96.7 %, partition 90.0 % | top-signoff-20, part-signoff-14 |
+| Mutants, control logic | 70 % | top 95 %, partition 95 % | top-signoff-20, part-signoff-14 |
+| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-14, top-signoff-20 |
 | Partition cells | about 25,000 | 51,792 synthesized, 55,125 placed after routing | part-signoff-14 |
 | Partition outline | 54 % routed | 103.356 x 274.320 um, 53.1 % routed (`phys-report`: at most 54 %, passes) | part-route-13 |
-| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-16 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-17 |
 | Partition setup WNS, SS / TT / FF | 0 | +13.2 / +251.5 / +315.7 ps in `func`, `capture`, `mbist`; +3.80 ns in `shift`; TNS 0 | part-signoff-14 |
 | Partition hold WNS, SS / TT / FF | 0 | +31.2 / +18.9 / +2.3 ps in every mode; TNS 0 | part-signoff-14 |
 | Partition mean insertion, slow / fast | 350 ps | 247.6 / 160.8 ps (views); port skew 30.3 ps at SS | part-route-13, part-signoff-14 |
 | Partition IR drop, fed over its pins | 0.4 % | VDD 0.292 %, VSS 0.345 % | part-signoff-14 |
-| Partition IR drop, fed at the top's crossings | 0.4 % | VDD 0.292 %, VSS 0.359 %, every copy fed at the same 1,020 VDD and 969 VSS vias | top-route-16 (`ir-crossings-part`, `crossings-check`) |
-| Partition power, workload / MBIST | workload the higher | 56.82 / 45.78 mW | part-signoff-14, `mbist-power` (its partition run) |
-| SLVT share | at most 32 % | 0.5 % partition, 1.2 % top, 0.6 % whole block (by count) | part-route-13, top-route-16 (`phys-report`) |
+| Partition IR drop, fed at the top's crossings | 0.4 % | VDD 0.292 %, VSS 0.359 %, every copy fed at the same 1,020 VDD and 969 VSS vias | top-route-17 (`ir-crossings-part`, `crossings-check`) |
+| Partition power, workload / MBIST | workload the higher | 56.82 / 45.78 mW | part-signoff-14, `mbist-power` (its partition run, after top-signoff-20) |
+| SLVT share | at most 32 % | 0.5 % partition, 1.3 % top, 0.6 % whole block (by count) | part-route-13, top-route-17 (`phys-report`) |
 | Scan chains in a partition | 4, within 1 % | 2,065 to 2,066 flops; shift simulation passes on the routed netlist | part-route-13 |
-| Top setup WNS, SS / TT / FF | 0 | +23.5 / +264.0 / +393.1 ps in `func`, `capture`, `mbist`; +23.5 ps SS in `shift` (`scan_en` timed); TNS 0 | top-signoff-17 |
-| Top hold WNS, SS / TT / FF | 0 | +20.7 / +13.3 / +1.0 ps in `func`, `capture`, `mbist` (+6.4 ps FF in `shift`); TNS 0 | top-signoff-17 |
-| Flat timing, both levels | 0 | setup +11.2 ps slow, hold +2.9 ps fast in `func`, `capture`, `mbist`; `shift` +246.3 / +2.9 ps; TNS 0 | top-route-16 (`flat-timing`) |
-| Insertion, clk to every flop and macro | 595 ps | 512.2 ps slow, 333.2 ps fast; skew **103.7 ps slow: misses**, 90.6 ps fast (limit 100); lockup latches apart | top-route-16 (`clock-report`) |
-| Top port skew, SS / TT / FF | 50 ps | 23.6 / 23.5 / 22.8 ps | top-signoff-17 |
-| Top clock-pin slew, TT | 60 ps | 52.8 ps, 0 of 7,506 pins over | top-signoff-17 |
-| Top slew | 320 ps | 319.8 ps at SS, 0 pins over | top-signoff-17 |
-| Top IR drop | 2.0 % | VDD 1.51 %, VSS 1.52 % | top-signoff-17 |
-| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-17 |
-| Power, block, workload / MBIST | workload the higher | not compared in release 1.3: top-signoff-17 counted the partitions without their record (19.18 mW, top alone); release 1.2: 245.62 / 243.48 | top-signoff-17, `mbist-power` |
-| Top scan chains | 16, within 1 % | 2,521 to 2,522 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-16 |
-| DRC, both levels | 0 | 0 | part-signoff-14, top-signoff-17 |
+| Top setup WNS, SS / TT / FF | 0 | +21.7 / +155.9 / +206.2 ps in `func`, `capture`, `mbist`; +21.7 ps SS in `shift` (`scan_en` timed); TNS 0 | top-signoff-20 |
+| Top hold WNS, SS / TT / FF | 0 | +22.3 / +13.0 / +1.5 ps in `func`, `capture`, `mbist` (+7.3 ps FF in `shift`); TNS 0 | top-signoff-20 |
+| Flat timing, both levels | 0 | setup +13.2 ps slow, hold +2.9 ps fast in `func`, `capture`, `mbist`; `shift` +247.8 / +2.9 ps; TNS 0 | top-route-17 (`flat-timing`) |
+| Insertion, clk to every flop and macro | 595 ps | 511.3 ps slow, 332.4 ps fast; skew 80.9 ps slow, 77.4 ps fast (limit 100); lockup latches apart | top-route-17 (`clock-report`) |
+| Top port skew, SS / TT / FF | 50 ps | 24.5 / 24.5 / 23.0 ps | top-signoff-20 |
+| Top clock-pin slew, TT | 60 ps | 54.2 ps, 0 of 7,506 pins over | top-signoff-20 |
+| Top slew | 320 ps | 285.6 ps at SS, 0 pins over | top-signoff-20 |
+| Top IR drop | 2.0 % | VDD 1.64 %, VSS 1.59 % | top-signoff-20 |
+| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-20 |
+| Power, block, workload / MBIST | workload the higher | 246.50 / 244.40 mW as the top counts (0.991), 200.26 mW with the partitions at their MBIST power | top-signoff-20, `mbist-power` |
+| Top scan chains | 16, within 1 % | 2,521 to 2,522 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-17 |
+| DRC, both levels | 0 | 0 | part-signoff-14, top-signoff-20 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
@@ -87,47 +85,45 @@ The documents also state outcomes that were left open: the latency of a
 symbol closed early, the ring-update window at the pins, when a START holds
 the ports, the partition's input rules and the spacing of short passes.
 
-The build ran from an empty build folder in a fresh clone: `make
-part-views` on f122fcd (part-route-13), then `make signoff-top-branch`
-(top-route-16 and the top's steps) and `make signoff-part-branch` on
-d87e42d, whose commits after f122fcd add tests and documents only. Both
-levels were signed off again on 441b762, whose bench names the staging
-macros so that the top's gate-level runs also place their stuck bits
-(section 4 of the record).
+The partition was built from an empty build folder in a fresh clone (`make
+part-views` on f122fcd, part-route-13) and signed off on 441b762, whose
+bench names the staging macros so that the top's gate-level runs also place
+their stuck bits (section 4 of the record). The commits after f122fcd add
+tests and documents only.
 
-- **SIGNOFF PASS sic_part** (27 passed, part-signoff-14).
-- The top, top-signoff-17, passed 28 checks, among them `bench`,
-  `gatesim` (24 of 24), `slack`, `clocks`, `ir`, `drc` and `mutants`, and
-  ended **SIGNOFF FAIL** on `levels` alone: it ran beside part-signoff-14,
-  which had cleared the partition's record of part-signoff-13 and not yet
-  written its own, so no sign-off record of the partition's GDS existed
-  (`sic_part: no run of its own has judged this GDS`). For the same reason
-  its power (19.18 mW) counts the partitions by their Liberty views, which
-  carry no power, and `mbist-power` could not compare the block. A
-  sign-off run of the top after the partition's is needed. One was started
-  after part-signoff-14 had finished and had not ended when this release
-  was recorded.
-- 10 of the 13 steps of `make signoff` pass. `signoff-top` and `mbist-power`
-  fail for the reason above, and `clock-report` on the flat skew of `clk`
-  at the slow corner, 103.7 ps against 100 ps (fast corner 90.6 ps,
-  insertion 512.2 ps slow), which stands in `signoff/pending`.
-- The block is therefore not signed off in release 1.3. The top's register
-  regions were balanced with clock offsets measured on release 1.1's layout
-  and ended about 24 ps ahead of the partitions' sinks. The offsets,
-  measured again on top-route-16, are committed (612b65b) and take effect
-  from the top's clock tree on; a rebuild with them reached global routing
-  (region means within 449 to 475 ps for a target of 463.5 ps) and was
-  stopped there.
-- No release runs (`--release`) and no hand-off of release 1.3 were made.
-  `handoff.mk` still defaults to release 1.2's layouts.
+The first top built beside it, top-route-16, missed the flat skew of `clk`
+at the slow corner (103.7 ps against 100 ps). Its register regions had been
+balanced with clock offsets measured on release 1.1's layout and ended
+about 24 ps ahead of the partitions' sinks. The offsets were measured again
+on top-route-16 (612b65b), and the top was rebuilt from its clock tree on a
+copy of the build (top-route-17). Its first route ECO left one input path
+(`coef_data[1]` into `u_staging`) 1.6 ps short of hold at FF in sign-off
+(top-signoff-19), because the port budgets in the ECO still referred to the
+registers chosen after the tree. The ECO now reads the constraints again on
+the routed parasitics and repairs hold up to 6 ps (d28a22a), and only fill
+and finish were redone.
+
+- **SIGNOFF PASS sic_part** (part-signoff-14, 27 passed) and its release
+  run release-part-6 (29 passed).
+- **SIGNOFF PASS muntjac_sic** (top-signoff-20, 30 passed, after the
+  partition's record) and its release run release-top-5 (31 passed, with
+  lock, record and levels compared).
+- All 13 steps of `make signoff` pass: the partition's three on
+  part-route-13 (recorded with release 1.3's first runs), the top's ten on
+  top-route-17. Flat skew 80.9 ps slow and 77.4 ps fast, flat setup +13.2
+  ps, flat hold +2.9 ps. The steps ran as the two branches of `make
+  signoff` and then the top's steps again after the rebuild, not as one
+  call from a clean checkout.
+- Hand-off: `make handoff-files` on top-route-17 and part-route-13 (38
+  files, both GDS with a PASS record), manifest
+  `runs/2026-12-27-handoff-manifest-1.3.txt`.
 
 What stays open:
 
-- The flat clock skew, the top's sign-off after the partition's and
-  `mbist-power` (above).
-- Margins that passed narrowly: hold at FF +1.0 ps at the top, +2.9 ps in
-  flat timing and +2.3 ps in the partition; the top's worst slew 319.8 ps
-  at SS against 320 ps.
+- Margins that passed narrowly: hold at FF +1.5 ps at the top (an input
+  port path, whose remaining stages have no slower twin), +2.9 ps in flat
+  timing and +2.3 ps in the partition. Buffering on the routed top is not
+  part of the route ECO.
 - Sign-off's own mutant figure lists the top's 20 (caught by `make
   check-bound`) and 103 (the hold-off decrement, listed as 101 in release
   1.2 and proved by `make mutant-proofs`), and in the partition 101
@@ -137,8 +133,23 @@ What stays open:
   clock gate of slot 5 of half 0 always on) by both at two lanes. At one
   lane slot 5 is never taken under the partition's input rules (at most 4
   of 6 in `make loader-stress`), so 15 changes nothing there, which is not
-  proved. 10 (the update unit loading its tag in every cycle, not only at
-  its start) has no answer yet.
+  proved: `scripts/loader_slot_proof.sh` holds for 20 cycles from reset,
+  short of the 48 that four busy slots need, and its induction does not
+  close, so it ends FAIL and stays out of `make mutant-proofs`. 10 (the
+  update unit loading its tag in every cycle, not only at its start) is
+  proved equivalent at one lane by `make mutant-proofs` (the next RB's tag
+  arrives 16 cycles after the write-back takes it). At two lanes it is not
+  equivalent, since the next tag arrives 2 cycles before, and `make
+  part-bench` catches it by the wait for `seq_done` (9 of 9 two-lane runs
+  fail on a mutated copy).
+- The partition's input rules (interface specification, section 2) do not
+  say that a pass-1 command must follow its symbol's `ld_start`. The
+  partition's `ready_count` still shows the previous symbol in the cycle of
+  `ld_start` and the next, so an earlier pass 1 would read stale beats. The
+  top queues a symbol's pass commands six cycles after admitting it, once
+  its `ld_start` has crossed the north strip (`ISSUE_DELAY` in `sic_seq`),
+  so the block as built is not affected; no test drives a partition
+  otherwise.
 - `bump-sources` still follows file dates.
 
 ## Release 1.2
@@ -147,8 +158,7 @@ Release 1.2 is commit 8951547, signed off at both levels from one clean
 `make signoff` with all 13 steps passing (part-signoff-12, top-signoff-15;
 release runs release-part-5 and release-top-4, each SIGNOFF PASS; record
 `runs/2026-12-26-release-1.2.rst`, hand-off manifest
-`runs/2026-12-26-handoff-manifest-1.2.txt`, which `handoff.mk` still
-defaults to). It fed the partitions at the top's crossings from each
+`runs/2026-12-26-handoff-manifest-1.2.txt`). It fed the partitions at the top's crossings from each
 partition's outline. Its RTL has the four defects that release 1.3 mends.
 
 ## Release 1.1
@@ -200,16 +210,15 @@ after placement, with no RTL change.
 Closed: the specification, interface and review table (`doc/`); the bit-exact
 reference model (`model/`); the full RTL (`rtl/`); the bench with its runs at
 both levels, with coverage and mutants above their bars; both levels from
-RTL to GDS by one `make signoff` from a clean checkout, each SIGNOFF PASS
-(release 1.2: part-signoff-12, top-signoff-15); the project checks of what `signoff` does
+RTL to GDS, each SIGNOFF PASS (release 1.3: part-signoff-14,
+top-signoff-20); the project checks of what `signoff` does
 not measure (`scripts/`): scan shift through every chain, MBIST from the TAP
 pins on the whole final netlist, four-state reset simulation, flat timing,
 flat clock insertion and skew, utilization, Vt mix, chain balance, MBIST
 power per partition and the partition's drop at the top's crossings; the
-hand-off views (`make handoff`); the RTL freeze; releases 1.0, 1.1 and 1.2.
+hand-off views (`make handoff`); the RTL freeze; releases 1.0 to 1.3.
 
-Open: release 1.3 is built and its partition signed off, but the block is
-not signed off (the items listed under release 1.3 above). The route ECO swaps
+Open: the items listed under release 1.3 above. The route ECO swaps
 thresholds only, and buffering on the routed top is not part of the flow.
 
 ## Tools and test command
@@ -228,7 +237,7 @@ verdict cases of the project checks (`make check-cases`: MBIST logs over the
 cycle limit or without their figure, a partition whose MBIST power exceeds
 its workload's, each of which must fail), the bound clock-gate check on the
 RTL and on a mutant copy (`make check-bound`), the equivalence proofs of
-three mutants with their broken variants (`make mutant-proofs`), the
+four mutants with their broken variants (`make mutant-proofs`), the
 partition flow through global
 placement with its constraint and floorplan checks, the rebuild decisions
 on a copy of what it built (`scripts/stamp_check.sh`), and `signoff run
@@ -239,9 +248,9 @@ their times. The signoff runs share the `JOBS` threads (8 by default), most
 of them for the top's mutants. `make part-bench` and `make loader-stress`
 run the partition's bench at both lane counts and the loader's stress. A
 rehearsal of `.ci/run` from a fresh clone with an empty HOME gave CI
-PASS, 15 steps, in 1,527 s for d87e42d at 4 threads (`JOBS=4`) and in
-2,005 s for 441b762 at 3 threads, each beside the release 1.3 sign-off
-runs.
+PASS, 15 steps, in 1,527 s for d87e42d at 4 threads (`JOBS=4`), in
+2,005 s for 441b762, in 1,796 s for 1365430 and in 1,858 s for b053354 at
+3 threads, each beside the release 1.3 flow or sign-off runs.
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
@@ -292,9 +301,9 @@ Other targets, outside `make signoff`:
   mode, chain descriptions and the LEF and Liberty views of both levels
   (`func` and `shift`, each output with a `max_capacitance`, each data
   input with a 320 ps `max_transition`) in `build/handoff/`, with a
-  MANIFEST of sizes, SHA-1 and runs. For release 1.2 it was run on the
-  clean run's layouts (see above); the manifests of the releases are in
-  `runs/`.
+  MANIFEST of sizes, SHA-1 and runs. For release 1.3 its files were
+  written from the signed-off layouts (see above); the manifests of the
+  releases are in `runs/`.
 
 ## Layout of the repository
 
