@@ -85,8 +85,8 @@ Bits          Field
 The rules below decide the outcome where requests meet on one resource.
 
 * ``smp_ready`` and ``coef_ready`` are low in reset, until the ring copy after
-  a core reset has arrived, and during an MBIST run and its flush (from the
-  edge given in section 4.3).
+  a core reset has arrived, and during an MBIST run and its flush, so that no
+  beat or word is accepted from the edge given in section 4.3 on.
 * ``out_valid`` is low in reset. A beat once offered stays stable until taken,
   through an MBIST flush too. ``out_ready`` may stay low for any time, and the
   block then holds ``smp_ready`` low once its buffers are full.
@@ -194,6 +194,7 @@ that break them are forbidden.
   uses.
 * ``seq_clear`` is set only with ``seq_first``.
 * ``eq_credit`` frees at most 2 entries a cycle.
+* A symbol's pass commands are given no earlier than its ``ld_start``.
 
 3 Register Ring
 ===============
@@ -307,12 +308,12 @@ Bit     Field       Function
 only when ``START`` has been 0 since the last core reset or the last start,
 so ``START`` must be written 0 after each run before the next one.
 
-Counting at the pins, from the fifth rising ``clk`` edge after the falling
-``tap_tck`` edge in Update-DR that writes ``START`` = 1 and starts a run,
-``smp_ready`` and ``coef_ready`` are low and no output beat is newly offered
-(from the fourth in RTL simulation). The count allows one edge for the first
-stage of the ``START`` synchronizer, which may take the new value one edge
-late.
+Counting at the pins, no sample beat or coefficient word is accepted, and no
+output beat is newly offered, on the sixth rising ``clk`` edge after the
+falling ``tap_tck`` edge in Update-DR that writes ``START`` = 1 and starts a
+run, or later (the fifth or later in RTL simulation). The count allows one
+edge for the first stage of the ``START`` synchronizer, which may take the
+new value one edge late.
 
 4.4 MBIST_STATUS
 ----------------

@@ -561,10 +561,10 @@ In-Array BIST Scheme for the Embedded RRAM Array, section III. A march of
 three backgrounds takes ``3 x 10 x 256`` operations, about 7,700 cycles.
 
 A run is started from the TAP (interface specification, section 4.3, which
-gives the edge from which the flush holds the ports). The core first
-flushes: both input ports go not ready, partial symbols, passes, queued
-sets and the merge are dropped, and an output beat already offered is kept
-stable until it is taken. The run then starts. A run that completes or is
+gives the first edge from which no beat is accepted or newly offered). The
+core first flushes: both input ports go not ready, partial symbols, passes,
+queued sets and the merge are dropped, and an output beat already offered is
+kept stable until it is taken. The run then starts. A run that completes or is
 aborted leaves the memories holding test patterns, so both coefficient banks,
 the staging set and the leakage estimate are marked invalid and the sticky
 ``BIST_DIRTY`` status bit is set. After the run, beats are discarded until

@@ -142,14 +142,6 @@ What stays open:
   equivalent, since the next tag arrives 2 cycles before, and `make
   part-bench` catches it by the wait for `seq_done` (9 of 9 two-lane runs
   fail on a mutated copy).
-- The partition's input rules (interface specification, section 2) do not
-  say that a pass-1 command must follow its symbol's `ld_start`. The
-  partition's `ready_count` still shows the previous symbol in the cycle of
-  `ld_start` and the next, so an earlier pass 1 would read stale beats. The
-  top queues a symbol's pass commands six cycles after admitting it, once
-  its `ld_start` has crossed the north strip (`ISSUE_DELAY` in `sic_seq`),
-  so the block as built is not affected; no test drives a partition
-  otherwise.
 - `bump-sources` still follows file dates.
 
 ## Release 1.2
