@@ -380,51 +380,60 @@ Level              Estimate  Synthesized  Flops   Buffers and inverters  Placed 
 ``muntjac_sic``    14,000    19,955       7,488   3,981                  28,681 (top-route-17)
 =================  ========  ===========  ======  =====================  ==========================
 
-The partition is made up as follows. The lane counts are those of its one
-lane. The rows come from release 1.2's synthesis but for the loader's, whose
-queue release 1.3 changed, and the totals are release 1.3's.
+The partition is made up as follows. The counts are those of release 1.3's
+synthesis, taken by ``scripts/unit_counts.py`` from the netlist that
+part-route-13 was built from (``build/sic_part/synth.v``). A row holds the
+standard cells below the instance that it names, and the rows that hold the
+rest of an instance (the lane's adders and registers, the rest of the
+datapath) leave out the units listed above them. The lane rows are those of
+its one lane, and the edge registers are the cells of ``sic_part`` itself.
+Flops are the DFF cells, as in the level table. The 25 ICG clock gates count
+as cells only.
 
 =====================================  ======  ======  =====================================================
 Unit                                   Cells   Flops   Contents
 =====================================  ======  ======  =====================================================
-Lane, combining multiply               7,560   310     ``w x e1``, four ports into one sum
+Lane, combining multiply               7,541   310     ``w x e1``, four ports into one sum
 Lane, leakage multiply                 6,340   286     ``c16 x r``
-Lane, correlation multiply             5,986   282     ``conj(r) x e2``
+Lane, correlation multiply             5,991   282     ``conj(r) x e2``
 Lane, regeneration multiply            2,662   96      ``h x x``
-Lane, adders and registers             4,118   1,161   ``e1`` and ``e2`` adders, delay lines, pipeline
+Lane, adders and registers             4,146   1,161   ``e1`` and ``e2`` adders, delay lines, pipeline
 Correlator update (``u_update``)       3,902   703     ``step x acc`` and the ``c`` adder
-Rest of the datapath                   6,138   1,391   Port sums, ``z`` rounding, slicer, pipeline registers
-Loader (``loader``)                    4,058   1,483   Write queue of 6 slots a half, shared by both banks
-Symbol buffer wrappers (``buffer``)    4,440   756     Four MBIST collars and port multiplexers
-Coefficient control (``coef_ctrl``)    2,786   932     Word capture, staging copy and write-back
-Pass control (``pass_ctrl``)           2,271   335     Command queue, RB issue and credits
-Coefficient memory wrapper             671     125     MBIST collar
-Edge registers                         903     414     Registered partition ports
+Rest of the datapath                   6,148   1,391   Port sums, ``z`` rounding, slicer, pipeline registers
+Loader (``loader``)                    4,070   1,483   Write queue of 6 slots a half, shared by both banks
+Symbol buffer wrappers (``buffer``)    4,436   756     Four MBIST collars and port multiplexers
+Coefficient control (``coef_ctrl``)    2,782   932     Word capture, staging copy and write-back
+Pass control (``pass_ctrl``)           2,251   335     Command queue, RB issue and credits
+Coefficient memory wrapper             670     125     MBIST collar
+Edge registers                         853     414     Registered partition ports
 Total                                  51,792  8,274
 =====================================  ======  ======  =====================================================
 
-The top is made up as follows, by release 1.2's synthesis, which gave
-20,155 cells where release 1.3's gives 19,955.
+The top is made up as follows, counted in the same way from the netlist that
+top-route-17 was built from (``build/muntjac_sic/synth.v``). The four
+partitions and the two staging memories are macros and are not counted. The
+last row holds the reset synchronizer ``u_reset_sync`` and the cells of
+``muntjac_sic`` itself.
 
 =======================================  ======  ======  ===================================================
 Unit                                     Cells   Flops   Contents
 =======================================  ======  ======  ===================================================
-Output merge (``u_merge``)               10,469  4,986   Reorder buffers, 36 subcarriers a partition, output
-Sample distribution (``u_dist``)         2,485   1,069   Input register and a load register a partition
-Coefficient staging (``u_staging``)      2,465   597     Staging copy and two MBIST collars
-Pass sequencer (``u_seq``)               2,168   363     Contexts, admission and pass commands
-TAP (``u_tap``)                          1,393   195     Controller and the 176-bit data register
-Register ring (``u_ring``)               707     171     Ring, shadow and transfer handshake
+Output merge (``u_merge``)               10,466  4,986   Reorder buffers, 36 subcarriers a partition, output
+Sample distribution (``u_dist``)         2,501   1,069   Input register and a load register a partition
+Coefficient staging (``u_staging``)      2,467   597     Staging copy and two MBIST collars
+Pass sequencer (``u_seq``)               2,182   363     Contexts, admission and pass commands
+TAP (``u_tap``)                          1,163   195     Controller and the 176-bit data register
+Register ring (``u_ring``)               708     171     Ring, shadow and transfer handshake
 MBIST controller (``u_mbist_ctrl``)      373     76      March sequencer
 Reset synchronizers and glue             95      31
-Total                                    20,155  7,488
+Total                                    19,955  7,488
 =======================================  ======  ======  ===================================================
 
 The partition is larger than estimated for three reasons. The exact complex
 products were not foreseen: the lane's four complex multipliers and the
-update's multiplier hold 26,450 cells, half the partition, as Booth partial
+update's multiplier hold 26,436 cells, half the partition, as Booth partial
 products and carry-save trees pipelined for 1.0 GHz. The flow synthesizes
-the hierarchy as kept modules without ABC, which leaves 13,265 buffers and
+the hierarchy as kept modules without ABC, which leaves 12,535 buffers and
 inverters, where the flat synthesis with ABC of the first run gave 34,494
 cells in all. The write queues of the loader and the registered read data
 of the MBIST collars add about 2,600 flops that the estimate did not count.
