@@ -13,8 +13,8 @@ HANDOFF_CORNERS := slow typical fast
 
 # Run names of the layouts handed over, as in the run table, and the
 # sign-off records that the manifest looks for their GDS in
-HANDOFF_RUN_muntjac_sic ?= top-route-17
-HANDOFF_RUN_sic_part    ?= part-route-13
+HANDOFF_RUN_muntjac_sic ?= top-route-18
+HANDOFF_RUN_sic_part    ?= part-route-14
 HANDOFF_RECORDS         ?= build/signoff/muntjac_sic/report.json build/signoff/sic_part/report.json
 
 # $(1) level: one OpenROAD session through ORFS's run target, its logs kept
