@@ -55,8 +55,8 @@ figure is at one lane unless the row says otherwise.
      - ``+test=workload`` at full input rate with the wrapper assertions.
        At one lane ``symbol_cycles`` must be at most 2,880 and
        ``latency_cycles`` at most 2,900, at two lanes 1,440 and 1,460.
-     - Passing: 2,880 and 2,571 cycles at one lane in part-signoff-14 and
-       top-signoff-20. 1,440 and 1,132 cycles at two lanes in lanes-2 (RTL
+     - Passing: 2,880 and 2,571 cycles at one lane in part-signoff-15 and
+       top-signoff-21. 1,440 and 1,132 cycles at two lanes in lanes-2 (RTL
        only, release 1.0's loader). The loader's queue at both lane counts:
        ``make part-bench`` (two symbols' RBs back to back, 18 of 18 runs
        bit exact) and ``make loader-stress`` (at most 7 of 8 slots at two
@@ -81,7 +81,7 @@ figure is at one lane unless the row says otherwise.
        for 3 and 4. ``+test=workload`` at the default, and the bench once
        at two lanes.
      - Passing: lane check in the CI rehearsal of fe7c77d and with lanes-2.
-       Workload at one lane in part-signoff-14 and top-signoff-20, and all
+       Workload at one lane in part-signoff-15 and top-signoff-21, and all
        twelve bench runs at two lanes in lanes-2
    * - R3
      - High
@@ -100,7 +100,7 @@ figure is at one lane unless the row says otherwise.
        ``NUM_RB`` (80, 5, 1, 79), pass count (3, 1, 2), step sizes and
        weights, with ring updates before, on and after the ``smp_slot``
        beat. Bit exact against the reference model.
-     - Passing: slots, part-signoff-14 and top-signoff-20
+     - Passing: slots, part-signoff-15 and top-signoff-21
    * - R4
      - High
      - Ring-to-core transfer by a toggle synchronizer. After two updates a
@@ -119,8 +119,8 @@ figure is at one lane unless the row says otherwise.
        even number of updates, and an access in the first cycle after each
        reset), ``+test=reset_min`` (minimum lengths alone and together, from a
        random state and in every cycle of the handshake), ``+test=smp_last``.
-     - Passing: resets, reset_min and smp_last, part-signoff-14 and
-       top-signoff-20
+     - Passing: resets, reset_min and smp_last, part-signoff-15 and
+       top-signoff-21
    * - R5
      - High
      - ``tap_trst_n`` synchronized like the other resets while ``tap_tck`` is
@@ -135,7 +135,7 @@ figure is at one lane unless the row says otherwise.
      - ``scripts/reset_xsim.sh``: four-state Icarus run with ``tap_tck`` held
        at 0 and ``tap_trst_n`` pulsed. TAP in Test-Logic-Reset, MBIST idle, no
        control output unknown, then traffic that matches the model.
-     - Passing: ``reset-xsim`` step of ``make signoff`` on release 1.3's top-route-17
+     - Passing: ``reset-xsim`` step of ``make signoff`` on release 1.3's top-route-18
    * - R6
      - High
      - MBIST started from the TAP in mid-traffic, or aborted by
@@ -158,7 +158,7 @@ figure is at one lane unless the row says otherwise.
        ``+test=mbist_reset_read``: a core reset during a status read never
        shows a failed run as passed.
      - Passing: mbist_traffic, mbist, mbist_stuck, leak_invalid and
-       mbist_reset_read, part-signoff-14 and top-signoff-20
+       mbist_reset_read, part-signoff-15 and top-signoff-21
    * - R7
      - Medium
      - IR-drop limit split as 1.8 % at the top and 0.6 % in a partition,
@@ -176,9 +176,9 @@ figure is at one lane unless the row says otherwise.
        the partition fed at the top's crossings (``ir-crossings-part``). An early
        top run on the floorplan with the synthesized power and the bump map.
      - Passing in release 1.3: partition VDD 0.292 % and VSS 0.345 %
-       against 0.4 % (part-signoff-14), top VDD 1.64 % and VSS 1.59 %
-       against 2.0 % (top-signoff-20). Fed only at the top's M7 crossings
-       (``ir-crossings-part``, the same points on top-route-17, specification section 9.3),
+       against 0.4 % (part-signoff-15), top VDD 1.64 % and VSS 1.59 %
+       against 2.0 % (top-signoff-21). Fed only at the top's M7 crossings
+       (``ir-crossings-part``, the same points on top-route-18, specification section 9.3),
        the partition reads VDD 0.292 % and VSS 0.359 % in every copy
        against its 0.4 % share (0.403 to 0.442 % and 0.387 to 0.433 % in
        release 1.1, open then); the whole path stays within 2.4 % (at most
@@ -202,7 +202,7 @@ figure is at one lane unless the row says otherwise.
      - Utilization of the routed ``sic_part``, at most 54 %.
        ``scripts/check_floorplan.tcl`` on the placed partition.
      - Passing: routed 53.1 % (53.06 %) at 103.356 x 274.320 um in
-       part-route-13 (``phys-report`` of release 1.3, whose loader is 1,510
+       part-route-14 (``phys-report`` of release 1.3, whose loader is 1,510
        cells smaller), 53.91 % in release 1.2. Hold is repaired by the delay
        cells (4,938 hold buffers after the tree, 5,362 in release 1.2,
        against 8,144) at a hold margin of 14 ps. part-route-4 and its repeat
@@ -220,7 +220,7 @@ figure is at one lane unless the row says otherwise.
        ``coef_ready`` stays low from ``coef_last`` until the copy has finished
        (specification, section 3.5, rule 1).
      - ``+test=coef_rules``
-     - Passing: coef_rules, part-signoff-14 and top-signoff-20
+     - Passing: coef_rules, part-signoff-15 and top-signoff-21
    * - R10
      - High
      - MBIST started in mid-symbol, or while ``out_ready`` is held low. A
@@ -232,7 +232,7 @@ figure is at one lane unless the row says otherwise.
        dropped, and an output beat already offered stays stable until it is
        taken (specification, section 6.2).
      - ``+test=mbist_traffic``
-     - Passing: mbist_traffic, part-signoff-14 and top-signoff-20
+     - Passing: mbist_traffic, part-signoff-15 and top-signoff-21
    * - R11
      - High
      - ``coef_last`` accepted a few cycles before the ``smp_slot`` beat. The
@@ -243,7 +243,7 @@ figure is at one lane unless the row says otherwise.
        finished. The bank select then flips (specification, section 3.5,
        rule 2).
      - ``+test=coef_rules``
-     - Passing: coef_rules, part-signoff-14 and top-signoff-20
+     - Passing: coef_rules, part-signoff-15 and top-signoff-21
    * - R12
      - Medium
      - A leakage clear with no defined extent. Copied into every symbol's
@@ -257,7 +257,7 @@ figure is at one lane unless the row says otherwise.
        clears the flag, and one still in flight from an earlier symbol leaves
        it set (specification, section 2.4).
      - ``+test=coef_rules``
-     - Passing: coef_rules, part-signoff-14 and top-signoff-20
+     - Passing: coef_rules, part-signoff-15 and top-signoff-21
 
 2 Minor Point
 =============
@@ -277,6 +277,6 @@ The measured figures are given in the table below.
 =========  =======  ========  ========  ==========================================
 Lanes      Limit    Plan      Worst     Run
 =========  =======  ========  ========  ==========================================
-1 (built)  2,900    2,580     2,571     part-signoff-14, top-signoff-20 (workload)
+1 (built)  2,900    2,580     2,571     part-signoff-15, top-signoff-21 (workload)
 2          1,460    1,140     1,132     lanes-2 (workload, RTL only)
 =========  =======  ========  ========  ==========================================

@@ -19,30 +19,30 @@ Muntjac-SIC Interface Specification, and its behaviour and physical plan in
 the Muntjac-SIC Specification.
 
 The figures of these notes come from the layouts of release 1.3,
-top-route-17 (top) and part-route-13 (partition), and from their sign-off
-runs, top-signoff-20 and part-signoff-14. Both layouts were built from the
-RTL. The partition and a first top came from an empty build folder, and the
-top was then rebuilt from its clock tree with new clock offsets and its route
-ECO redone. Both levels are signed off (SIGNOFF PASS), and so are their
-release runs, release-top-5 and release-part-6. The hand-off views are those
-of release 1.3, and the behaviour described here is that of release 1.3's
-RTL. Figures that rest on the abstract SRAM models, whose timing is
-characterized at TT only and which carry no power data, are marked as
-estimates.
+top-route-18 (top) and part-route-14 (partition), and from their sign-off
+runs, top-signoff-21 and part-signoff-15. All four come from one ``make
+signoff`` of commit 4523ab2 in a clean checkout with an empty build folder,
+which built both levels from the RTL, ECOs included, gave SIGNOFF PASS at
+both levels and passed every project check. Release 1.3 is signed off by
+that run. The release runs release-part-7 and release-top-6 judged the same
+layouts. The hand-off views are those of release 1.3, and the behaviour
+described here is that of release 1.3's RTL. Figures that rest on the
+abstract SRAM models, whose timing is characterized at TT only and which
+carry no power data, are marked as estimates.
 
 The block outline and its physical rules are given below.
 
 =========================  ==================================================  ==============
 Item                       Value                                               Run
 =========================  ==================================================  ==============
-Outline                    500.192 x 312.620 um, 1.600:1                       top-route-17
-Partition outline          103.356 x 274.320 um, four copies unrotated (R0)    part-route-13
+Outline                    500.192 x 312.620 um, 1.600:1                       top-route-18
+Partition outline          103.356 x 274.320 um, four copies unrotated (R0)    part-route-14
 Signal routing             M1 to M7, SoC signals must not cross the block
 Supply                     One domain, M8 and M9 mesh under the bumps
 Pins                       Samples and coefficients west, output east,
                            clocks, resets, ring, TAP and scan south
-Cells                      28,681 placed at the top, 55,125 in each partition  top-route-17,
-                                                                               part-route-13
+Cells                      28,681 placed at the top, 55,125 in each partition  top-route-18,
+                                                                               part-route-14
 =========================  ==================================================  ==============
 
 2 Hand-off Views
@@ -127,7 +127,7 @@ Pin             Frequency    Source                Notes
 ==============  ===========  ====================  ==================================================
 
 The insertion delay of ``clk`` from the block pin is given below, at nominal
-delays from the flat clock report of top-route-17 (step ``clock-report``).
+delays from the flat clock report of top-route-18 (step ``clock-report``).
 The limits are those of the specification.
 
 ==================================  ============================  ============================  ==========
@@ -151,7 +151,7 @@ table gives late arrivals. The partitions take their clock between 225.5 ps
 (partition 2) and 240.0 ps (partition 0), and each partition spreads its
 own sinks over at most 50.6 ps.
 The skew at the port registers of ``clk``, which the neighbours see, is
-24.5 ps at SS, 24.5 ps at TT and 23.0 ps at FF (top-signoff-20). At every
+24.5 ps at SS, 24.5 ps at TT and 23.0 ps at FF (top-signoff-21). At every
 corner it is set by a register of the coefficient staging (``u_staging``),
 which takes its clock after the mean.
 
@@ -160,7 +160,7 @@ cross without synchronizers, so the trees of those blocks must be built to
 the same numbers. Their launching and capturing flops must arrive at the
 mean arrival of the block's own registers, which is the reference of every
 port budget, within the skew of 100 ps. That mean arrival is given below
-(top-signoff-20, mode ``func``, midway between early and late arrival).
+(top-signoff-21, mode ``func``, midway between early and late arrival).
 
 ==============  ==========  ==========  ==========
 Clock           SS (ps)     TT (ps)     FF (ps)
@@ -172,7 +172,7 @@ Clock           SS (ps)     TT (ps)     FF (ps)
 
 The latency files of the hand-off give the same mean for ``clk`` from the
 flow's own extraction, which reads up to 14.5 ps lower (450.5, 339.8 and
-275.7 ps at SS, TT and FF for top-route-17).
+275.7 ps at SS, TT and FF for top-route-18).
 
 4 Resets
 ========
@@ -261,9 +261,9 @@ Ports                                          Neighbour    Hold requirement out
 The block's ports and the boundaries between the top and its partitions
 were closed flat, on the final netlists of both levels with their SPEF, by
 the sign-off step ``flat-timing`` (worst setup +13.2 ps at SS and hold
-+2.9 ps at FF, top-route-17 and part-route-13). The narrowest hold at the
++2.9 ps at FF, top-route-18 and part-route-14). The narrowest hold at the
 block's pins is +1.5 ps at FF, from ``coef_data[1]`` into the coefficient
-staging (``u_staging``) in the top's sign-off (top-signoff-20). The chip team
+staging (``u_staging``) in the top's sign-off (top-signoff-21). The chip team
 should time the block's boundary the same way, from the netlists and SPEF of
 both levels (section 2). The Liberty views hold only within the port limits
 below.
@@ -282,7 +282,7 @@ At the top of release 1.0 the partition outputs drove at most 29.19 fF
 reading was not repeated on the later layouts. Sign-off of the top reads the
 partitions flat, so its capacitance check holds each partition's output
 buffer to the cell's own limit, which is the views' limit: 0 pins over at
-every corner in top-signoff-20.
+every corner in top-signoff-21.
 
 6 Neighbouring Blocks
 =====================
@@ -293,7 +293,7 @@ beat of a symbol. The block accepts the first beat of a symbol only when the
 symbol's bank is free and the symbol in flight is near its end
 (specification, section 4.2), and then every beat of the symbol in
 consecutive cycles. In the sustained workload it takes 960 beats once every
-2,880 cycles (top-signoff-20, bench run ``test=workload``), so the canceller
+2,880 cycles (top-signoff-21, bench run ``test=workload``), so the canceller
 must hold a symbol while ``smp_ready`` is low. Gaps within a symbol are
 allowed but can lengthen the symbol period.
 
@@ -313,7 +313,7 @@ holds only while the demapper takes every beat that is offered. A symbol
 closed early by ``smp_last`` counts from the cycle in which its
 ``NUM_RB x 12``-th beat would have been accepted at one beat a cycle, or from
 its ``smp_last`` beat if that is later. The longest latency of the bench
-runs is 2,571 cycles (top-signoff-20).
+runs is 2,571 cycles (top-signoff-21).
 
 7 Programming
 =============
@@ -397,8 +397,8 @@ so, with the status read every 30 ``tap_tck`` cycles:
 =========================================  ==========  =============  ============================
 Bench                                      Whole run   Start to done  Run
 =========================================  ==========  =============  ============================
-RTL bench, ``test=mbist``                  18,450      --             top-signoff-20
-Final netlists, step ``mbist-netlist``     18,440      9,040          top-route-17, part-route-13
+RTL bench, ``test=mbist``                  18,450      --             top-signoff-21
+Final netlists, step ``mbist-netlist``     18,440      9,040          top-route-18, part-route-14
 =========================================  ==========  =============  ============================
 
 The 10 cycles between the two come from ``tap_tck``: the RTL bench runs it
@@ -419,8 +419,8 @@ segment of top flops. The chains are listed below.
 =================  ======  ====================  ==============  ==============
 Level              Chains  Length (flops)        Lockup latches  Run
 =================  ======  ====================  ==============  ==============
-``muntjac_sic``    16      2,521 to 2,522        18              top-route-17
-``sic_part``       4       2,065 to 2,066        0               part-route-13
+``muntjac_sic``    16      2,521 to 2,522        18              top-route-18
+``sic_part``       4       2,065 to 2,066        0               part-route-14
 =================  ======  ====================  ==============  ==============
 
 A shift is made as follows.
@@ -447,7 +447,7 @@ In mode ``shift`` the sign-off times ``scan_en`` as a ``clk`` input at the
 mean register arrival, to the SE pin of every scan flop, the test enable of
 every clock gate and the ``scan_en`` pin of each partition. The tester must
 meet the figures below at the pins. They were read flat on the netlists and
-extraction of top-route-17 and part-route-13 by ``make scan-en-timing``
+extraction of top-route-18 and part-route-14 by ``make scan-en-timing``
 (``scripts/scan_en_timing.tcl``), in mode ``shift`` with the SDC's clocks,
 30 ps setup and 8 ps hold uncertainty, 5 % derates and BUFx4 driver, but with
 ``scan_en`` counted from the ideal ``clk`` edge at the pin: a settle time is
@@ -504,14 +504,14 @@ because the memories count 3.5 mW for a ``fakeram_256x128`` and 2.0 mW for a
 ========================================================  ==========================  ======================
 Figure                                                    Value                       Run
 ========================================================  ==========================  ======================
-Block, sustained workload                                 246.5 mW                    top-signoff-20
-Each partition, sustained workload                        56.82 mW                    part-signoff-14
-Block, MBIST run of all 22 memories, as the top counts    244.40 mW (0.991 of the     top-signoff-20,
+Block, sustained workload                                 246.5 mW                    top-signoff-21
+Each partition, sustained workload                        56.82 mW                    part-signoff-15
+Block, MBIST run of all 22 memories, as the top counts    244.40 mW (0.991 of the     top-signoff-21,
                                                           workload)                   ``mbist-power``
 Each partition, MBIST run                                 45.78 mW (0.806)            ``mbist-power``
-Static drop at the top, VDD and VSS                       1.64 % and 1.59 %           top-signoff-20
-Static drop in a partition, VDD and VSS, pins fed whole   0.292 % and 0.345 %         part-signoff-14
-Static drop in a partition, fed at the top's crossings    VDD 0.292 %, VSS 0.359 %,   part-route-13,
+Static drop at the top, VDD and VSS                       1.64 % and 1.59 %           top-signoff-21
+Static drop in a partition, VDD and VSS, pins fed whole   0.292 % and 0.345 %         part-signoff-15
+Static drop in a partition, fed at the top's crossings    VDD 0.292 %, VSS 0.359 %,   part-route-14,
                                                           the same in every copy      ``ir-crossings-part``
 ========================================================  ==========================  ======================
 
@@ -527,7 +527,7 @@ The top feeds a partition's M6 pins only where its M7 straps cross them,
 and neither level's sign-off counts the drop along the pins between the
 crossings. The top lays its own M7 pattern over each partition from the
 partition's outline (Muntjac-SIC Specification, section 9.1), so every copy
-is fed at the same 1,020 VDD and 969 VSS vias (top-route-17, step
+is fed at the same 1,020 VDD and 969 VSS vias (top-route-18, step
 ``crossings-check``). Measured with the feed at those vias, the partition
 meets its 0.4 % share in every copy, and the worst drops of the two levels
 above add to at most 1.95 % on one rail (VSS, 1.59 % at the top and 0.359 %

@@ -370,19 +370,19 @@ partition to about 12,500, so one lane (about 40,000 cells) is nearer than two
 The first estimate was 25,000 cells a partition and 14,000 at the top. At
 ``LANES`` 1 the flow's synthesis gives the counts below (standard cells,
 macros excluded, from the Yosys statistics of the synthesis that the routed
-layouts of release 1.3, part-route-13 and top-route-17, were built from).
+layouts of release 1.3, part-route-14 and top-route-18, were built from).
 These are the corrected planned sizes of both levels.
 
 =================  ========  ===========  ======  =====================  ==========================
 Level              Estimate  Synthesized  Flops   Buffers and inverters  Placed after routing
 =================  ========  ===========  ======  =====================  ==========================
-``sic_part``       25,000    51,792       8,274   12,535                 55,125 (part-route-13)
-``muntjac_sic``    14,000    19,955       7,488   3,981                  28,681 (top-route-17)
+``sic_part``       25,000    51,792       8,274   12,535                 55,125 (part-route-14)
+``muntjac_sic``    14,000    19,955       7,488   3,981                  28,681 (top-route-18)
 =================  ========  ===========  ======  =====================  ==========================
 
 The partition is made up as follows. The counts are those of release 1.3's
 synthesis, taken by ``scripts/unit_counts.py`` from the netlist that
-part-route-13 was built from (``build/sic_part/synth.v``). A row holds the
+part-route-14 was built from (``build/sic_part/synth.v``). A row holds the
 standard cells below the instance that it names, and the rows that hold the
 rest of an instance (the lane's adders and registers, the rest of the
 datapath) leave out the units listed above them. The lane rows are those of
@@ -410,7 +410,7 @@ Total                                  51,792  8,274
 =====================================  ======  ======  =====================================================
 
 The top is made up as follows, counted in the same way from the netlist that
-top-route-17 was built from (``build/muntjac_sic/synth.v``). The four
+top-route-18 was built from (``build/muntjac_sic/synth.v``). The four
 partitions and the two staging memories are macros and are not counted. The
 last row holds the reset synchronizer ``u_reset_sync`` and the cells of
 ``muntjac_sic`` itself.
@@ -943,9 +943,9 @@ pitch of 10.8 um, so that each copy lay differently under them.
 =========  =====================  ===========  ===========  ============================
 Release    Feed points            VDD          VSS          Run
 =========  =====================  ===========  ===========  ============================
-1.3        M6 pins, whole length  0.292 %      0.345 %      part-signoff-14
+1.3        M6 pins, whole length  0.292 %      0.345 %      part-signoff-15
 1.3        M7 crossings, each     0.292 %      0.359 %      ``sic_part_crossings``, feed
-           copy                                             of top-route-17
+           copy                                             of top-route-18
 1.2        M6 pins, whole length  0.285 %      0.294 %      part-signoff-12
 1.2        M7 crossings, each     0.285 %      0.312 %      ``sic_part_crossings`` on
            copy                                             top-route-15
@@ -963,7 +963,7 @@ starts (section 9.1) take both out of the worst places. In release 1.3 the
 worst VDD point is a clock buffer of the datapath (0.292 %, equal to the
 whole-pin figure) and the worst VSS point lies near the west edge. The
 worst drops of the two levels add to at most 1.95 % (1.59 % on VSS at the
-top in top-signoff-20 and 0.359 % on VSS in a partition), within the 2.4 %
+top in top-signoff-21 and 0.359 % on VSS in a partition), within the 2.4 %
 of the whole path.
 
 Every memory instance counts 3.5 mW for a ``fakeram_256x128`` and 2.0 mW for a

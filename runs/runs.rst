@@ -851,3 +851,66 @@ the figure, and "not run" that the stage was not reached.
      - -
      - -
      - 2026-12-27-release-1.3
+   * - part-route-14
+     - partition from synthesis to GDS and views in one ``make signoff`` of 4523ab2 from a clean checkout with an empty build folder, 8 threads (12:12 to 13:15); final netlist, SDC, views equal to part-route-13's, SPEF and GDS but for header dates
+     - +13.2 (sign-off)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 53.1 %
+     - 2026-12-27-release-1.3-signoff
+   * - top-route-18
+     - top from synthesis to GDS in the same call, on part-route-14's views, route ECO and finish included, 12 threads (13:15 to 16:00, detailed routing 8,138 s, 0 violations); final netlist, SDC, bump map and chains equal to top-route-17's, SPEF and GDS but for header dates
+     - +21.7 (sign-off)
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die, 28,681 placed cells (phys-report)
+     - 2026-12-27-release-1.3-signoff
+   * - part-signoff-15
+     - step ``signoff-part`` of the call (``--record``, 3 threads): SIGNOFF PASS, 27 passed, record unchanged; survivors 15, 16 and 101, mutant 10 set aside by sign-off's rule (mutants 93.3 %)
+     - +13.2
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 53.1 %
+     - 2026-12-27-release-1.3-signoff
+   * - top-signoff-21
+     - step ``signoff-top`` of the call (``--record``, 8 threads), after part-signoff-15's record: SIGNOFF PASS, 29 passed (lock not applicable in the clone), record unchanged; 13 of 13 steps pass, none open
+     - +21.7
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-27-release-1.3-signoff
+   * - release-part-7
+     - ``signoff run signoff/sic_part.toml --release`` on part-route-14 (1e724d1, 3 threads), lock and record compared: SIGNOFF PASS, 29 passed
+     - +13.2
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 103.4 x 274.3 um, 53.1 %
+     - 2026-12-27-release-1.3-signoff
+   * - release-top-6
+     - ``signoff run signoff/muntjac_sic.toml --release`` on top-route-18 (1e724d1, 4 threads), lock, record and levels compared: SIGNOFF PASS, 31 passed
+     - +21.7
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 500.2 x 312.6 um die
+     - 2026-12-27-release-1.3-signoff
+   * - handoff-1.3-clean
+     - ``make handoff-files`` on top-route-18 and part-route-14 (5f7e65c): 38 files, both GDS with a PASS record (``runs/2026-12-27-handoff-manifest-1.3-clean.txt``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-27-release-1.3-signoff

@@ -10,47 +10,49 @@ each, 5 SRAMs each) and a top (`muntjac_sic`, 2 SRAMs) with sample
 distribution, pass sequencer, output merge, register ring, IEEE 1149.1 TAP and
 MBIST controller.
 
-![Floorplan of the routed top muntjac_sic (top-route-17), drawn with M1 to M3 only: the four partitions in a row (their SRAMs lie inside the abstracts and are not drawn), the top's two staging SRAMs at the lower west, and the top's cells and wiring in the west column and the north and south strips](runs/img/muntjac_sic_floorplan.png)
+![Floorplan of the routed top muntjac_sic (top-route-18), drawn with M1 to M3 only: the four partitions in a row (their SRAMs lie inside the abstracts and are not drawn), the top's two staging SRAMs at the lower west, and the top's cells and wiring in the west column and the north and south strips](runs/img/muntjac_sic_floorplan.png)
 
 ## Targets and results
 
 Each figure names the run that produced it (run records in `runs/`). The
-runs are those of release 1.3: part-route-13 and top-route-17, signed off
-as part-signoff-14 and top-signoff-20 (SIGNOFF PASS at both levels), with
-the release runs release-part-6 and release-top-5. Every target is met.
+runs are those of one `make signoff` of release 1.3 (commit 4523ab2) from a
+clean checkout with an empty build folder: part-route-14 and top-route-18,
+signed off as part-signoff-15 and top-signoff-21 (SIGNOFF PASS at both
+levels), with all 13 steps passing and the release runs release-part-7 and
+release-top-6. Every target is met.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-14, top-signoff-20, `+test=workload` |
-| Latency, last sample to last output (a symbol closed early counts from the cycle in which its `NUM_RB x 12`-th beat would have been accepted at one beat a cycle, or from its `smp_last` beat if later) | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-14, top-signoff-20 |
-| MBIST from the TAP pins, all 22 memories, whole TAP sequence | 40,000 core cycles | 18,450 (RTL bench); 18,440 on the whole final netlist (9,040 from start to done), 3 stuck bits named with their addresses | top-signoff-20, `+test=mbist`; top-route-17 (`mbist-netlist`) |
-| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-20, part-signoff-14 |
-| Mutants, all modules | 85 % | top 96.7 %, partition 90.0 % | top-signoff-20, part-signoff-14 |
-| Mutants, control logic | 70 % | top 95 %, partition 95 % | top-signoff-20, part-signoff-14 |
-| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-14, top-signoff-20 |
-| Partition cells | about 25,000 | 51,792 synthesized, 55,125 placed after routing | part-signoff-14 |
-| Partition outline | 54 % routed | 103.356 x 274.320 um, 53.1 % routed (`phys-report`: at most 54 %, passes) | part-route-13 |
-| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-17 |
-| Partition setup WNS, SS / TT / FF | 0 | +13.2 / +251.5 / +315.7 ps in `func`, `capture`, `mbist`; +3.80 ns in `shift`; TNS 0 | part-signoff-14 |
-| Partition hold WNS, SS / TT / FF | 0 | +31.2 / +18.9 / +2.3 ps in every mode; TNS 0 | part-signoff-14 |
-| Partition mean insertion, slow / fast | 350 ps | 247.6 / 160.8 ps (views); port skew 30.3 ps at SS | part-route-13, part-signoff-14 |
-| Partition IR drop, fed over its pins | 0.4 % | VDD 0.292 %, VSS 0.345 % | part-signoff-14 |
-| Partition IR drop, fed at the top's crossings | 0.4 % | VDD 0.292 %, VSS 0.359 %, every copy fed at the same 1,020 VDD and 969 VSS vias | top-route-17 (`ir-crossings-part`, `crossings-check`) |
-| Partition power, workload / MBIST | workload the higher | 56.82 / 45.78 mW | part-signoff-14, `mbist-power` (its partition run, after top-signoff-20) |
-| SLVT share | at most 32 % | 0.5 % partition, 1.3 % top, 0.6 % whole block (by count) | part-route-13, top-route-17 (`phys-report`) |
-| Scan chains in a partition | 4, within 1 % | 2,065 to 2,066 flops; shift simulation passes on the routed netlist | part-route-13 |
-| Top setup WNS, SS / TT / FF | 0 | +21.7 / +155.9 / +206.2 ps in `func`, `capture`, `mbist`; +21.7 ps SS in `shift` (`scan_en` timed); TNS 0 | top-signoff-20 |
-| Top hold WNS, SS / TT / FF | 0 | +22.3 / +13.0 / +1.5 ps in `func`, `capture`, `mbist` (+7.3 ps FF in `shift`); TNS 0 | top-signoff-20 |
-| Flat timing, both levels | 0 | setup +13.2 ps slow, hold +2.9 ps fast in `func`, `capture`, `mbist`; `shift` +247.8 / +2.9 ps; TNS 0 | top-route-17 (`flat-timing`) |
-| Insertion, clk to every flop and macro | 595 ps | 511.3 ps slow, 332.4 ps fast; skew 80.9 ps slow, 77.4 ps fast (limit 100); lockup latches apart | top-route-17 (`clock-report`) |
-| Top port skew, SS / TT / FF | 50 ps | 24.5 / 24.5 / 23.0 ps | top-signoff-20 |
-| Top clock-pin slew, TT | 60 ps | 54.2 ps, 0 of 7,506 pins over | top-signoff-20 |
-| Top slew | 320 ps | 285.6 ps at SS, 0 pins over | top-signoff-20 |
-| Top IR drop | 2.0 % | VDD 1.64 %, VSS 1.59 % | top-signoff-20 |
-| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-20 |
-| Power, block, workload / MBIST | workload the higher | 246.50 / 244.40 mW as the top counts (0.991), 200.26 mW with the partitions at their MBIST power | top-signoff-20, `mbist-power` |
-| Top scan chains | 16, within 1 % | 2,521 to 2,522 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-17 |
-| DRC, both levels | 0 | 0 | part-signoff-14, top-signoff-20 |
+| Symbol period, sustained workload | 2,880 cycles at `LANES` 1 | 2,880 | part-signoff-15, top-signoff-21, `+test=workload` |
+| Latency, last sample to last output (a symbol closed early counts from the cycle in which its `NUM_RB x 12`-th beat would have been accepted at one beat a cycle, or from its `smp_last` beat if later) | 2,900 cycles at `LANES` 1 | 2,571 (worst run) | part-signoff-15, top-signoff-21 |
+| MBIST from the TAP pins, all 22 memories, whole TAP sequence | 40,000 core cycles | 18,450 (RTL bench); 18,440 on the whole final netlist (9,040 from start to done), 3 stuck bits named with their addresses | top-signoff-21, `+test=mbist`; top-route-18 (`mbist-netlist`) |
+| Coverage, lines and branches | 90 % | top 98.7 % and 98.5 %, partition 100 % and 100 % | top-signoff-21, part-signoff-15 |
+| Mutants, all modules | 85 % | top 96.7 %, partition 93.3 % | top-signoff-21, part-signoff-15 |
+| Mutants, control logic | 70 % | top 95 %, partition 95 % | top-signoff-21, part-signoff-15 |
+| Gate-level runs | every run | 24 of 24 at each level (synthesized and final netlists) | part-signoff-15, top-signoff-21 |
+| Partition cells | about 25,000 | 51,792 synthesized, 55,125 placed after routing | part-signoff-15 |
+| Partition outline | 54 % routed | 103.356 x 274.320 um, 53.1 % routed (`phys-report`: at most 54 %, passes) | part-route-14 |
+| Die | 1.6:1 | 500.192 x 312.620 um (1.600:1) | top-route-18 |
+| Partition setup WNS, SS / TT / FF | 0 | +13.2 / +251.5 / +315.7 ps in `func`, `capture`, `mbist`; +3.80 ns in `shift`; TNS 0 | part-signoff-15 |
+| Partition hold WNS, SS / TT / FF | 0 | +31.2 / +18.9 / +2.3 ps in every mode; TNS 0 | part-signoff-15 |
+| Partition mean insertion, slow / fast | 350 ps | 247.6 / 160.8 ps (views); port skew 30.3 ps at SS | part-route-14, part-signoff-15 |
+| Partition IR drop, fed over its pins | 0.4 % | VDD 0.292 %, VSS 0.345 % | part-signoff-15 |
+| Partition IR drop, fed at the top's crossings | 0.4 % | VDD 0.292 %, VSS 0.359 %, every copy fed at the same 1,020 VDD and 969 VSS vias | top-route-18 (`ir-crossings-part`, `crossings-check`) |
+| Partition power, workload / MBIST | workload the higher | 56.82 / 45.78 mW | part-signoff-15, `mbist-power` (its partition run, after top-signoff-21) |
+| SLVT share | at most 32 % | 0.5 % partition, 1.3 % top, 0.6 % whole block (by count) | part-route-14, top-route-18 (`phys-report`) |
+| Scan chains in a partition | 4, within 1 % | 2,065 to 2,066 flops; shift simulation passes on the routed netlist | part-route-14 |
+| Top setup WNS, SS / TT / FF | 0 | +21.7 / +155.9 / +206.2 ps in `func`, `capture`, `mbist`; +21.7 ps SS in `shift` (`scan_en` timed); TNS 0 | top-signoff-21 |
+| Top hold WNS, SS / TT / FF | 0 | +22.3 / +13.0 / +1.5 ps in `func`, `capture`, `mbist` (+7.3 ps FF in `shift`); TNS 0 | top-signoff-21 |
+| Flat timing, both levels | 0 | setup +13.2 ps slow, hold +2.9 ps fast in `func`, `capture`, `mbist`; `shift` +247.8 / +2.9 ps; TNS 0 | top-route-18 (`flat-timing`) |
+| Insertion, clk to every flop and macro | 595 ps | 511.3 ps slow, 332.4 ps fast; skew 80.9 ps slow, 77.4 ps fast (limit 100); lockup latches apart | top-route-18 (`clock-report`) |
+| Top port skew, SS / TT / FF | 50 ps | 24.5 / 24.5 / 23.0 ps | top-signoff-21 |
+| Top clock-pin slew, TT | 60 ps | 54.2 ps, 0 of 7,506 pins over | top-signoff-21 |
+| Top slew | 320 ps | 285.6 ps at SS, 0 pins over | top-signoff-21 |
+| Top IR drop | 2.0 % | VDD 1.64 %, VSS 1.59 % | top-signoff-21 |
+| Top netlist against the RTL | every item | every item of the routed netlist (rtl 6 of 6, equiv 6 of 6) | top-signoff-21 |
+| Power, block, workload / MBIST | workload the higher | 246.50 / 244.40 mW as the top counts (0.991), 200.26 mW with the partitions at their MBIST power | top-signoff-21, `mbist-power` |
+| Top scan chains | 16, within 1 % | 2,521 to 2,522 flops, each ending in the core clock's domain; shift simulation passes on the final netlists | top-route-18 |
+| DRC, both levels | 0 | 0 | part-signoff-15, top-signoff-21 |
 
 `LANES` is 1: the first synthesis put the partition at 34,494 cells at one
 lane and 47,883 at two, and the rule of the specification (section 4.7) takes
@@ -85,38 +87,27 @@ The documents also state outcomes that were left open: the latency of a
 symbol closed early, the ring-update window at the pins, when a START holds
 the ports, the partition's input rules and the spacing of short passes.
 
-The partition was built from an empty build folder in a fresh clone (`make
-part-views` on f122fcd, part-route-13) and signed off on 441b762, whose
-bench names the staging macros so that the top's gate-level runs also place
-their stuck bits (section 4 of the record). The commits after f122fcd add
-tests and documents only.
+Release 1.3 is commit 4523ab2, signed off by one `make signoff` from a
+clean checkout with an empty build folder, which built both levels from the
+RTL to GDS, ECOs included (record
+`runs/2026-12-27-release-1.3-signoff.rst`; the builds that came before it
+are in `runs/2026-12-27-release-1.3.rst`).
 
-The first top built beside it, top-route-16, missed the flat skew of `clk`
-at the slow corner (103.7 ps against 100 ps). Its register regions had been
-balanced with clock offsets measured on release 1.1's layout and ended
-about 24 ps ahead of the partitions' sinks. The offsets were measured again
-on top-route-16 (612b65b), and the top was rebuilt from its clock tree on a
-copy of the build (top-route-17). Its first route ECO left one input path
-(`coef_data[1]` into `u_staging`) 1.6 ps short of hold at FF in sign-off
-(top-signoff-19), because the port budgets in the ECO still referred to the
-registers chosen after the tree. The ECO now reads the constraints again on
-the routed parasitics and repairs hold up to 6 ps (d28a22a), and only fill
-and finish were redone.
-
-- **SIGNOFF PASS sic_part** (part-signoff-14, 27 passed) and its release
-  run release-part-6 (29 passed).
-- **SIGNOFF PASS muntjac_sic** (top-signoff-20, 30 passed, after the
-  partition's record) and its release run release-top-5 (31 passed, with
-  lock, record and levels compared).
-- All 13 steps of `make signoff` pass: the partition's three on
-  part-route-13 (recorded with release 1.3's first runs), the top's ten on
-  top-route-17. Flat skew 80.9 ps slow and 77.4 ps fast, flat setup +13.2
-  ps, flat hold +2.9 ps. The steps ran as the two branches of `make
-  signoff` and then the top's steps again after the rebuild, not as one
-  call from a clean checkout.
-- Hand-off: `make handoff-files` on top-route-17 and part-route-13 (38
+- **SIGNOFF PASS sic_part** (part-signoff-15, 27 passed) and its release
+  run release-part-7 (29 passed).
+- **SIGNOFF PASS muntjac_sic** (top-signoff-21, 29 passed, after the
+  partition's record; the lock check is not applicable in the clone) and
+  its release run release-top-6 (31 passed, with lock, record and levels
+  compared).
+- All 13 steps pass, none open. Flat skew 80.9 ps slow and 77.4 ps fast,
+  flat setup +13.2 ps, flat hold +2.9 ps.
+- Its layouts, part-route-14 and top-route-18, equal those of the earlier
+  builds of release 1.3 (part-route-13 and top-route-17) file for file, so
+  the committed flow rebuilds the released top from a clean checkout. No
+  ECO script or metal patch outside the flow exists.
+- Hand-off: `make handoff-files` on top-route-18 and part-route-14 (38
   files, both GDS with a PASS record), manifest
-  `runs/2026-12-27-handoff-manifest-1.3.txt`.
+  `runs/2026-12-27-handoff-manifest-1.3-clean.txt`.
 
 What stays open:
 
@@ -127,17 +118,21 @@ What stays open:
 - Sign-off's own mutant figure lists the top's 20 (caught by `make
   check-bound`) and 103 (the hold-off decrement, listed as 101 in release
   1.2 and proved by `make mutant-proofs`), and in the partition 101
-  (proved by `make mutant-proofs`), 10, 15 and 16. Of the new ones, 16 (a
-  loader slot freed one cycle after it is written) is caught by `make
-  part-bench` and `make loader-stress` at both lane counts, and 15 (the
-  clock gate of slot 5 of half 0 always on) by both at two lanes. At one
-  lane slot 5 is never taken under the partition's input rules (at most 4
-  of 6 in `make loader-stress`), so 15 changes nothing there, which is not
-  proved: `scripts/loader_slot_proof.sh` holds for 20 cycles from reset,
-  short of the 48 that four busy slots need, and its induction does not
-  close, so it ends FAIL and stays out of `make mutant-proofs`. 10 (the
-  update unit loading its tag in every cycle, not only at its start) is
-  proved equivalent at one lane by `make mutant-proofs` (the next RB's tag
+  (proved by `make mutant-proofs`), 15 and 16. Its partition draw sets 10
+  aside by its own rule in part-signoff-15 and release-part-7, where
+  part-signoff-14 had listed it as a survivor, so the partition's figure
+  is 93.3 % (28 of 30) against 90.0 %. Why the rule now takes it was not
+  looked into. Of the new ones, 16 (a loader slot freed one cycle after it
+  is written) is caught by `make part-bench` and `make loader-stress` at
+  both lane counts, and 15 (the clock gate of slot 5 of half 0 always on)
+  by both at two lanes. At one lane slot 5 is never taken under the
+  partition's input rules (at most 4 of 6 in `make loader-stress`), so 15
+  changes nothing there, which is not proved:
+  `scripts/loader_slot_proof.sh` holds for 20 cycles from reset, short of
+  the 48 that four busy slots need, and its induction does not close, so
+  it ends FAIL and stays out of `make mutant-proofs`. 10 (the update unit
+  loading its tag in every cycle, not only at its start) is proved
+  equivalent at one lane by `make mutant-proofs` (the next RB's tag
   arrives 16 cycles after the write-back takes it). At two lanes it is not
   equivalent, since the next tag arrives 2 cycles before, and `make
   part-bench` catches it by the wait for `seq_done` (9 of 9 two-lane runs
@@ -202,8 +197,9 @@ after placement, with no RTL change.
 Closed: the specification, interface and review table (`doc/`); the bit-exact
 reference model (`model/`); the full RTL (`rtl/`); the bench with its runs at
 both levels, with coverage and mutants above their bars; both levels from
-RTL to GDS, each SIGNOFF PASS (release 1.3: part-signoff-14,
-top-signoff-20); the project checks of what `signoff` does
+RTL to GDS by one `make signoff` from a clean checkout, each SIGNOFF PASS
+with every step passing (release 1.3: part-signoff-15, top-signoff-21);
+the project checks of what `signoff` does
 not measure (`scripts/`): scan shift through every chain, MBIST from the TAP
 pins on the whole final netlist, four-state reset simulation, flat timing,
 flat clock insertion and skew, utilization, Vt mix, chain balance, MBIST
