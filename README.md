@@ -237,8 +237,10 @@ of them for the top's mutants. `make part-bench` and `make loader-stress`
 run the partition's bench at both lane counts and the loader's stress. A
 rehearsal of `.ci/run` from a fresh clone with an empty HOME gave CI
 PASS, 15 steps, in 1,527 s for d87e42d at 4 threads (`JOBS=4`), in
-2,005 s for 441b762, in 1,796 s for 1365430 and in 1,858 s for b053354 at
-3 threads, each beside the release 1.3 flow or sign-off runs.
+2,005 s for 441b762, in 1,796 s for 1365430, in 1,858 s for b053354, in
+1,810 s for 0ebcc30 and in 1,358 s for 5f7e65c at 3 threads, each beside
+the release 1.3 flow or sign-off runs, and in 649 s for bada6c6 at 8
+threads alone.
 
 `make signoff` is the long run. It rebuilds both levels from the committed
 files (partition to GDS and views, then the top to GDS), runs `signoff` on
